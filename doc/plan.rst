@@ -1,0 +1,507 @@
+Yankton-CHE design plan
+=======================
+
+Yankton-CHE is the pilot channel estimator and maximal-ratio combiner of a four-antenna DVB-T demodulator. Each
+antenna branch receives the FFT output of one OFDM symbol as a burst of one carrier per cycle, estimates the channel from
+the scattered pilots, and attaches a channel estimate and a reliability weight to every carrier. The top combines the
+four branches carrier by carrier and hands the result to the demapper. The block runs on one clock of 100 MHz in IHP
+SG13G2. Each branch is one instance of the hardened partition ``che_branch``, and the top level ``che_top`` holds the
+shared pilot-sign generator, the combiner, the register port and the long buses between them.
+
+What is seen at the ports and registers, and the outcome wherever requests meet, is in the interface specification
+(``doc/interface.rst``). This document gives the function, the arithmetic, the latency and the physical plan. The
+review findings and the cases that each one added are in ``doc/design_review.rst``.
+
+Levels, clock and modes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - notes
+   * - top level
+     - ``che_top``
+     - one instance on the chip
+   * - partition
+     - ``che_branch``
+     - instances ``u_branch0`` (west) to ``u_branch3`` (east)
+   * - clock
+     - ``clk``
+     - 10 ns in mode ``func``, 40 ns in mode ``shift``
+   * - reset
+     - ``rst_n``
+     - active low, asserted asynchronously, released through a two-stage synchronizer in the top
+   * - modes
+     - ``func``, ``shift``
+     - ``func``: ``scan_en`` = 0 and ``test_mode`` = 0; ``shift``: both 1
+
+There is one clock domain. The partition receives ``clk`` through its clock gate in the top, and the synchronized reset,
+so its own reset input is timed as a recovery and removal path. In ``test_mode`` the top passes ``rst_n`` around the
+synchronizer, so that shifting never resets a flip-flop.
+
+Symbols, bursts and carriers
+----------------------------
+
+A symbol starts in the cycle in which ``fft_symbol_start`` is sampled high. The mode (``fft_mode``, 1 for 8K) is sampled
+in the same cycle and holds for the symbol. The carrier count ``K`` is 1,705 in 2K mode and 6,817 in 8K mode.
+
+For each branch separately, a burst starts with the symbol start if that branch's valid is high in the same cycle. The
+burst then takes one carrier per cycle while the valid stays high. Carrier ``k`` of the burst is the one that arrives
+``k`` cycles after the symbol start. The burst is complete when it has taken ``K`` carriers. It ends early when the valid
+is low, or a new symbol start arrives, before the count is reached. A new symbol start always begins a new symbol, and
+its cycle is carrier 0 of the new burst.
+
+A valid carrier that does not belong to a burst (before the first symbol start, after a complete burst, after an early
+end, or on a branch whose valid was low at the symbol start) is dropped. It produces no output and sets that branch's
+``OUTSIDE`` status flag. A symbol start with the branch's valid low gives that branch no burst for the symbol.
+
+Every carrier of a burst produces exactly one output of its branch, early ends included.
+
+Carrier positions and pilots
+----------------------------
+
+A carrier ``k`` has the position ``q = floor(k / 3)`` and the phase ``p = k mod 3``. The 2K mode has 569 positions and
+the 8K mode 2,273. Each symbol has a pilot phase ``l`` (0 to 3), and carrier ``k`` is a scattered pilot when ``p = 0``
+and ``q mod 4 = l``. The age of position ``q`` in a symbol of phase ``l`` is ``a = (l - q) mod 4``: the number of symbols
+since its last pilot, 0 in a symbol in which it holds one.
+
+The top counts symbol starts modulo 4. Each symbol start takes the counter's value as its phase, and the counter then
+steps by one. The counter is 0 after reset. A load of the pilot phase (register ``COMMAND``) gives the next symbol start
+the phase in register ``PILOT_PHASE`` and the counter continues from it.
+
+Pilot sign
+~~~~~~~~~~
+
+The pilot of carrier ``k`` is transmitted with the sign ``s_k = 1 - 2 w_k`` and a boost of 4/3. The sequence ``w_k``
+is the one of "Digital Video Broadcasting (DVB); Framing structure, channel coding and modulation for digital
+terrestrial television" (clause 4.5.2, generator x^11 + x^2 + 1, all ones at carrier 0), written here as a recurrence:
+
+- ``w_k = 1`` for ``k`` = 0 to 10
+- ``w_k = w_(k-11) XOR w_(k-9)`` for ``k`` >= 11
+
+The top generates ``w_k`` once for all branches. Carrier ``k`` of every branch arrives ``k`` cycles after the shared
+symbol start, so the top indexes the sequence by the cycle count since the symbol start and sends ``w_k`` along with
+each carrier as ``in_pilot_sign``. The first values are 1 for ``k`` = 0 to 10, 0 for ``k`` = 11 to 19, and 1 for
+``k`` = 20 and 21.
+
+Number formats
+--------------
+
+All signed values are two's complement. ``floor`` is rounding toward minus infinity, which is an arithmetic right shift
+for a division by a power of two. ``satN(x)`` clamps ``x`` to the signed N-bit range, ``-2^(N-1)`` to ``2^(N-1) - 1``.
+``usatN(x)`` clamps to 0 to ``2^N - 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - format
+   * - received carrier ``Y`` (I, Q)
+     - 12 + 12
+     - signed
+   * - pilot observation ``x`` (I, Q)
+     - 9 + 9
+     - signed
+   * - time-filtered value ``T`` (I, Q)
+     - 10 + 10
+     - signed
+   * - channel estimate ``H`` (I, Q)
+     - 10 + 10
+     - signed
+   * - noise estimate ``N``
+     - 10
+     - unsigned
+   * - weight shift ``s``
+     - 4
+     - unsigned, 15 means zero weight
+
+Branch processing
+-----------------
+
+Each branch works through four steps on its own stream. The arithmetic below applies to I and Q separately unless it
+says otherwise.
+
+Pilot extraction
+~~~~~~~~~~~~~~~~
+
+At a pilot carrier the observation removes the sign and the boost and scales the result to 9 bits::
+
+    x0 = sat9(floor((3 * s_k * Y + 8) / 16))
+
+Restart and the symbol count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each branch keeps a symbol count ``m`` that starts at 0 on a restart and steps by one, to at most 15, at every later
+symbol start. A symbol start restarts the branch (``m = 0``) when any of these holds:
+
+- it is the first symbol start after reset
+- the top sends ``in_restart`` with it (a restart command or a pilot-phase load)
+- its mode differs from the mode of the previous symbol start
+- the previous symbol gave this branch no complete burst (an early end, or no burst at all)
+
+Nothing stored before a restart is used after it, so the pilot buffer is never cleared.
+
+Pilot buffer
+~~~~~~~~~~~~
+
+The buffer holds one 64-bit word for each position, in three single-port 1024x64 banks. Position ``q`` lives in bank
+``q mod 3`` at address ``floor(q / 3)``, so at most 758 words of a bank are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 17:0
+     - ``x1``, the newest stored observation (I 17:9, Q 8:0)
+   * - 35:18
+     - ``x2``, the one before
+   * - 53:36
+     - ``x3``, the oldest
+   * - 63:54
+     - ``N``, the noise estimate
+
+The symbol count tells how many fields of a word are valid. With ``a' = a`` for ``a > 0`` and ``a' = 4`` for
+``a = 0``, the latest stored pilot of position ``q`` is from symbol ``m - a'``, and
+
+- the number of valid observations is ``n = 0`` when ``m < a'``, else ``n = min(3, floor((m - a') / 4) + 1)``
+- the stored noise is valid when ``m - a' >= 4``
+
+Fields beyond ``n``, and an invalid noise field, are forced to zero before any multiplier or the smoothing, so power-up
+contents never reach an output. A symbol with ``m = 0`` marks nothing valid and issues no reads.
+
+Each position is read once in every symbol with ``m >= 1``, before its carrier ``3q`` is filtered. A position that holds
+a pilot in this symbol is then written twice with a bit mask: its history (bits 53:0, the new word ``{x2, x1, x0}``)
+a few cycles after carrier ``3q``, and its noise (bits 63:54) when the noise update ends. The history is written in every
+symbol, ``m = 0`` included. The noise is written only when a noise update takes place (below).
+
+The bank ports serve one access a cycle. In a steady stream the banks take turns: a bank is read once every nine cycles,
+the history write of carrier ``3q`` falls three cycles after the read of its bank and the noise write fifteen cycles
+after, which never meets a read of the same bank. At a symbol boundary the next symbol's reads can meet the last writes
+of the previous symbol on one bank, so each bank has a two-entry write queue and a read wins the port.
+
+A read of a position never meets a pending write to the same address. A position is read again only in a later symbol.
+A complete burst is at least 1,705 carriers long, far more than the write delay, and a burst that ends early makes the
+next symbol a restart, which issues no reads. An assertion in the pilot buffer checks that no read address matches a
+queued or issuing write on the same bank.
+
+Time filter
+~~~~~~~~~~~
+
+At every carrier ``3q`` the time filter forms ``T_q``, the value of position ``q`` in the current symbol, from up to
+four observations::
+
+    T = sat10(floor((c0 * x0 + c1 * x1 + c2 * x2 + c3 * x3 + 32) / 64))
+
+``x0`` is this symbol's observation when ``a = 0``, and 0 otherwise. ``x1`` to ``x3`` are the stored fields, with the
+invalid ones forced to zero. The coefficients are chosen by the filter type (``in_time_filter``, latched at the symbol
+start), the age ``a`` and the count ``n`` of valid stored observations.
+
+Linear filter (``in_time_filter`` = 0). It takes this symbol's pilot where there is one, and otherwise extrapolates
+along the line through the two newest stored observations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``a``
+     - ``n`` = 0
+     - ``n`` = 1
+     - ``n`` = 2 or 3
+   * - 0
+     - 64, 0, 0, 0
+     - 64, 0, 0, 0
+     - 64, 0, 0, 0
+   * - 1
+     - 0, 0, 0, 0
+     - 0, 64, 0, 0
+     - 0, 80, -16, 0
+   * - 2
+     - 0, 0, 0, 0
+     - 0, 64, 0, 0
+     - 0, 96, -32, 0
+   * - 3
+     - 0, 0, 0, 0
+     - 0, 64, 0, 0
+     - 0, 112, -48, 0
+
+Four-tap Wiener filter (``in_time_filter`` = 1). The sets are fixed and smooth over the stored observations. Each set
+sums to 64, so a constant channel passes unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``a``
+     - ``n`` = 0
+     - ``n`` = 1
+     - ``n`` = 2
+     - ``n`` = 3
+   * - 0
+     - 64, 0, 0, 0
+     - 44, 20, 0, 0
+     - 40, 18, 6, 0
+     - 38, 16, 8, 2
+   * - 1
+     - 0, 0, 0, 0
+     - 0, 64, 0, 0
+     - 0, 72, -8, 0
+     - 0, 70, -4, -2
+   * - 2
+     - 0, 0, 0, 0
+     - 0, 64, 0, 0
+     - 0, 80, -16, 0
+     - 0, 78, -10, -4
+   * - 3
+     - 0, 0, 0, 0
+     - 0, 64, 0, 0
+     - 0, 88, -24, 0
+     - 0, 86, -16, -6
+
+The four numbers in each cell are ``c0, c1, c2, c3``.
+
+Frequency interpolation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate of carrier ``k = 3q + p`` is a polyphase FIR over ``F`` neighbouring positions, ``F = FREQ_TAPS`` (3 to 5,
+planned 4). The window always ends at position ``q + 2``, so the estimate waits for the same carrier whatever the tap
+count::
+
+    H = sat10(floor((sum over t = 0 .. F-1 of f(e, p, t) * T_j(t) + 32) / 64))
+    j(t) = clamp(q + t - (F - 3), 0, Qlast)
+
+``e`` is the echo-delay setting latched at the symbol start, and ``Qlast = floor((L - 1) / 3)`` for a burst of ``L``
+carriers (``L = K`` when it is complete). Clamping the position to the band takes the edge value for positions outside
+it, at both band edges and at an early end. This gives the edge sets: the coefficients of the taps that fall outside add
+to the tap of the edge position.
+
+The sets come from a raised-cosine windowed sinc whose bandwidth follows the echo delay (0.55, 0.70, 0.85 and 1.0 of the
+pilot grid's Nyquist band for settings 0 to 3), rounded so that each phase sums to 64. ``scripts/interp_coefficients.py``
+computes them. Each row gives ``f(e, p, 0)`` to ``f(e, p, F-1)``.
+
+.. list-table:: ``FREQ_TAPS`` = 4 (taps at ``q-1`` to ``q+2``)
+   :header-rows: 1
+
+   * - ``e``
+     - ``p`` = 0
+     - ``p`` = 1
+     - ``p`` = 2
+   * - 0
+     - 14, 36, 14, 0
+     - 5, 34, 24, 1
+     - 1, 24, 34, 5
+   * - 1
+     - 11, 43, 11, -1
+     - 1, 40, 25, -2
+     - -2, 25, 40, 1
+   * - 2
+     - 6, 53, 6, -1
+     - -3, 45, 25, -3
+     - -3, 25, 45, -3
+   * - 3
+     - 0, 64, 0, 0
+     - -6, 51, 22, -3
+     - -3, 22, 51, -6
+
+.. list-table:: ``FREQ_TAPS`` = 3 (taps at ``q`` to ``q+2``)
+   :header-rows: 1
+
+   * - ``e``
+     - ``p`` = 0
+     - ``p`` = 1
+     - ``p`` = 2
+   * - 0
+     - 50, 14, 0
+     - 38, 26, 0
+     - 24, 37, 3
+   * - 1
+     - 54, 10, 0
+     - 40, 24, 0
+     - 24, 39, 1
+   * - 2
+     - 59, 5, 0
+     - 43, 22, -1
+     - 22, 44, -2
+   * - 3
+     - 64, 0, 0
+     - 46, 19, -1
+     - 19, 48, -3
+
+.. list-table:: ``FREQ_TAPS`` = 5 (taps at ``q-2`` to ``q+2``)
+   :header-rows: 1
+
+   * - ``e``
+     - ``p`` = 0
+     - ``p`` = 1
+     - ``p`` = 2
+   * - 0
+     - -1, 15, 36, 15, -1
+     - -1, 7, 32, 25, 1
+     - 0, 1, 24, 32, 7
+   * - 1
+     - -2, 12, 44, 12, -2
+     - -1, 2, 39, 26, -2
+     - 0, -2, 26, 38, 2
+   * - 2
+     - -2, 7, 54, 7, -2
+     - 0, -4, 47, 26, -5
+     - 0, -5, 26, 47, -4
+   * - 3
+     - 0, 0, 64, 0, 0
+     - 1, -8, 51, 24, -4
+     - 0, -4, 24, 52, -8
+
+Noise tracker
+~~~~~~~~~~~~~
+
+The noise of a position is measured at its pilots, as the residual of the new observation against a prediction from the
+stored ones. The prediction is the newest stored observation ``x1``, which never contains the pilot being measured, so
+the residual holds the noise of two independent observations and the channel's change over four symbols. A noise update
+takes place at every pilot carrier with ``m >= 4``, which is when ``x1`` is valid::
+
+    r = x0 - x1                                   (I and Q, 10 bits)
+    P = usat10(floor((r_I^2 + r_Q^2) / 32))
+
+When the stored noise is not valid (``m`` = 4 to 7), the update stores ``N' = P``. Otherwise it smooths with the shift
+``sh`` (``in_noise_shift``, 0 to 7, latched at the symbol start) and a dither ``d`` that keeps the truncation unbiased::
+
+    N' = N + floor((P - N + d) / 2^sh)
+
+``d`` is the low ``sh`` bits of the branch's dither register (0 when ``sh`` = 0). The dither register has 15 bits, is
+all ones after reset, and is not touched by a restart. After every noise update, in carrier order, it steps once:
+``dither <= {dither[13:0], dither[14] ^ dither[13]}``. ``d`` is taken before the step. ``N'`` always lies in 0 to 1023.
+
+Weight
+~~~~~~
+
+The weight of carriers ``3q`` to ``3q + 2`` comes from the noise of position ``q`` as a right shift ``s``:
+
+- ``s = 15`` (zero weight) in the first three symbols after a restart (``m <= 2``), in which some positions have no
+  observation yet
+- otherwise, when position ``q`` has a noise update in this symbol (``a = 0`` and ``m >= 4``), ``s = g(N')`` with the new
+  value ``N'``
+- otherwise, when the stored noise is valid, ``s = g(N)``
+- otherwise ``s = 6``, the default
+
+``g(N)`` is 0 for ``N`` <= 1 and ``floor(log2(N))`` above, so 0 to 9.
+
+The new noise is still on its way to the bank when the weight of its position's carriers is formed, so the weight stage
+takes it from the noise tracker. This is the bypass register of "A High-Speed Integrated Circuit Scratchpad Memory"
+(System Organization), and it acts at every pilot of every symbol.
+
+Branch output
+~~~~~~~~~~~~~
+
+Each carrier of a burst leaves the branch as one 48-bit word with ``out_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:36
+     - received I, as it arrived
+   * - 35:24
+     - received Q
+   * - 23:14
+     - estimate ``H`` I
+   * - 13:4
+     - estimate ``H`` Q
+   * - 3:0
+     - weight shift ``s``
+
+Combiner
+--------
+
+For every branch ``b`` whose output is valid in a cycle, and whose shift ``s_b`` is not 15, the branch product stage
+above its partition forms::
+
+    A_b = floor((H_I * Y_I + H_Q * Y_Q) / 2^s_b)
+    B_b = floor((H_I * Y_Q - H_Q * Y_I) / 2^s_b)
+    E_b = floor((H_I^2 + H_Q^2) / 2^s_b)
+
+A branch whose output is not valid, or whose shift is 15, adds nothing. The four-way sum at the east end forms the
+combined carrier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``cmb_data``
+     - field
+     - value
+   * - 55:38
+     - numerator I
+     - ``sat18(floor(sum A_b / 128))``
+   * - 37:20
+     - numerator Q
+     - ``sat18(floor(sum B_b / 128))``
+   * - 19:6
+     - denominator
+     - ``usat14(floor(sum E_b / 128))``
+   * - 5:0
+     - reliability
+     - ``usat6(sum of (15 - s_b))`` over the contributing branches
+
+``cmb_valid`` is high when any branch's output is valid. With no contributing branch the combined carrier is all zeros
+with ``cmb_valid`` high. A cycle in which some but not all branch outputs are valid sets the status flag ``DISAGREE``.
+
+Latency
+-------
+
+Latency is a fixed number of cycles from valid in to valid out, the same for every branch, mode and tap count. A
+carrier sampled at the west port at rising edge ``t`` is presented on ``cmb_data`` from edge ``t + 24`` and sampled by
+the demapper at edge ``t + 25``: the latency is 25 cycles against the limit of 27.
+
+Branch ``b`` passes ``b`` bus stations on its way east to its partition and ``3 - b`` on its way from its product stage
+to the sum, three in all, so every branch has the same count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - registers
+   * - west port register (always clocked)
+     - 1
+   * - bus stations, in and out together
+     - 3
+   * - partition, input register to output register inclusive
+     - 17
+   * - branch product stage (above each partition)
+     - 2
+   * - four-way sum (east end)
+     - 1
+   * - east port register
+     - 1
+   * - total
+     - 25
+
+Inside the partition, counted from carrier ``3q`` in the input register (cycle 0): extraction in cycle 1, the time
+filter in cycles 2 and 3, then six cycles until ``T_(q+2)`` is formed at the end of cycle 9, the interpolator's
+multiply-accumulate in cycles 10 and 11, the noise update in cycles 12 to 14 (residual, power, smoothing), the weight in
+cycle 15 and the output register in cycle 16. The pilot buffer reads a position in the cycle in which its carrier ``3q``
+sits in the input register, so the read data is registered next to the bank by cycle 2. Two cycles of the latency limit
+are spare.
+
+Clocking, wake and reset
+------------------------
+
+The clock pin is in the middle of the north edge. Five clock gates sit next to the root: one for each partition and one
+for the top's stations, product stages, sum and east port. The west port registers, the wake logic, the register port and
+the reset synchronizer stay ungated. Every clock gate passes the clock while
+``scan_en`` is high.
+
+The wake logic opens all five gates in the cycle in which any valid or a symbol start sits in the west port registers,
+and keeps them open until 32 cycles after the last such cycle. The enable is formed from the port registers in the same
+cycle, so the first gated register after the port gets its edge. 32 cycles cover the 24 registers behind the port and
+the two-entry write queues of the pilot buffer.
+
+``rst_n`` clears every control register at once and is released through the two-stage synchronizer. Its minimum length
+is two rising edges of ``clk`` while it is low, which covers the synchronizer and every pipeline valid, the register
+handshake and the wake counter, since all of them clear asynchronously. The SRAM contents, the data registers of the
+pipelines and the branch products are not reset. The first input that the block takes after reset is the one sampled
+at the third rising edge after ``rst_n`` rises, as the interface specification states.
+
+Register-controlled settings reach the partitions with the symbol start: the top latches the configuration when a
+symbol start enters the west port register and sends it down each branch's bus with that carrier, so every partition
+switches settings on the same carrier.
