@@ -52,8 +52,8 @@ module che_product (
       product_qq <= estimate_q * data_q;
       product_iq <= estimate_i * data_q;
       product_qi <= estimate_q * data_i;
-      square_i <= 19'(estimate_i * estimate_i);
-      square_q <= 19'(estimate_q * estimate_q);
+      square_i <= estimate_i * estimate_i;
+      square_q <= estimate_q * estimate_q;
       first_valid <= branch_valid;
       first_shift <= branch_data[3:0];
     end

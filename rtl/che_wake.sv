@@ -24,8 +24,11 @@ module che_wake (
     end
   end
 
-  // Combinational from the port registers, so the first gated
-  // register behind the port gets the very next edge.
-  assign enable = active | (idle_count != '0);
+  // Formed from the port registers in the same cycle, so the first gated
+  // register behind the port gets the very next edge. The gates also open
+  // during reset, because a simulation from a random state can start with
+  // the reset already low, and a gated register then takes it only on a
+  // clock edge.
+  assign enable = active | (idle_count != '0) | ~rst_n;
 
 endmodule
