@@ -78,7 +78,6 @@ module che_register_port (
   logic [8:0] status;          // disagree 8, early end 7:4, outside 3:0
   logic [1:0] symbol_phase;
   logic       symbol_mode;
-  logic [5:0] symbol_config;   // configuration of the current symbol
 
   logic       config_write;
   logic       phase_write;
@@ -122,30 +121,26 @@ module che_register_port (
     end
   end
 
-  // SYMBOL SETTINGS
+  // LAST SYMBOL START
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_phase <= '0;
       symbol_mode <= 1'b0;
-      symbol_config <= CONFIG_RESET;
     end else if (symbol_start) begin
       symbol_phase <= start_phase;
       symbol_mode <= mode;
-      symbol_config <= config_bits;
     end
   end
 
-  // The bus carries the register values with the symbol start and holds them for the symbol.
-  logic [5:0] bus_config;
-
+  // SYMBOL SETTINGS
+  // The partitions take these only with a symbol start, so only the restart needs it here.
   assign load_phase = pending[1];
   assign bus_restart = symbol_start & (pending[0] | pending[1]);
-  assign bus_mode = symbol_start ? mode : symbol_mode;
-  assign bus_phase = symbol_start ? start_phase : symbol_phase;
-  assign bus_config = symbol_start ? config_bits : symbol_config;
-  assign bus_time_filter = bus_config[0];
-  assign bus_echo_delay = bus_config[2:1];
-  assign bus_noise_shift = bus_config[5:3];
+  assign bus_mode = mode;
+  assign bus_phase = start_phase;
+  assign bus_time_filter = config_bits[0];
+  assign bus_echo_delay = config_bits[2:1];
+  assign bus_noise_shift = config_bits[5:3];
 
   // READ DATA
   logic [15:0] read_value;
