@@ -71,9 +71,9 @@ module che_branch #(
   logic [9:0]  read_address;
   logic        stage1_valid;
   logic [23:0] stage1_data;
-  logic        stage2_wiener;
-  logic [1:0]  stage2_age;
-  logic [1:0]  stage2_history_count;
+  logic        stage3_wiener;
+  logic [1:0]  stage3_age;
+  logic [1:0]  stage3_history_count;
   logic        stage3_valid;
   logic [1:0]  stage3_phase;
   logic        stage3_successor;
@@ -87,6 +87,7 @@ module che_branch #(
   logic [1:0]  stage3_bank;
   logic [9:0]  stage3_address;
   logic [17:0] stage3_observation;
+  logic [17:0] stage4_observation;
 
   che_pilot_extract u_pilot_extract (
     .clk                  (clk),
@@ -106,9 +107,9 @@ module che_branch #(
     .read_address         (read_address),
     .stage1_valid         (stage1_valid),
     .stage1_data          (stage1_data),
-    .stage2_wiener        (stage2_wiener),
-    .stage2_age           (stage2_age),
-    .stage2_history_count (stage2_history_count),
+    .stage3_wiener        (stage3_wiener),
+    .stage3_age           (stage3_age),
+    .stage3_history_count (stage3_history_count),
     .stage3_valid         (stage3_valid),
     .stage3_phase         (stage3_phase),
     .stage3_successor     (stage3_successor),
@@ -121,10 +122,11 @@ module che_branch #(
     .stage3_noise_shift   (stage3_noise_shift),
     .stage3_bank          (stage3_bank),
     .stage3_address       (stage3_address),
-    .stage3_observation   (stage3_observation)
+    .stage3_observation   (stage3_observation),
+    .stage4_observation   (stage4_observation)
   );
 
-  // PILOT BUFFER, read in cycle 1, stored fields in cycle 3
+  // PILOT BUFFER, read in cycle 1, stored fields in cycle 4
   logic        noise_enable;
   logic [1:0]  noise_bank;
   logic [9:0]  noise_address;
@@ -156,17 +158,17 @@ module che_branch #(
     .stored_noise         (stored_noise)
   );
 
-  // TIME FILTER, cycles 3 and 4
+  // TIME FILTER, cycles 3 to 5
   logic signed [9:0] filtered_i;
   logic signed [9:0] filtered_q;
 
   che_time_filter u_time_filter (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .stage2_wiener        (stage2_wiener),
-    .stage2_age           (stage2_age),
-    .stage2_history_count (stage2_history_count),
-    .observation          (stage3_observation),
+    .stage3_wiener        (stage3_wiener),
+    .stage3_age           (stage3_age),
+    .stage3_history_count (stage3_history_count),
+    .observation          (stage4_observation),
     .history1             (history1),
     .history2             (history2),
     .history3             (history3),
@@ -174,7 +176,7 @@ module che_branch #(
     .filtered_q           (filtered_q)
   );
 
-  // FREQUENCY INTERPOLATION, cycles 11 to 14
+  // FREQUENCY INTERPOLATION, cycles 12 to 14
   logic signed [9:0] estimate_i;
   logic signed [9:0] estimate_q;
 
@@ -193,7 +195,7 @@ module che_branch #(
     .estimate_q        (estimate_q)
   );
 
-  // NOISE TRACKER, cycles 3 to 7
+  // NOISE TRACKER, cycles 4 to 7
   logic       stage8_phase_zero;
   logic       stage8_noise_valid;
   logic       stage8_zero_weight;
@@ -209,7 +211,7 @@ module che_branch #(
     .stage3_noise_shift  (stage3_noise_shift),
     .stage3_bank         (stage3_bank),
     .stage3_address      (stage3_address),
-    .observation         (stage3_observation),
+    .observation         (stage4_observation),
     .history1            (history1),
     .stored_noise        (stored_noise),
     .noise_enable        (noise_enable),

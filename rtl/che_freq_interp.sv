@@ -11,11 +11,11 @@ module che_freq_interp #(
   input  logic              stage3_successor,
   input  logic [1:0]        stage3_echo_delay,
 
-  // time-filtered value of the carrier in cycle 5
+  // time-filtered value of the carrier in cycle 6
   input  logic signed [9:0] filtered_i,
   input  logic signed [9:0] filtered_q,
 
-  // carrier in cycle 15
+  // carrier in cycle 15, to the output register
   output logic signed [9:0] estimate_i,
   output logic signed [9:0] estimate_q
 );
@@ -42,62 +42,72 @@ module che_freq_interp #(
     }
   };
 
-  // Position q + 2 - i sits at line entry 3i when carrier 3q is in cycle 11
+  // Position q + 2 - i sits at line entry 3i when carrier 3q is in cycle 12
   localparam int DEPTH = 3 * (FREQ_TAPS - 1) + 1;
 
-  // CARRIER PIPELINE, cycles 4 to 11
-  logic       pipe_valid [4:11];
-  logic [1:0] pipe_phase [4:11];
-  logic [1:0] pipe_echo [4:11];
-  logic       pipe_successor [4:5];
+  // CARRIER PIPELINE, cycles 4 to 12
+  logic       pipe_valid [4:12];
+  logic [1:0] pipe_phase [4:12];
+  logic [1:0] pipe_echo [4:12];
+  logic       pipe_successor [4:6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 4; stage <= 11; stage++) begin
+      for (int stage = 4; stage <= 12; stage++) begin
         pipe_valid[stage] <= 1'b0;
         pipe_phase[stage] <= 2'd0;
         pipe_echo[stage] <= 2'd0;
       end
-      pipe_successor[4] <= 1'b0;
-      pipe_successor[5] <= 1'b0;
+      for (int stage = 4; stage <= 6; stage++) begin
+        pipe_successor[stage] <= 1'b0;
+      end
     end else begin
       pipe_valid[4] <= stage3_valid;
       pipe_phase[4] <= stage3_phase;
       pipe_echo[4] <= stage3_echo_delay;
-      for (int stage = 5; stage <= 11; stage++) begin
+      for (int stage = 5; stage <= 12; stage++) begin
         pipe_valid[stage] <= pipe_valid[stage - 1];
         pipe_phase[stage] <= pipe_phase[stage - 1];
         pipe_echo[stage] <= pipe_echo[stage - 1];
       end
       pipe_successor[4] <= stage3_successor;
       pipe_successor[5] <= pipe_successor[4];
+      pipe_successor[6] <= pipe_successor[5];
     end
   end
 
   // TIME-FILTERED LINE
   // One entry a cycle, so that a burst cut short and the next burst never
   // mix: the successor flag tells whether an entry continues the burst.
+  logic [19:0] delayed_value [1:DEPTH-1];
+  logic        delayed_successor [1:DEPTH-1];
   logic [19:0] line_value [DEPTH];
   logic        line_successor [DEPTH];
 
-  assign line_value[0] = {filtered_i, filtered_q};
-  assign line_successor[0] = pipe_successor[5];
+  always_comb begin
+    line_value[0] = {filtered_i, filtered_q};
+    line_successor[0] = pipe_successor[6];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      line_value[entry] = delayed_value[entry];
+      line_successor[entry] = delayed_successor[entry];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 1; entry < DEPTH; entry++) begin
-        line_value[entry] <= 20'd0;
-        line_successor[entry] <= 1'b0;
+        delayed_value[entry] <= 20'd0;
+        delayed_successor[entry] <= 1'b0;
       end
     end else begin
       for (int entry = 1; entry < DEPTH; entry++) begin
-        line_value[entry] <= line_value[entry - 1];
-        line_successor[entry] <= line_successor[entry - 1];
+        delayed_value[entry] <= line_value[entry - 1];
+        delayed_successor[entry] <= line_successor[entry - 1];
       end
     end
   end
 
-  // CYCLE 11
+  // CYCLE 12
   // Taps beyond the burst take its edge position. They are loaded at
   // phase 0 and held for the position's other two carriers.
   logic [19:0]       clamped [FREQ_TAPS];
@@ -105,7 +115,7 @@ module che_freq_interp #(
   logic signed [7:0] coefficient [FREQ_TAPS];
   logic              load_taps;
 
-  assign load_taps = pipe_valid[11] & (pipe_phase[11] == 2'd0);
+  assign load_taps = pipe_valid[12] & (pipe_phase[12] == 2'd0);
 
   for (genvar tap = 0; tap < FREQ_TAPS; tap++) begin : gen_clamp
     localparam int OFFSET = tap - (FREQ_TAPS - 3);
@@ -133,62 +143,74 @@ module che_freq_interp #(
         if (load_taps) begin
           tap_value[tap] <= clamped[tap];
         end
-        coefficient[tap] <= 8'(FREQUENCY[FREQ_TAPS - 3][pipe_echo[11]][pipe_phase[11]][tap]);
-      end
-    end
-  end
-
-  // CYCLE 12
-  logic signed [17:0] product_i [FREQ_TAPS];
-  logic signed [17:0] product_q [FREQ_TAPS];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int tap = 0; tap < FREQ_TAPS; tap++) begin
-        product_i[tap] <= 18'sd0;
-        product_q[tap] <= 18'sd0;
-      end
-    end else begin
-      for (int tap = 0; tap < FREQ_TAPS; tap++) begin
-        product_i[tap] <= coefficient[tap] * signed'(tap_value[tap][19:10]);
-        product_q[tap] <= coefficient[tap] * signed'(tap_value[tap][9:0]);
+        coefficient[tap] <= 8'(FREQUENCY[FREQ_TAPS - 3][pipe_echo[12]][pipe_phase[12]][tap]);
       end
     end
   end
 
   // CYCLE 13
-  function automatic logic signed [9:0] scale(input logic signed [17:0] products [FREQ_TAPS]);
-    logic signed [20:0] sum;
-    logic signed [14:0] rounded;
-    sum = 21'sd32;
-    for (int tap = 0; tap < FREQ_TAPS; tap++) begin
-      sum = sum + 21'(products[tap]);
-    end
-    rounded = 15'(sum >>> 6);
-    if (rounded > 15'sd511) begin
-      scale = 10'sd511;
-    end else if (rounded < -15'sd512) begin
-      scale = -10'sd512;
-    end else begin
-      scale = rounded[9:0];
-    end
-  endfunction
-
-  logic signed [9:0] sum_i;
-  logic signed [9:0] sum_q;
+  // Partial products on the high and low bits of each tap, added in the
+  // next cycle, because a full 10 by 8 product does not fit one cycle.
+  logic signed [12:0] low_i [FREQ_TAPS];
+  logic signed [12:0] low_q [FREQ_TAPS];
+  logic signed [12:0] high_i [FREQ_TAPS];
+  logic signed [12:0] high_q [FREQ_TAPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_i <= 10'sd0;
-      sum_q <= 10'sd0;
-      estimate_i <= 10'sd0;
-      estimate_q <= 10'sd0;
+      for (int tap = 0; tap < FREQ_TAPS; tap++) begin
+        low_i[tap] <= 13'sd0;
+        low_q[tap] <= 13'sd0;
+        high_i[tap] <= 13'sd0;
+        high_q[tap] <= 13'sd0;
+      end
     end else begin
-      sum_i <= scale(product_i);
-      sum_q <= scale(product_q);
-      estimate_i <= sum_i;
-      estimate_q <= sum_q;
+      for (int tap = 0; tap < FREQ_TAPS; tap++) begin
+        low_i[tap] <= coefficient[tap] * signed'({1'b0, tap_value[tap][14:10]});
+        low_q[tap] <= coefficient[tap] * signed'({1'b0, tap_value[tap][4:0]});
+        high_i[tap] <= coefficient[tap] * signed'(tap_value[tap][19:15]);
+        high_q[tap] <= coefficient[tap] * signed'(tap_value[tap][9:5]);
+      end
     end
   end
+
+  // CYCLE 14
+  function automatic logic signed [14:0] accumulate(input logic signed [12:0] high [FREQ_TAPS], input logic signed [12:0] low [FREQ_TAPS]);
+    logic signed [20:0] sum;
+    sum = 21'sd32;
+    for (int tap = 0; tap < FREQ_TAPS; tap++) begin
+      sum = sum + 21'(high[tap]) * 21'sd32 + 21'(low[tap]);
+    end
+    accumulate = 15'(sum >>> 6);
+  endfunction
+
+  logic signed [14:0] rounded_i;
+  logic signed [14:0] rounded_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounded_i <= 15'sd0;
+      rounded_q <= 15'sd0;
+    end else begin
+      rounded_i <= accumulate(high_i, low_i);
+      rounded_q <= accumulate(high_q, low_q);
+    end
+  end
+
+  // CYCLE 15
+  // Saturation feeds the partition's output register, which keeps the ten
+  // rows of the five-tap sum alone in cycle 14.
+  function automatic logic signed [9:0] saturate(input logic signed [14:0] rounded);
+    if (rounded > 15'sd511) begin
+      saturate = 10'sd511;
+    end else if (rounded < -15'sd512) begin
+      saturate = -10'sd512;
+    end else begin
+      saturate = rounded[9:0];
+    end
+  endfunction
+
+  assign estimate_i = saturate(rounded_i);
+  assign estimate_q = saturate(rounded_q);
 
 endmodule

@@ -11,6 +11,8 @@ module che_noise_tracker (
   input  logic [2:0]  stage3_noise_shift,
   input  logic [1:0]  stage3_bank,
   input  logic [9:0]  stage3_address,
+
+  // carrier in cycle 4
   input  logic [17:0] observation,         // I 17:9, Q 8:0
   input  logic [17:0] history1,
   input  logic [9:0]  stored_noise,
@@ -34,7 +36,7 @@ module che_noise_tracker (
   logic [2:0] pipe_shift [4:7];
   logic [1:0] pipe_bank [4:7];
   logic [9:0] pipe_address [4:7];
-  logic [9:0] pipe_noise [4:7];
+  logic [9:0] pipe_noise [5:7];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,6 +48,8 @@ module che_noise_tracker (
         pipe_shift[stage] <= 3'd0;
         pipe_bank[stage] <= 2'd0;
         pipe_address[stage] <= 10'd0;
+      end
+      for (int stage = 5; stage <= 7; stage++) begin
         pipe_noise[stage] <= 10'd0;
       end
     end else begin
@@ -56,7 +60,7 @@ module che_noise_tracker (
       pipe_shift[4] <= stage3_noise_shift;
       pipe_bank[4] <= stage3_bank;
       pipe_address[4] <= stage3_address;
-      pipe_noise[4] <= stored_noise;
+      pipe_noise[5] <= stored_noise;
       for (int stage = 5; stage <= 7; stage++) begin
         pipe_phase_zero[stage] <= pipe_phase_zero[stage - 1];
         pipe_update[stage] <= pipe_update[stage - 1];
@@ -65,12 +69,13 @@ module che_noise_tracker (
         pipe_shift[stage] <= pipe_shift[stage - 1];
         pipe_bank[stage] <= pipe_bank[stage - 1];
         pipe_address[stage] <= pipe_address[stage - 1];
-        pipe_noise[stage] <= pipe_noise[stage - 1];
       end
+      pipe_noise[6] <= pipe_noise[5];
+      pipe_noise[7] <= pipe_noise[6];
     end
   end
 
-  // CYCLE 3, residual against the newest stored pilot
+  // CYCLE 4, residual against the newest stored pilot
   logic signed [9:0] residual_i;
   logic signed [9:0] residual_q;
 
@@ -84,29 +89,14 @@ module che_noise_tracker (
     end
   end
 
-  // CYCLE 4, squares
-  logic [17:0] product_i;
-  logic [17:0] product_q;
+  // CYCLE 5, power
   logic [17:0] square_i;
   logic [17:0] square_q;
-
-  assign product_i = 18'(residual_i * residual_i);
-  assign product_q = 18'(residual_q * residual_q);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_i <= 18'd0;
-      square_q <= 18'd0;
-    end else begin
-      square_i <= product_i;
-      square_q <= product_q;
-    end
-  end
-
-  // CYCLE 5, power
   logic [13:0] power_sum;
   logic [9:0]  power;
 
+  assign square_i = 18'(residual_i * residual_i);
+  assign square_q = 18'(residual_q * residual_q);
   assign power_sum = 14'(({1'b0, square_i} + {1'b0, square_q}) >> 5);
 
   always_ff @(posedge clk or negedge rst_n) begin

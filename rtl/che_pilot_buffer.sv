@@ -22,7 +22,7 @@ module che_pilot_buffer (
   input  logic [9:0]  noise_address,
   input  logic [9:0]  noise_value,
 
-  // stored fields of the carrier in cycle 3, invalid ones forced to zero
+  // stored fields of the carrier in cycle 4, invalid ones forced to zero
   output logic [17:0] history1,
   output logic [17:0] history2,
   output logic [17:0] history3,
@@ -46,6 +46,8 @@ module che_pilot_buffer (
   end
 
   // STORED FIELDS
+  // The bank mux has a cycle of its own, because the read data registers
+  // sit beside banks that are far from the filters.
   logic [63:0] word;
 
   always_comb begin
@@ -54,16 +56,32 @@ module che_pilot_buffer (
       2'd2:    word = read_data[2];
       default: word = read_data[0];
     endcase
-    history1 = word[17:0] & {18{stage3_history_valid[0]}};
-    history2 = word[35:18] & {18{stage3_history_valid[1]}};
-    history3 = word[53:36] & {18{stage3_history_valid[2]}};
-    stored_noise = word[63:54] & {10{stage3_noise_valid}};
   end
 
-  // history word of a pilot, newest first
-  logic [53:0] history_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history1 <= 18'd0;
+      history2 <= 18'd0;
+      history3 <= 18'd0;
+      stored_noise <= 10'd0;
+    end else begin
+      history1 <= word[17:0] & {18{stage3_history_valid[0]}};
+      history2 <= word[35:18] & {18{stage3_history_valid[1]}};
+      history3 <= word[53:36] & {18{stage3_history_valid[2]}};
+      stored_noise <= word[63:54] & {10{stage3_noise_valid}};
+    end
+  end
 
-  assign history_data = {history2, history1, stage3_observation};
+  // history word of a pilot, newest first, formed beside each bank
+  logic [53:0] history_data [3];
+
+  always_comb begin
+    for (int bank = 0; bank < 3; bank++) begin
+      history_data[bank][53:36] = read_data[bank][35:18] & {18{stage3_history_valid[1]}};
+      history_data[bank][35:18] = read_data[bank][17:0] & {18{stage3_history_valid[0]}};
+      history_data[bank][17:0] = stage3_observation;
+    end
+  end
 
   // BANKS
   logic        port_enable [3];
@@ -79,7 +97,7 @@ module che_pilot_buffer (
     .read_address    (read_address),
     .history_request (stage3_pilot && stage3_bank == 2'd0),
     .history_address (stage3_address),
-    .history_data    (history_data),
+    .history_data    (history_data[0]),
     .noise_request   (noise_enable && noise_bank == 2'd0),
     .noise_address   (noise_address),
     .noise_data      (noise_value),
@@ -97,7 +115,7 @@ module che_pilot_buffer (
     .read_address    (read_address),
     .history_request (stage3_pilot && stage3_bank == 2'd1),
     .history_address (stage3_address),
-    .history_data    (history_data),
+    .history_data    (history_data[1]),
     .noise_request   (noise_enable && noise_bank == 2'd1),
     .noise_address   (noise_address),
     .noise_data      (noise_value),
@@ -115,7 +133,7 @@ module che_pilot_buffer (
     .read_address    (read_address),
     .history_request (stage3_pilot && stage3_bank == 2'd2),
     .history_address (stage3_address),
-    .history_data    (history_data),
+    .history_data    (history_data[2]),
     .noise_request   (noise_enable && noise_bank == 2'd2),
     .noise_address   (noise_address),
     .noise_data      (noise_value),

@@ -24,12 +24,10 @@ module che_pilot_extract (
   output logic        stage1_valid,
   output logic [23:0] stage1_data,
 
-  // carrier in cycle 2, for the time filter coefficients
-  output logic        stage2_wiener,
-  output logic [1:0]  stage2_age,
-  output logic [1:0]  stage2_history_count,
-
   // carrier in cycle 3
+  output logic        stage3_wiener,
+  output logic [1:0]  stage3_age,
+  output logic [1:0]  stage3_history_count,
   output logic        stage3_valid,
   output logic [1:0]  stage3_phase,
   output logic        stage3_successor,    // phase 0 and not the first position
@@ -42,7 +40,10 @@ module che_pilot_extract (
   output logic [2:0]  stage3_noise_shift,
   output logic [1:0]  stage3_bank,
   output logic [9:0]  stage3_address,
-  output logic [17:0] stage3_observation   // I 17:9, Q 8:0
+  output logic [17:0] stage3_observation,  // I 17:9, Q 8:0
+
+  // carrier in cycle 4
+  output logic [17:0] stage4_observation
 );
 
   localparam logic [12:0] LAST_CARRIER_2K = 13'd1704;
@@ -74,6 +75,7 @@ module che_pilot_extract (
   logic        last;
   logic        mode_now;
   logic [3:0]  count_now;
+  logic        reading_now;
   logic [1:0]  pilot_phase_now;
   logic        filter_now;
   logic [1:0]  echo_now;
@@ -91,6 +93,7 @@ module che_pilot_extract (
       accept = in_valid;
       mode_now = in_mode;
       count_now = restart ? 4'd0 : symbol_count + {3'd0, symbol_count != 4'd15};
+      reading_now = ~restart;
       pilot_phase_now = in_pilot_phase;
       filter_now = in_time_filter;
       echo_now = in_echo_delay;
@@ -105,6 +108,7 @@ module che_pilot_extract (
       accept = in_valid & burst_open;
       mode_now = symbol_mode;
       count_now = symbol_count;
+      reading_now = symbol_count != 4'd0;
       pilot_phase_now = symbol_phase;
       filter_now = symbol_filter;
       echo_now = symbol_echo;
@@ -120,7 +124,7 @@ module che_pilot_extract (
   end
 
   // A symbol with count 0 marks nothing valid, so it reads nothing
-  assign read_enable = accept & (phase_now == 2'd0) & (count_now != 4'd0);
+  assign read_enable = accept & (phase_now == 2'd0) & reading_now;
   assign read_bank = bank_now;
   assign read_address = address_now;
 
@@ -275,6 +279,9 @@ module che_pilot_extract (
   logic               stage2_sign;
   logic signed [13:0] stage2_tripled_i;
   logic signed [13:0] stage2_tripled_q;
+  logic               stage2_wiener;
+  logic [1:0]         stage2_age;
+  logic [1:0]         stage2_history_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -335,7 +342,7 @@ module che_pilot_extract (
     end
   endfunction
 
-  // CYCLE 3
+  // CYCLES 3 AND 4
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
@@ -351,6 +358,10 @@ module che_pilot_extract (
       stage3_bank <= 2'd0;
       stage3_address <= 10'd0;
       stage3_observation <= 18'd0;
+      stage3_wiener <= 1'b0;
+      stage3_age <= 2'd0;
+      stage3_history_count <= 2'd0;
+      stage4_observation <= 18'd0;
     end else begin
       stage3_valid <= stage2_valid;
       stage3_phase <= stage2_phase;
@@ -365,6 +376,10 @@ module che_pilot_extract (
       stage3_bank <= stage2_bank;
       stage3_address <= stage2_address;
       stage3_observation <= stage2_pilot ? {observe(stage2_tripled_i, stage2_sign), observe(stage2_tripled_q, stage2_sign)} : 18'd0;
+      stage3_wiener <= stage2_wiener;
+      stage3_age <= stage2_age;
+      stage3_history_count <= stage2_history_count;
+      stage4_observation <= stage3_observation;
     end
   end
 

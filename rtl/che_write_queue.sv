@@ -32,40 +32,46 @@ module che_write_queue (
   logic [53:0] entry_data [2];
   logic [1:0]  entry_count;
 
-  logic        queue_busy;
-  logic        issue_queue;
-  logic        issue_history;
-  logic        issue_noise;
-  logic        hold_history;
-  logic        hold_noise;
-  logic        selected_noise;
-  logic [9:0]  selected_address;
-  logic [53:0] selected_data;
+  // Queued writes and this cycle's writes in one list, oldest first. The
+  // read only steers the last mux level, which keeps the read request path
+  // from the input register short.
+  logic        list_noise [4];
+  logic [9:0]  list_address [4];
+  logic [53:0] list_data [4];
+  logic [2:0]  list_count;
+  logic [2:0]  new_position;
 
-  // reads win the port, then the oldest write
   always_comb begin
-    queue_busy = entry_count != 2'd0;
-    issue_queue = ~read_request & queue_busy;
-    issue_history = ~read_request & ~queue_busy & history_request;
-    issue_noise = ~read_request & ~queue_busy & ~history_request & noise_request;
-    hold_history = history_request & ~issue_history;
-    hold_noise = noise_request & ~issue_noise;
-    if (queue_busy) begin
-      selected_noise = entry_noise[0];
-      selected_address = entry_address[0];
-      selected_data = entry_data[0];
-    end else if (history_request) begin
-      selected_noise = 1'b0;
-      selected_address = history_address;
-      selected_data = history_data;
-    end else begin
-      selected_noise = 1'b1;
-      selected_address = noise_address;
-      selected_data = {44'd0, noise_data};
+    for (int index = 0; index < 4; index++) begin
+      list_noise[index] = 1'b0;
+      list_address[index] = 10'd0;
+      list_data[index] = 54'd0;
     end
+    for (int index = 0; index < 2; index++) begin
+      if (entry_count > 2'(index)) begin
+        list_noise[index] = entry_noise[index];
+        list_address[index] = entry_address[index];
+        list_data[index] = entry_data[index];
+      end
+    end
+    new_position = {1'b0, entry_count};
+    if (history_request) begin
+      list_noise[new_position[1:0]] = 1'b0;
+      list_address[new_position[1:0]] = history_address;
+      list_data[new_position[1:0]] = history_data;
+      new_position = new_position + 3'd1;
+    end
+    if (noise_request) begin
+      list_noise[new_position[1:0]] = 1'b1;
+      list_address[new_position[1:0]] = noise_address;
+      list_data[new_position[1:0]] = {44'd0, noise_data};
+      new_position = new_position + 3'd1;
+    end
+    list_count = new_position;
   end
 
   // PORT REGISTERS
+  // reads win the port, then the oldest write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_enable <= 1'b0;
@@ -74,48 +80,18 @@ module che_write_queue (
       port_write_data <= 64'd0;
       port_write_mask <= 64'd0;
     end else begin
-      port_enable <= read_request | queue_busy | history_request | noise_request;
+      port_enable <= read_request | (list_count != 3'd0);
       port_write <= ~read_request;
-      port_address <= read_request ? read_address : selected_address;
-      port_write_data <= {selected_data[9:0], selected_data};
-      port_write_mask <= selected_noise ? NOISE_MASK : HISTORY_MASK;
+      port_address <= read_request ? read_address : list_address[0];
+      port_write_data <= {list_data[0][9:0], list_data[0]};
+      port_write_mask <= list_noise[0] ? NOISE_MASK : HISTORY_MASK;
     end
   end
 
   // queue after this cycle
-  logic        next_noise [4];
-  logic [9:0]  next_address [4];
-  logic [53:0] next_data [4];
-  logic [1:0]  kept_count;
-  logic [2:0]  next_count;
+  logic [2:0] next_count;
 
-  always_comb begin
-    kept_count = entry_count - {1'b0, issue_queue};
-    next_noise[0] = issue_queue ? entry_noise[1] : entry_noise[0];
-    next_address[0] = issue_queue ? entry_address[1] : entry_address[0];
-    next_data[0] = issue_queue ? entry_data[1] : entry_data[0];
-    next_noise[1] = entry_noise[1];
-    next_address[1] = entry_address[1];
-    next_data[1] = entry_data[1];
-    for (int index = 2; index < 4; index++) begin
-      next_noise[index] = 1'b0;
-      next_address[index] = 10'd0;
-      next_data[index] = 54'd0;
-    end
-    next_count = {1'b0, kept_count};
-    if (hold_history) begin
-      next_noise[next_count[1:0]] = 1'b0;
-      next_address[next_count[1:0]] = history_address;
-      next_data[next_count[1:0]] = history_data;
-      next_count = next_count + 3'd1;
-    end
-    if (hold_noise) begin
-      next_noise[next_count[1:0]] = 1'b1;
-      next_address[next_count[1:0]] = noise_address;
-      next_data[next_count[1:0]] = {44'd0, noise_data};
-      next_count = next_count + 3'd1;
-    end
-  end
+  assign next_count = read_request ? list_count : list_count - {2'd0, list_count != 3'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,9 +104,9 @@ module che_write_queue (
     end else begin
       entry_count <= next_count[1:0];
       for (int index = 0; index < 2; index++) begin
-        entry_noise[index] <= next_noise[index];
-        entry_address[index] <= next_address[index];
-        entry_data[index] <= next_data[index];
+        entry_noise[index] <= read_request ? list_noise[index] : list_noise[index + 1];
+        entry_address[index] <= read_request ? list_address[index] : list_address[index + 1];
+        entry_data[index] <= read_request ? list_data[index] : list_data[index + 1];
       end
     end
   end
@@ -141,11 +117,11 @@ module che_write_queue (
   logic read_meets_write;
 
   assign read_meets_write = read_request & (
-      (entry_count > 2'd0 && entry_address[0] == read_address)
-    | (entry_count > 2'd1 && entry_address[1] == read_address)
-    | (port_enable && port_write && port_address == read_address)
-    | (history_request && history_address == read_address)
-    | (noise_request && noise_address == read_address));
+      (list_count > 3'd0 && list_address[0] == read_address)
+    | (list_count > 3'd1 && list_address[1] == read_address)
+    | (list_count > 3'd2 && list_address[2] == read_address)
+    | (list_count > 3'd3 && list_address[3] == read_address)
+    | (port_enable && port_write && port_address == read_address));
 
   assert property (@(posedge clk) disable iff (!rst_n) !read_meets_write);
   assert property (@(posedge clk) disable iff (!rst_n) next_count <= 3'd2);
