@@ -10,7 +10,7 @@ module che_pilot_sign (
 );
 
   // SIGN SEQUENCE
-  // sequence[i] holds w_(k+i) while carrier k sits in the port register.
+  // Bit i holds w_(k+i) while carrier k sits in the port register.
   // A symbol start forces w_0 to 1 and loads w_1 to w_11.
   logic [10:0] sequence_bits;
 
