@@ -34,8 +34,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # RESET
 # rst_n is asserted asynchronously and released through the two-stage synchronizer, so its paths
-# are bounded rather than timed to the clock. 5.0 ns covers the route to the synchronizer and, in
-# test mode, the bypass to every reset pin.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+# are bounded rather than timed to the clock. 8.0 ns, a fifth of the shift period, covers the
+# route to the synchronizer and, in test mode, the bypass to every reset pin, the partitions' reset
+# trees included. The input delay only marks the port as constrained.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # Release is synchronized, so the raw reset has no hold requirement against clk.
 set_false_path -hold -from [get_ports rst_n]
