@@ -1,0 +1,185 @@
+include tools/tools.mk
+
+BUILD ?= build
+FREQ_TAPS ?= 4
+
+# KIT
+KIT ?= $(PDK_ROOT)/ihp-sg13g2
+CELL_LIBS = $(KIT)/libs.ref/sg13g2_stdcell/lib
+TECH_LEF = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF = $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB_SLOW = $(CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_DIR = $(KIT)/libs.ref/sg13g2_sram
+SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
+SRAM_LIB_SLOW = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_FAST = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# DESIGN
+RTL ?= $(wildcard rtl/*.sv)
+BRANCH_RTL = $(filter-out %/che_top.sv,$(RTL))
+BRANCH_SDC = constraints/che_branch.func.sdc constraints/che_branch.ports.sdc
+TOP_SDC = constraints/che_top.func.sdc constraints/che_top.ports.sdc
+B = $(BUILD)/che_branch
+T = $(BUILD)/che_top
+BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/views/che_branch_fast.lib \
+  $(B)/views/che_branch_typ.lib
+
+FLOW_COMMON = flow/common.tcl
+
+.PHONY: all synth-branch place-branch views-branch synth-top place-top ci-flow prove-branch \
+  check-floorplan early-branch early-top clean-branch clean-top FORCE
+.DELETE_ON_ERROR:
+
+all: place-top
+
+# $(call stamp,FILES,WORDS): writes a hash of the files' content and the words to the target, and
+# leaves the target untouched when it is unchanged, so that stages rebuild by content, not date.
+stamp = mkdir -p $(@D)/logs && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+synth_environment = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(THREADS) SYNTH_CELL_LIB=$(CELL_LIB_SLOW) \
+  SYNTH_MACRO_LIBS='$(3)' SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) SYNTH_MACRO_LEFS='$(4)' \
+  SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_RTL='$(7)' SYNTH_SDC='$(8)' SYNTH_SDC_DIR=/opt/signoff
+
+synth-branch: $(B)/synth.v
+$(B)/synth.hash: FORCE
+	@$(call stamp,$(BRANCH_RTL) $(BRANCH_SDC) tools/synthesis.tcl $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),FREQ_TAPS=$(FREQ_TAPS))
+$(B)/synth.v: $(B)/synth.hash
+	$(call synth_environment,che_branch,$(B),$(SRAM_LIB_SLOW),$(SRAM_LEF),FREQ_TAPS=$(FREQ_TAPS),,$(BRANCH_RTL),$(BRANCH_SDC)) \
+	  $(SYNTHESIZE) > $(B)/logs/synth.log 2>&1 || { tail -20 $(B)/logs/synth.log; exit 1; }
+	@cat $(B)/synth_counts.rpt
+
+synth-top: $(T)/synth.v
+$(T)/synth.hash: $(B)/views.hash FORCE
+	@$(call stamp,$(RTL) $(TOP_SDC) tools/synthesis.tcl $(CELL_LIB_SLOW) $(B)/views.hash,)
+$(T)/synth.v: $(T)/synth.hash
+	$(call synth_environment,che_top,$(T),$(B)/views/che_branch_slow.lib,$(B)/views/che_branch.lef,,che_branch,$(RTL),$(TOP_SDC)) \
+	  $(SYNTHESIZE) > $(T)/logs/synth.log 2>&1 || { tail -20 $(T)/logs/synth.log; exit 1; }
+	@cat $(T)/synth_counts.rpt
+
+# LAYOUT
+# Each stage reads the database of the stage before and saves its own (.odb, .def and .v). Its
+# hash covers the hash of the stage before, its script and the level's settings.
+$(B)/%.odb: export FLOW_LEVEL = che_branch
+$(B)/%.odb: export FLOW_BUILD = $(B)
+$(B)/%.odb: export FLOW_NETLIST = $(B)/synth.v
+$(B)/%.odb: export FLOW_SDC = $(BRANCH_SDC)
+$(B)/%.odb: export FLOW_MACRO_LEFS = $(SRAM_LEF)
+$(B)/%.odb: export FLOW_MACRO_LIBS_SLOW = $(SRAM_LIB_SLOW)
+$(B)/%.odb: export FLOW_MACRO_LIBS_FAST = $(SRAM_LIB_FAST)
+$(T)/%.odb: export FLOW_LEVEL = che_top
+$(T)/%.odb: export FLOW_BUILD = $(T)
+$(T)/%.odb: export FLOW_NETLIST = $(T)/synth.v
+$(T)/%.odb: export FLOW_SDC = $(TOP_SDC)
+$(T)/%.odb: export FLOW_MACRO_LEFS = $(B)/views/che_branch.lef
+$(T)/%.odb: export FLOW_MACRO_LIBS_SLOW = $(B)/views/che_branch_slow.lib
+$(T)/%.odb: export FLOW_MACRO_LIBS_FAST = $(B)/views/che_branch_fast.lib
+
+# the same settings for recipes outside the stages
+ENV_che_branch = FLOW_LEVEL=che_branch FLOW_BUILD=$(B) FLOW_NETLIST=$(B)/synth.v FLOW_SDC='$(BRANCH_SDC)' \
+  FLOW_MACRO_LEFS=$(SRAM_LEF) FLOW_MACRO_LIBS_SLOW=$(SRAM_LIB_SLOW) FLOW_MACRO_LIBS_FAST=$(SRAM_LIB_FAST)
+ENV_che_top = FLOW_LEVEL=che_top FLOW_BUILD=$(T) FLOW_NETLIST=$(T)/synth.v FLOW_SDC='$(TOP_SDC)' \
+  FLOW_MACRO_LEFS=$(B)/views/che_branch.lef FLOW_MACRO_LIBS_SLOW=$(B)/views/che_branch_slow.lib \
+  FLOW_MACRO_LIBS_FAST=$(B)/views/che_branch_fast.lib
+DIR_che_branch = $(B)
+DIR_che_top = $(T)
+
+stage_script = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(2).tcl)
+
+# $(call layout_stage,DIR,LEVEL,STAGE,PREVIOUS)
+define layout_stage
+$(1)/$(3).hash: $(1)/$(4).hash FORCE
+	@$$(call stamp,$(1)/$(4).hash $(call stage_script,$(2),$(3)) flow/$(2)/settings.tcl $(FLOW_COMMON) $$(FLOW_SDC_$(2)),)
+$(1)/$(3).odb: $(1)/$(3).hash | $(1)/$(4).odb
+	@start=$$$$(date +%s); $$(call layout,$(call stage_script,$(2),$(3)),$(1)/logs/$(3).log) || \
+	  { tail -20 $(1)/logs/$(3).log; exit 1; }; echo "$(2): $(3) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+FLOW_SDC_che_branch = $(BRANCH_SDC)
+FLOW_SDC_che_top = $(TOP_SDC)
+
+# The floorplan hashes the netlist itself, so that a synthesis with the same result stops here.
+$(B)/floorplan.hash: $(B)/synth.v FORCE
+	@$(call stamp,$(B)/synth.v flow/che_branch/floorplan.tcl flow/che_branch/settings.tcl $(FLOW_COMMON) $(BRANCH_SDC),)
+$(T)/floorplan.hash: $(T)/synth.v FORCE
+	@$(call stamp,$(T)/synth.v $(BRANCH_VIEWS) flow/che_top/floorplan.tcl flow/che_top/settings.tcl $(FLOW_COMMON) $(TOP_SDC),)
+$(B)/floorplan.odb: $(B)/floorplan.hash
+	@start=$$(date +%s); $(call layout,flow/che_branch/floorplan.tcl,$(B)/logs/floorplan.log) || \
+	  { tail -20 $(B)/logs/floorplan.log; exit 1; }; echo "che_branch: floorplan took $$(( $$(date +%s) - start )) s"
+$(T)/floorplan.odb: $(T)/floorplan.hash
+	@start=$$(date +%s); $(call layout,flow/che_top/floorplan.tcl,$(T)/logs/floorplan.log) || \
+	  { tail -20 $(T)/logs/floorplan.log; exit 1; }; echo "che_top: floorplan took $$(( $$(date +%s) - start )) s"
+
+$(eval $(call layout_stage,$(B),che_branch,macros,floorplan))
+$(eval $(call layout_stage,$(B),che_branch,pins,macros))
+$(eval $(call layout_stage,$(B),che_branch,grid,pins))
+$(eval $(call layout_stage,$(B),che_branch,scan_swap,grid))
+$(eval $(call layout_stage,$(B),che_branch,global_place,scan_swap))
+$(eval $(call layout_stage,$(B),che_branch,scan_stitch,global_place))
+$(eval $(call layout_stage,$(B),che_branch,place,scan_stitch))
+$(eval $(call layout_stage,$(T),che_top,macros,floorplan))
+$(eval $(call layout_stage,$(T),che_top,pins,macros))
+$(eval $(call layout_stage,$(T),che_top,grid,pins))
+$(eval $(call layout_stage,$(T),che_top,scan_swap,grid))
+$(eval $(call layout_stage,$(T),che_top,global_place,scan_swap))
+$(eval $(call layout_stage,$(T),che_top,scan_stitch,global_place))
+$(eval $(call layout_stage,$(T),che_top,place,scan_stitch))
+
+place-branch: $(B)/place.odb
+place-top: $(T)/place.odb
+
+# PARTITION VIEWS
+# One session for each corner, since a session with several corners writes the slow
+# clock-to-output into every view.
+views-branch: $(BRANCH_VIEWS)
+$(B)/views.hash: $(B)/place.hash FORCE
+	@$(call stamp,$(B)/place.hash flow/views.tcl $(FLOW_COMMON) $(BRANCH_SDC),)
+$(BRANCH_VIEWS) &: $(B)/views.hash
+	@mkdir -p $(B)/views
+	for corner in slow fast typ; do \
+	  $(ENV_che_branch) FLOW_MACRO_LIBS_TYP=$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib FLOW_VIEW_CORNER=$$corner \
+	  $(call layout,flow/views.tcl,$(B)/logs/views_$$corner.log) || { tail -20 $(B)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# CI
+# The partition through global placement and scan stitching, held to its constraints, floorplan
+# and scan targets, then proved equal to the RTL.
+ci-flow: $(B)/scan_stitch.odb
+	$(MAKE) check-floorplan STAGE=scan_stitch
+	$(MAKE) prove-branch
+
+LEVEL ?= che_branch
+STAGE ?= place
+check-floorplan: $(DIR_$(LEVEL))/$(STAGE).odb
+	$(ENV_$(LEVEL)) FLOW_CHECK_STAGE=$(STAGE) \
+	  $(call layout,scripts/check_floorplan.tcl,$(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log) || \
+	  { grep -E '^(PASS|FAIL|FLOW|Error)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log
+
+# Equivalence of the stitched netlist with the RTL, in functional mode. The prover refuses links,
+# so it runs in the real folder with its inputs one folder below.
+PROOF = $(B)/proof
+prove-branch: $(B)/scan_stitch.odb
+	rm -rf $(PROOF) && mkdir -p $(PROOF)/in
+	cp -r $(B)/stages $(PROOF)/in/stages
+	$(call reference,che_branch,$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),scan_out,$(PROOF)/in/reference.v,$(BRANCH_RTL)) \
+	  > $(PROOF)/reference.log 2>&1 || { tail -20 $(PROOF)/reference.log; exit 1; }
+	$(ENV_che_branch) FLOW_PROOF_NETLIST=$(PROOF)/in/netlist.v \
+	  $(call layout,flow/proof_netlist.tcl,$(PROOF)/netlist.log) || { tail -20 $(PROOF)/netlist.log; exit 1; }
+	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|; s|@SRAM_LIB@|$(SRAM_LIB_SLOW)|; s|@TOP@|che_branch|' \
+	  tools/eqcheck_job.yaml > $(PROOF)/job.yaml
+	( $(call prove,$$(realpath $(PROOF)),job.yaml) ) > $(PROOF)/proof.log 2>&1 || { tail -30 $(PROOF)/proof.log; exit 1; }
+	@tail -3 $(PROOF)/proof.log
+
+# SIGN-OFF, EARLY
+early-branch: $(B)/scan_stitch.odb
+	signoff run signoff/che_branch.toml --early $(B)/scan_stitch.def
+early-top: $(T)/synth.v
+	signoff run signoff/che_top.toml --early $(T)/synth.v
+
+clean-branch:
+	rm -rf $(B)
+clean-top:
+	rm -rf $(T)

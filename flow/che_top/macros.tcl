@@ -1,0 +1,102 @@
+source flow/common.tcl
+load_stage floorplan
+
+# PARTITIONS
+# u_branch0 to u_branch3 stand west to east along the south edge, pins up, with plain channels
+# between them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set partitions [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {$inst getName} else continue
+}]]
+set master [[$block findInst [lindex $partitions 0]] getMaster]
+set partition_width [ord::dbu_to_microns [$master getWidth]]
+set partition_height [ord::dbu_to_microns [$master getHeight]]
+
+set segments {}
+set x $core_x
+foreach name $partitions {
+  place_macro -macro_name $name -location [list $x $core_y] -orientation R0 -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  lappend segments [list $x [expr {$x + $partition_width}]]
+  set x [expr {$x + $partition_width + $channel_width}]
+}
+cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+set strip_bottom [expr {$core_y + $partition_height + $partition_halo}]
+
+# STRIP SEGMENTS
+# Each branch's product stage and the bus stations of a segment stay in the strip right above
+# their partition, the input port at the west end and the four-way sum and east port at the east
+# end. Each region is as wide as its cells need at the strip's utilization, so that the rest of
+# the strip stays free for the other logic and for repair buffers, which join no region.
+set strip_height [expr {$core_top - $strip_bottom}]
+
+proc members {patterns} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![matches_any $patterns [$inst getName]]} continue
+    set inst
+  }
+}
+
+proc members_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# a region of the strip between x0 and x1, centred on centre and as wide as the cells need
+proc make_region {name patterns centre x0 x1} {
+  global strip_bottom core_top strip_height utilization site_width
+  set insts [members $patterns]
+  if {![llength $insts]} {
+    fail "region $name holds no instance of $patterns"
+  }
+  set width [expr {[members_area $insts] / ($utilization * $strip_height)}]
+  set left [expr {max($x0, min($x1 - $width, $centre - $width / 2))}]
+  set right [expr {min($x1, $left + $width)}]
+  set left [expr {floor($left / $site_width) * $site_width}]
+  set right [expr {ceil($right / $site_width) * $site_width}]
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $strip_bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $core_top]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "region $name: [llength $insts] instances, x [format %.1f $left] to [format %.1f $right] um"
+}
+
+set last [expr {[llength $partitions] - 1}]
+for {set segment 0} {$segment <= $last} {incr segment} {
+  lassign [lindex $segments $segment] x0 x1
+  make_region segment_$segment [list "u_product$segment.*" "u_in_station*_$segment.*" "u_out_station*_$segment.*"] \
+    [expr {($x0 + $x1) / 2}] $x0 $x1
+}
+make_region west_end {u_input_port.*} $core_x $core_x [lindex $segments 0 1]
+make_region east_end {u_combiner.* u_output_port.*} $core_right [lindex $segments end 0] $core_right
+
+# CLOCK GATES
+# The five gates sit in the top row next to the clock pin in the middle of the north edge.
+set gates [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {$inst getName} else continue
+}]]
+if {[llength $gates] != 5} {
+  fail "expected five clock gates, found [llength $gates]"
+}
+set gate_row [expr {$core_top - $row_height}]
+set gate_x [expr {($core_x + $core_right) / 2 - 2.5 * $gate_pitch}]
+foreach name $gates {
+  set x [expr {round($gate_x / $site_width) * $site_width}]
+  place_inst -name $name -location [list $x $gate_row] -orientation R0 -status FIRM
+  set gate_x [expr {$gate_x + $gate_pitch}]
+}
+
+save_stage macros

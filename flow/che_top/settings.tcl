@@ -1,0 +1,34 @@
+# FLOORPLAN
+set utilization 0.56                  ;# top logic over the free area of the strip
+set core_margin 3.78                  ;# one row, die edge to core
+set channel_width 20.0                ;# plain channel between partitions
+set partition_halo 10.0               ;# rows stop short of each partition
+
+# ROUTING
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+
+# SCAN
+set scan_chains 4
+set scan_first_port 8
+set scan_column_width 40.0
+# The reset synchronizer stays out of the chains.
+set scan_exclude {*u_reset_sync*}
+
+# PLACEMENT
+set place_density 0.65
+
+# CLOCK GATES
+set gate_pitch 9.6
+
+# PINS
+set side_pitch 1.68                   ;# four Metal3 tracks between pins of one layer
+set north_pitch 4.8
+
+# POWER
+set rail_width 0.44
+set top1_width 2.2
+set top1_pitch 75.6
+set top1_spacing 4.0
+set top2_width 4.0
+set top2_pitch 60.0

@@ -1,0 +1,19 @@
+source flow/common.tcl
+load_stage scan_stitch
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -incremental -timing_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+report_stage place
+save_stage place
