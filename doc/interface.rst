@@ -193,13 +193,17 @@ Registers
 Bits not listed read as 0 and ignore writes. An address not listed reads as 0, ignores writes and is acknowledged like
 any other.
 
-Writing 1 to a ``COMMAND`` bit makes it pending, and it reads as 1 until the next symbol start takes it. A pending
+Writing 1 to a ``COMMAND`` bit makes it pending, and it reads as 1 until the next symbol start takes it. A pending bit
+clears at the edge after the one that samples ``fft_symbol_start``, the same edge at which ``SYMBOL`` changes. A pending
 restart restarts every branch at that symbol start. A pending load gives that symbol start the phase in
 ``PILOT_PHASE`` (read at that symbol start) and also restarts every branch. Writing 0 to a pending bit leaves it
 pending.
 
 The ``STATUS`` flags are sticky. Writing 1 to a flag clears it, unless the same edge sets it again, in which case it
-stays set.
+stays set. ``OUTSIDE`` and ``EARLY_END`` are set at the edge after the one that samples the carrier, the low valid or the
+symbol start that causes them. ``DISAGREE`` is set at the edge from which the combined carrier of that cycle is
+presented on ``cmb_data``, 24 edges after its inputs are sampled. A symbol start with a branch's valid low sets no flag
+for that branch unless it cuts an open burst.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -222,8 +226,8 @@ restarts at its next symbol start. ``rst_n`` must stay low for at least two risi
 The block ignores every input while ``rst_n`` is low and at the first two rising edges after it rises. The first input
 that it takes, a carrier, a symbol start or a register request, is the one sampled at the third rising edge after
 ``rst_n`` rises. A burst that was open when reset came is not resumed: its later carriers are outside a burst until the
-next symbol start. A register request that was open when reset came must be raised again once ``reg_ack`` has been seen
-low, which it is during and after reset.
+next symbol start. ``reg_ack`` is low during reset, and a request that is still high at the third rising edge after
+``rst_n`` rises is taken as a new request and performed once.
 
 Scan
 ----

@@ -443,7 +443,8 @@ combined carrier.
      - reliability
      - ``usat6(sum of (15 - s_b))`` over the contributing branches
 
-``cmb_valid`` is high when any branch's output is valid. With no contributing branch the combined carrier is all zeros
+At these widths only the denominator can saturate: the numerator sums fit 25 bits and the reliability sum is at most
+60. ``cmb_valid`` is high when any branch's output is valid. With no contributing branch the combined carrier is all zeros
 with ``cmb_valid`` high. A cycle in which some but not all branch outputs are valid sets the status flag ``DISAGREE``.
 
 Latency
@@ -491,17 +492,19 @@ for the top's stations, product stages, sum and east port. The west port registe
 the reset synchronizer stay ungated. Every clock gate passes the clock while
 ``scan_en`` is high.
 
-The wake logic opens all five gates in the cycle in which any valid or a symbol start sits in the west port registers,
-and keeps them open until 32 cycles after the last such cycle. The enable is formed from the port registers in the same
-cycle, so the first gated register after the port gets its edge. 32 cycles cover the 24 registers behind the port and
-the two-entry write queues of the pilot buffer.
+The wake enable is high in each cycle in which a west port register holds a valid or a symbol start, in the 32 cycles
+after the last such cycle, and while the synchronized reset is asserted, so that every register behind a gate also sees
+clock edges under reset. The enable is formed from the port registers in the same cycle, so the first gated register
+after the port gets its edge. 32 cycles cover the 24 registers behind the port and the two-entry write queues of the
+pilot buffer.
 
 ``rst_n`` clears every control register at once and is released through the two-stage synchronizer. Its minimum length
 is two rising edges of ``clk`` while it is low, which covers the synchronizer and every pipeline valid, the register
-handshake and the wake counter, since all of them clear asynchronously. The SRAM contents, the data registers of the
-pipelines and the branch products are not reset. The first input that the block takes after reset is the one sampled
+handshake and the wake counter, since all of them clear asynchronously. Every flip-flop is cleared by the synchronized
+reset, data registers included; only the SRAM contents keep their values. The first input that the block takes after reset is the one sampled
 at the third rising edge after ``rst_n`` rises, as the interface specification states.
 
-Register-controlled settings reach the partitions with the symbol start: the top latches the configuration when a
-symbol start enters the west port register and sends it down each branch's bus with that carrier, so every partition
-switches settings on the same carrier.
+Register-controlled settings reach the partitions with the symbol start. The in buses carry the mode, pilot phase and
+configuration register values in every cycle and ``in_restart`` only with a symbol start, and a partition takes them
+only in the cycle of ``in_symbol_start``. The bus stations delay them with the carrier, so every partition switches
+settings on the same carrier.
