@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and once more
+afterwards on the plan alone. Each finding below has a failing case worked through the plan, and the plan now carries
+its fix. The last column names the bench run (``+test=NAME`` of ``tb/che_tb.sv``) or the layout run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A burst of phase 0 cut after 1 to 13 carriers, with the next symbol at once, reads position 0 before its noise
+       (or, for a cut of 1, its history) has been computed, so forwarding at the bank port has nothing to forward. Runs of
+       one-carrier bursts read bank 0 every cycle and overflow the two-entry write queue.
+     - high
+     - An early end restarts the branch, and a restart symbol issues no reads, so no read at a bank port meets a
+       pending write to its own address (assertion in the pilot buffer). The new noise reaches the weight stage from
+       the noise tracker at every pilot. The weight stage sits after the noise update (partition 17 cycles, total 25).
+     - ``early_end``: cuts of 1 to 24 carriers with the next symbol at once, and runs of one-carrier bursts, against
+       the model; the assertion in every run
+   * - DR-2
+     - After reset, a 2K burst cut after 100 carriers and then full bursts: position 36 was never written but a count
+       of symbols since restart calls one observation valid, so power-up contents are used for 12 symbols. A branch
+       whose burst is missing for one symbol fails the same way.
+     - high
+     - A restart also follows an early end, a symbol start without a burst on the branch, and a pilot-phase load,
+       besides reset, a mode change and the restart command.
+     - ``cuts``: cuts at 100 and 600 carriers followed by full bursts, one branch late by a symbol; ``restart``:
+       pilot-phase load in mid-stream
+   * - DR-3
+     - Back-to-back 8K bursts after reset multiply unwritten SRAM words by zero coefficients; 0 times X is X in
+       simulation, and the noise smoothing keeps it for good.
+     - medium
+     - Fields that the symbol count marks invalid are forced to zero before any multiplier and the smoothing. A
+       position without a noise estimate gets the default shift.
+     - every run from reset; the netlist runs from random start states; the four-state reset simulation
+   * - DR-4
+     - With fixed latency and back-to-back input, the spacing of first carriers equals the bench's own input pitch, even
+       for a netlist that drops the last carriers of each symbol, so a throughput figure taken that way cannot fail.
+     - medium
+     - ``symbol_cycles`` is the span from the first to the last combined carrier of one 8K symbol, and the run fails
+       unless exactly 6,817 carriers of that symbol come out in it, checked against the model.
+     - ``workload``
+   * - DR-5
+     - A 4,000 by 160 um strip holds the top's 19,000 cells at about 59%, and a combiner placed above the east partition
+       alone starts that quarter at 100% or more.
+     - high
+     - A product stage sits above each partition, and only the four-way sum and the east port at the east end. The
+       strip is sized at 56% from the first synthesis.
+     - first top placement: utilization by quarter of the strip, congestion, placed timing (``runs/``)
+   * - DR-6
+     - 970 by 1,455 um less the macros and 10 um halos leaves about 551,000 um2, and 16,000 cells at 20 um2 start at
+       58%, not 52%.
+     - medium
+     - The partition outline is derived from the first synthesis at the 52% target, hold cells included.
+     - first synthesis counts and the floorplan's utilization report (``runs/``)
+   * - DR-7
+     - The SRAM needs about 1.0 ns of hold on its data and mask inputs at the slow corner (0.4 ns at the fast) against
+       about 0.3 ns of clock-to-output from a pin register nearby.
+     - medium
+     - About two delay cells on each of the 138 inputs of every bank are counted in the partition's size and channel.
+     - routed partition: hold at the slow and fast corners in both modes
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-8
+     - After a restart with pilot phase 0, three quarters of the positions have no observation for up to three
+       symbols. A four-tap interpolator then mixes one observation with three zeros, the estimate is a fraction of the
+       channel, and a normal weight would make the equalized carrier several times too large.
+     - high
+     - Weight shift 15 means zero weight. A branch sends it for every carrier in its first three symbols after a
+       restart, and the combiner leaves such carriers out; with no branch left the combined carrier is zero with
+       ``cmb_valid`` high.
+     - ``noise``, ``cuts`` and every run from reset, against the model
+   * - DR-9
+     - Noise smoothing that starts from a zeroed field after a restart stores a sixteenth of the true power at a shift
+       of 4, and the restarted branch is weighted about sixteen times too strongly for many symbols.
+     - high
+     - The first update after a restart stores the residual power itself. Smoothing starts with the next update.
+     - ``noise``
+   * - DR-10
+     - A residual taken against an interpolated estimate that contains the same pilot reads as zero with the linear
+       filter, whatever the noise, and every branch gets the same weight.
+     - high
+     - The residual is taken against the newest stored observation, which never contains the current pilot. A noise
+       update happens only once that observation is valid.
+     - ``noise``
+   * - DR-11
+     - A 10-bit noise estimate smoothed with a shift of 7 ignores every increase below 128, while decreases still move
+       it, so the estimate drifts low and stays there.
+     - medium
+     - A dither of ``sh`` bits from a 15-bit shift register is added before the shift, which makes the truncation
+       unbiased. Its sequence is specified for the RTL and the model.
+     - ``noise`` with noise shift 7
+   * - DR-12
+     - With only "request and acknowledge" specified, a processor that holds the request after the acknowledge either
+       hangs or gets a second write; a repeated pilot-phase load across a symbol start misplaces every later pilot.
+     - medium
+     - A four-phase handshake: request, address and data held until the acknowledge, the acknowledge held until the
+       request falls, exactly one access per request.
+     - ``registers``, including a request held long after the acknowledge

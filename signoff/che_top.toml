@@ -1,0 +1,42 @@
+include = "signoff/che_top.limits.toml"
+design = "designs/che_top.json"
+
+[files]
+synth = "build/che_top/synth.v"
+def = "build/che_top/final.def"
+gds = "build/che_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/che_top.func.sdc", "constraints/che_top.ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/che_top.shift.sdc", "constraints/che_top.ports.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "che_branch"
+lef = "build/che_branch/views/che_branch.lef"
+gds = "build/che_branch/final.gds"
+lib = { slow = "build/che_branch/views/che_branch_slow.lib", typical = "build/che_branch/views/che_branch_typ.lib", fast = "build/che_branch/views/che_branch_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and the top's chains 8 to 11 are added by the layout flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the outside reset is released through the two-stage synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan test the reset goes around the synchronizer and is held inactive while shifting"
