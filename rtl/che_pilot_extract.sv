@@ -50,10 +50,10 @@ module che_pilot_extract (
   localparam logic [12:0] LAST_CARRIER_8K = 13'd6816;
 
   // SYMBOL STATE
+  // Reset clears previous_complete, so the first symbol start after reset
+  // restarts the branch as well.
   logic        burst_open;
-  logic        first_symbol;
   logic        previous_complete;
-  logic        previous_mode;
   logic        symbol_mode;
   logic [3:0]  symbol_count;
   logic [1:0]  symbol_phase;
@@ -88,7 +88,7 @@ module che_pilot_extract (
   logic [9:0]  address_now;
 
   always_comb begin
-    restart = first_symbol | in_restart | (in_mode != previous_mode) | ~previous_complete;
+    restart = in_restart | (in_mode != symbol_mode) | ~previous_complete;
     if (in_symbol_start) begin
       accept = in_valid;
       mode_now = in_mode;
@@ -132,9 +132,7 @@ module che_pilot_extract (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_open <= 1'b0;
-      first_symbol <= 1'b1;
       previous_complete <= 1'b0;
-      previous_mode <= 1'b0;
       symbol_mode <= 1'b0;
       symbol_count <= 4'd0;
       symbol_phase <= 2'd0;
@@ -144,9 +142,7 @@ module che_pilot_extract (
     end else begin
       burst_open <= accept & ~last;
       if (in_symbol_start) begin
-        first_symbol <= 1'b0;
         previous_complete <= 1'b0;
-        previous_mode <= in_mode;
         symbol_mode <= mode_now;
         symbol_count <= count_now;
         symbol_phase <= pilot_phase_now;
