@@ -72,6 +72,28 @@ proc check_constraints {} {
   }
 }
 
+# Every supply pin of every instance is on a supply net, and the grid is connected.
+proc check_supplies {{floorplanning 0}} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    fail "supply pins on no net: [lrange $open 0 9]"
+  }
+  foreach net {VDD VSS} {
+    if {$floorplanning} {
+      check_power_grid -net $net -floorplanning
+    } else {
+      check_power_grid -net $net
+    }
+  }
+}
+
 proc load_stage {stage} {
   global build
   read_libraries

@@ -11,9 +11,7 @@ detailed_placement
 improve_placement
 check_placement
 global_connect
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+check_supplies
 
 report_stage place
 save_stage place

@@ -109,5 +109,7 @@ foreach net [$block getNets] {
   }
 }
 
+global_connect
+check_supplies 1
 check_constraints
 save_stage scan_stitch

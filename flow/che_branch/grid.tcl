@@ -29,8 +29,6 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
+check_supplies 1
 
 save_stage grid

@@ -32,8 +32,6 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
+check_supplies 1
 
 save_stage grid
