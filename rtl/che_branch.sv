@@ -176,7 +176,7 @@ module che_branch #(
     .filtered_q           (filtered_q)
   );
 
-  // FREQUENCY INTERPOLATION, cycles 12 to 14
+  // FREQUENCY INTERPOLATION, cycles 12 to 15
   logic signed [9:0] estimate_i;
   logic signed [9:0] estimate_q;
 
