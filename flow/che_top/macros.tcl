@@ -29,10 +29,12 @@ cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 set strip_bottom [expr {$core_y + $partition_height + $partition_halo}]
 
 # STRIP SEGMENTS
-# Each branch's product stage and the bus stations of a segment stay in the strip right above
-# their partition, the input port at the west end and the four-way sum and east port at the east
-# end. Each region is as wide as its cells need at the strip's utilization, so that the rest of
-# the strip stays free for the other logic and for repair buffers, which join no region.
+# The last input station of a branch sits above its partition's input pins (the west third of its
+# north edge) and the product stage above its output pins (the east third), with the output
+# stations of that segment. Station k of a branch's input bus is in segment k + 1. The input port
+# stays at the west end and the four-way sum and east port at the east end. Each region is as wide
+# as its cells need at the strip's utilization, so that the rest of the strip stays free for the
+# other logic and for repair buffers, which join no region.
 set strip_height [expr {$core_top - $strip_bottom}]
 
 proc members {patterns} {
@@ -61,8 +63,8 @@ proc make_region {name patterns centre x0 x1} {
   set width [expr {[members_area $insts] / ($utilization * $strip_height)}]
   set left [expr {max($x0, min($x1 - $width, $centre - $width / 2))}]
   set right [expr {min($x1, $left + $width)}]
-  set left [expr {floor($left / $site_width) * $site_width}]
-  set right [expr {ceil($right / $site_width) * $site_width}]
+  set left [expr {floor($left / $site_width + 1e-6) * $site_width}]
+  set right [expr {ceil($right / $site_width - 1e-6) * $site_width}]
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $strip_bottom] \
@@ -72,16 +74,21 @@ proc make_region {name patterns centre x0 x1} {
     $group addInst $inst
   }
   puts "region $name: [llength $insts] instances, x [format %.1f $left] to [format %.1f $right] um"
+  return [list $left $right]
 }
 
+set west_right [lindex [make_region west_end {u_input_port.*} $core_x $core_x [lindex $segments 0 1]] 1]
+set east_left [lindex [make_region east_end {u_combiner.* u_output_port.*} $core_right [lindex $segments end 0] $core_right] 0]
 set last [expr {[llength $partitions] - 1}]
 for {set segment 0} {$segment <= $last} {incr segment} {
   lassign [lindex $segments $segment] x0 x1
-  make_region segment_$segment [list "u_product$segment.*" "u_in_station*_$segment.*" "u_out_station*_$segment.*"] \
-    [expr {($x0 + $x1) / 2}] $x0 $x1
+  if {$segment > 0} {
+    make_region inputs_$segment [list "u_in_station*_[expr {$segment - 1}].*"] \
+      [expr {$x0 + ($x1 - $x0) / 6}] $x0 $x1
+  }
+  make_region products_$segment [list "u_product$segment.*" "u_out_station*_$segment.*"] \
+    [expr {$x0 + 5 * ($x1 - $x0) / 6}] [expr {max($x0, $west_right)}] [expr {min($x1, $east_left)}]
 }
-make_region west_end {u_input_port.*} $core_x $core_x [lindex $segments 0 1]
-make_region east_end {u_combiner.* u_output_port.*} $core_right [lindex $segments end 0] $core_right
 
 # CLOCK GATES
 # The five gates sit in the top row next to the clock pin in the middle of the north edge.
