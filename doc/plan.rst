@@ -175,11 +175,12 @@ contents never reach an output. A symbol with ``m = 0`` marks nothing valid and 
 
 Each position is read once in every symbol with ``m >= 1``, before its carrier ``3q`` is filtered. A position that holds
 a pilot in this symbol is then written twice with a bit mask: its history (bits 53:0, the new word ``{x2, x1, x0}``)
-a few cycles after carrier ``3q``, and its noise (bits 63:54) when the noise update ends. The history is written in every
+a few cycles after carrier ``3q``, with its invalid fields already forced to zero, and its noise (bits 63:54) when the
+noise update ends. The history is written in every
 symbol, ``m = 0`` included. The noise is written only when a noise update takes place (below).
 
 The bank ports serve one access a cycle. In a steady stream the banks take turns: a bank is read once every nine cycles,
-the history write of carrier ``3q`` falls three cycles after the read of its bank and the noise write fifteen cycles
+the history write of carrier ``3q`` falls three cycles after the read of its bank and the noise write eight cycles
 after, which never meets a read of the same bank. At a symbol boundary the next symbol's reads can meet the last writes
 of the previous symbol on one bank, so each bank has a two-entry write queue and a read wins the port.
 
@@ -369,7 +370,7 @@ When the stored noise is not valid (``m`` = 4 to 7), the update stores ``N' = P`
     N' = N + floor((P - N + d) / 2^sh)
 
 ``d`` is the low ``sh`` bits of the branch's dither register (0 when ``sh`` = 0). The dither register has 15 bits, is
-all ones after reset, and is not touched by a restart. After every noise update, in carrier order, it steps once:
+all ones after reset, and is not touched by a restart. After every noise update, in carrier order, also one that stores ``N' = P``, it steps once:
 ``dither <= {dither[13:0], dither[14] ^ dither[13]}``. ``d`` is taken before the step. ``N'`` always lies in 0 to 1023.
 
 Weight
@@ -393,7 +394,8 @@ takes it from the noise tracker. This is the bypass register of "A High-Speed In
 Branch output
 ~~~~~~~~~~~~~
 
-Each carrier of a burst leaves the branch as one 48-bit word with ``out_valid``.
+Each carrier of a burst leaves the branch as one 48-bit word with ``out_valid``. In a cycle in which ``out_valid`` is
+low, ``out_data`` is 0.
 
 .. list-table::
    :header-rows: 1
@@ -477,12 +479,15 @@ to the sum, three in all, so every branch has the same count.
    * - total
      - 25
 
-Inside the partition, counted from carrier ``3q`` in the input register (cycle 0): extraction in cycle 1, the time
-filter in cycles 2 and 3, then six cycles until ``T_(q+2)`` is formed at the end of cycle 9, the interpolator's
-multiply-accumulate in cycles 10 and 11, the noise update in cycles 12 to 14 (residual, power, smoothing), the weight in
-cycle 15 and the output register in cycle 16. The pilot buffer reads a position in the cycle in which its carrier ``3q``
-sits in the input register, so the read data is registered next to the bank by cycle 2. Two cycles of the latency limit
-are spare.
+Inside the partition, counted from carrier ``3q`` in the input register (cycle 0), the bank's port registers hold the
+read of position ``q`` in cycle 1, and the read data is registered beside the bank at the end of cycle 2. Extraction
+takes cycles 1 and 2. The bank multiplexer and the forcing of invalid fields take cycle 3, where the time filter also
+chooses its coefficients. Its partial products take cycle 4 and its sum cycle 5, so ``T_(q+2)`` is formed at the end of
+cycle 11. The interpolator clamps its taps in cycle 12, forms partial products in cycle 13, sums them in cycle 14 and
+saturates in cycle 15. The noise update takes cycles 4 to 7 (residual, power, difference with dither, smoothing) and the
+weight cycle 8, after which it waits for the estimate. The output register is cycle 16. Every partition port is
+registered at the pin, so the read is formed from the input register and not from the pins. Two cycles of the latency
+limit are spare.
 
 Clocking, wake and reset
 ------------------------
