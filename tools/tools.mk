@@ -19,5 +19,7 @@ layout = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/nu
 # $(call reference,TOP,LIBS,REMOVED_PORTS,OUT,RTL)
 reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(3)) \
   --threads $(THREADS) -o $(4) $(5)
-# $(call prove,FOLDER,JOB): run in the real folder, with the inputs one folder below
-prove = cd $(1) && $(EQCHECK) --config $(2)
+# $(call prove,FOLDER,TOP,LIBS): the job from tools/eqcheck_job.yaml, run in the real folder of
+# FOLDER with its inputs in FOLDER/in, since eqcheck refuses links and inputs in its working folder
+prove = sed -e 's|@TOP@|$(2)|; s|@LIBS@|$(foreach lib,$(3),'\''$(lib)'\'',)|; s|,\]|]|' tools/eqcheck_job.yaml \
+  > $(1)/job.yaml && cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
