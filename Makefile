@@ -54,7 +54,7 @@ $(B)/synth.v: $(B)/synth.hash
 synth-top: $(T)/synth.v
 $(T)/synth.hash: $(B)/views.hash FORCE
 	@$(call stamp,$(RTL) $(TOP_SDC) tools/synthesis.tcl $(CELL_LIB_SLOW) $(B)/views.hash,)
-$(T)/synth.v: $(T)/synth.hash
+$(T)/synth.v: $(T)/synth.hash | $(BRANCH_VIEWS)
 	$(call synth_environment,che_top,$(T),$(B)/views/che_branch_slow.lib,$(B)/views/che_branch.lef,,che_branch,$(RTL),$(TOP_SDC)) \
 	  $(SYNTHESIZE) > $(T)/logs/synth.log 2>&1 || { tail -20 $(T)/logs/synth.log; exit 1; }
 	@cat $(T)/synth_counts.rpt
@@ -136,7 +136,7 @@ place-top: $(T)/place.odb
 views-branch: $(BRANCH_VIEWS)
 $(B)/views.hash: $(B)/place.hash FORCE
 	@$(call stamp,$(B)/place.hash flow/views.tcl $(FLOW_COMMON) $(BRANCH_SDC),)
-$(BRANCH_VIEWS) &: $(B)/views.hash
+$(BRANCH_VIEWS) &: $(B)/views.hash | $(B)/place.odb
 	@mkdir -p $(B)/views
 	for corner in slow fast typ; do \
 	  $(ENV_che_branch) FLOW_MACRO_LIBS_TYP=$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib FLOW_VIEW_CORNER=$$corner \
@@ -158,8 +158,8 @@ check-floorplan: $(DIR_$(LEVEL))/$(STAGE).odb
 	  { grep -E '^(PASS|FAIL|FLOW|Error)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log
 
-# Equivalence of the stitched netlist with the RTL, in functional mode. The prover refuses links,
-# so it runs in the real folder with its inputs one folder below.
+# Equivalence of the stitched netlist with the RTL, in functional mode, with the synthesis stages
+# as hints.
 PROOF = $(B)/proof
 prove-branch: $(B)/scan_stitch.odb
 	rm -rf $(PROOF) && mkdir -p $(PROOF)/in
@@ -168,9 +168,8 @@ prove-branch: $(B)/scan_stitch.odb
 	  > $(PROOF)/reference.log 2>&1 || { tail -20 $(PROOF)/reference.log; exit 1; }
 	$(ENV_che_branch) FLOW_PROOF_NETLIST=$(PROOF)/in/netlist.v \
 	  $(call layout,flow/proof_netlist.tcl,$(PROOF)/netlist.log) || { tail -20 $(PROOF)/netlist.log; exit 1; }
-	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|; s|@SRAM_LIB@|$(SRAM_LIB_SLOW)|; s|@TOP@|che_branch|' \
-	  tools/eqcheck_job.yaml > $(PROOF)/job.yaml
-	( $(call prove,$$(realpath $(PROOF)),job.yaml) ) > $(PROOF)/proof.log 2>&1 || { tail -30 $(PROOF)/proof.log; exit 1; }
+	( $(call prove,$(PROOF),che_branch,$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)) ) > $(PROOF)/proof.log 2>&1 || \
+	  { tail -30 $(PROOF)/proof.log; exit 1; }
 	@tail -3 $(PROOF)/proof.log
 
 # SIGN-OFF, EARLY
