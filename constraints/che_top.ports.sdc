@@ -33,11 +33,12 @@ set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # RESET
+# The input delay only marks rst_n as constrained; its paths are bounded below.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
 # rst_n is asserted asynchronously and released through the two-stage synchronizer, so its paths
 # are bounded rather than timed to the clock. 8.0 ns, a fifth of the shift period, covers the
 # route to the synchronizer and, in test mode, the bypass to every reset pin, the partitions' reset
-# trees included. The input delay only marks the port as constrained.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# trees included.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 # Release is synchronized, so the raw reset has no hold requirement against clk.
 set_false_path -hold -from [get_ports rst_n]
