@@ -1,0 +1,827 @@
+module che_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import che_model_pkg::*;
+
+  typedef int lanes_t [4];
+
+  typedef struct {
+    bit          write;
+    logic [7:0]  address;
+    logic [15:0] data;
+    int          hold;                 // cycles that reg_req stays high after reg_ack is seen
+    int          not_before;           // first edge that may sample the request
+  } access_t;
+
+  // PINS
+  logic        clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [11:0] scan_in;
+  wire  [11:0] scan_out;
+  logic [23:0] fft0_data;
+  logic [23:0] fft1_data;
+  logic [23:0] fft2_data;
+  logic [23:0] fft3_data;
+  logic        fft0_valid;
+  logic        fft1_valid;
+  logic        fft2_valid;
+  logic        fft3_valid;
+  logic        fft_symbol_start;
+  logic        fft_mode;
+  wire  [55:0] cmb_data;
+  wire         cmb_valid;
+  logic        reg_req;
+  logic        reg_write;
+  logic [7:0]  reg_addr;
+  logic [15:0] reg_wdata;
+  wire         reg_ack;
+  wire  [15:0] reg_rdata;
+
+  che_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .fft0_data        (fft0_data),
+    .fft1_data        (fft1_data),
+    .fft2_data        (fft2_data),
+    .fft3_data        (fft3_data),
+    .fft0_valid       (fft0_valid),
+    .fft1_valid       (fft1_valid),
+    .fft2_valid       (fft2_valid),
+    .fft3_valid       (fft3_valid),
+    .fft_symbol_start (fft_symbol_start),
+    .fft_mode         (fft_mode),
+    .cmb_data         (cmb_data),
+    .cmb_valid        (cmb_valid),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata)
+  );
+
+  // RUN STATE
+  che_model     model;
+  che_inputs_t  drive;
+  che_outputs_t expected;
+  string        test;
+  int           seed;
+  real          period_ns;
+  realtime      edge_time;
+  int           edge_count;
+  bit           checking;
+  int           errors;
+  int           checks;
+  int           reported;
+  bit           junk;                  // random values on every pin that is not in use
+
+  // combined carriers per symbol, matched against the model
+  int      symbol_first [int];
+  int      symbol_last [int];
+  int      symbol_matched [int];
+  realtime symbol_first_time [int];
+  int      first_valid_edge;
+  int      last_valid_edge;
+
+  // CLOCK AND WATCHDOG
+  function automatic real clock_period();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) value = 10.0;
+    return value;
+  endfunction
+
+  initial begin
+    clk = 1'b0;
+    period_ns = clock_period();
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit)) limit = 150000;
+    #(limit * clock_period());
+    $display("ERROR watchdog: the run did not end within %0d cycles", limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // CHANNEL
+  real gain_i [4];
+  real gain_q [4];
+  real drift_cos [4];
+  real drift_sin [4];
+  real sigma [4];
+  real amplitude;
+  bit  wild;                           // full-scale random carriers instead of a channel
+
+  function automatic real uniform();
+    return real'($urandom) / 4294967296.0;
+  endfunction
+
+  function automatic real gauss();
+    return (uniform() + uniform() + uniform() + uniform() - 2.0) * 1.7320508;
+  endfunction
+
+  function automatic logic [11:0] quantize(real value);
+    int rounded = (value >= 0.0) ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+    return 12'(sat(rounded, 12));
+  endfunction
+
+  function automatic void set_channel(bit full_scale, real noise0, real noise1, real noise2, real noise3);
+    real angle;
+    wild = full_scale;
+    amplitude = 300.0;
+    sigma = '{noise0, noise1, noise2, noise3};
+    for (int b = 0; b < 4; b++) begin
+      angle = 6.2831853 * uniform();
+      gain_i[b] = (0.6 + 0.3 * b) * $cos(angle);
+      gain_q[b] = (0.6 + 0.3 * b) * $sin(angle);
+      angle = 0.03 * (uniform() - 0.5);
+      drift_cos[b] = $cos(angle);
+      drift_sin[b] = $sin(angle);
+    end
+  endfunction
+
+  function automatic void drift();
+    real next_i;
+    for (int b = 0; b < 4; b++) begin
+      next_i = gain_i[b] * drift_cos[b] - gain_q[b] * drift_sin[b];
+      gain_q[b] = gain_i[b] * drift_sin[b] + gain_q[b] * drift_cos[b];
+      gain_i[b] = next_i;
+    end
+  endfunction
+
+  function automatic logic [23:0] carrier(int b, int k, int phase);
+    real x_i;
+    real x_q;
+    bit pilot = (k % 3 == 0) && ((k / 3) % 4 == phase);
+    if (wild) return 24'($urandom);
+    if (pilot && k < CARRIERS_8K) begin
+      x_i = model.pilot_sign(k) ? -4.0 / 3.0 : 4.0 / 3.0;
+      x_q = 0.0;
+    end else begin
+      x_i = ($urandom % 2) ? 0.7071 : -0.7071;
+      x_q = ($urandom % 2) ? 0.7071 : -0.7071;
+    end
+    return {quantize(amplitude * (gain_i[b] * x_i - gain_q[b] * x_q) + sigma[b] * gauss()),
+            quantize(amplitude * (gain_i[b] * x_q + gain_q[b] * x_i) + sigma[b] * gauss())};
+  endfunction
+
+  // CHECKS
+  function automatic string fields(logic [55:0] value);
+    return $sformatf("num_i %0d num_q %0d den %0d rel %0d", $signed(value[55:38]), $signed(value[37:20]),
+                     value[19:6], value[5:0]);
+  endfunction
+
+  function automatic void mismatch(string field, string detail);
+    errors++;
+    if (reported < 30) begin
+      $display("MISMATCH edge %0d (%0t) %s: %s", edge_count, edge_time, field, detail);
+      reported++;
+    end
+  endfunction
+
+  function automatic void check();
+    if (!checking) return;
+    checks++;
+    if (cmb_valid !== expected.cmb_valid)
+      mismatch("cmb_valid", $sformatf("expected %b got %b (symbol %0d carrier %0d branches %b)", expected.cmb_valid,
+               cmb_valid, model.out_serial, model.out_carrier, model.out_branches));
+    else if (cmb_data !== expected.cmb_data)
+      mismatch("cmb_data", $sformatf("expected %s got %s (symbol %0d carrier %0d branches %b)",
+               fields(expected.cmb_data), fields(cmb_data), model.out_serial, model.out_carrier,
+               model.out_branches));
+    if (reg_ack !== expected.reg_ack)
+      mismatch("reg_ack", $sformatf("expected %b got %b", expected.reg_ack, reg_ack));
+    if (((reg_rdata ^ expected.reg_rdata) & expected.rdata_care) !== 16'd0)
+      mismatch("reg_rdata", $sformatf("expected %h (care %h) got %h", expected.reg_rdata, expected.rdata_care,
+               reg_rdata));
+
+    // symbol spans for the throughput figure
+    if (cmb_valid === 1'b1) begin
+      if (first_valid_edge < 0) first_valid_edge = edge_count;
+      last_valid_edge = edge_count;
+    end
+    if (expected.cmb_valid && model.out_serial > 0 && cmb_valid === 1'b1 && cmb_data === expected.cmb_data) begin
+      if (!symbol_first.exists(model.out_serial)) begin
+        symbol_first[model.out_serial] = edge_count;
+        symbol_first_time[model.out_serial] = edge_time;
+        symbol_matched[model.out_serial] = 0;
+      end
+      symbol_last[model.out_serial] = edge_count;
+      symbol_matched[model.out_serial]++;
+    end
+  endfunction
+
+  // REGISTER PROCESSOR
+  access_t accesses [$];
+  access_t current;
+  int      processor_state;            // 0 idle, 1 request, 2 hold, 3 wait for reg_ack low
+  int      hold_left;
+
+  function automatic void bus_junk();
+    if (!junk) return;
+    drive.reg_write = 1'($urandom);
+    drive.reg_addr = 8'($urandom);
+    drive.reg_wdata = 16'($urandom);
+  endfunction
+
+  function automatic void drop_request();
+    drive.reg_req = 1'b0;
+    bus_junk();
+    processor_state = 3;
+  endfunction
+
+  function automatic void processor_step();
+    case (processor_state)
+      1: begin
+        if (reg_ack === 1'b1) begin
+          if (current.hold == 0) begin
+            drop_request();
+          end else begin
+            hold_left = current.hold;
+            processor_state = 2;
+            bus_junk();
+          end
+        end
+      end
+      2: begin
+        hold_left--;
+        if (hold_left == 0) drop_request();
+      end
+      3: if (reg_ack === 1'b0) processor_state = 0;
+      default: ;
+    endcase
+    if (processor_state == 0) begin
+      if (accesses.size() > 0 && edge_count + 1 >= accesses[0].not_before && reg_ack === 1'b0) begin
+        current = accesses.pop_front();
+        drive.reg_req = 1'b1;
+        drive.reg_write = current.write;
+        drive.reg_addr = current.address;
+        drive.reg_wdata = current.data;
+        processor_state = 1;
+      end else begin
+        bus_junk();
+      end
+    end
+  endfunction
+
+  // A request lost to reset is raised again once reg_ack has been seen low.
+  function automatic void processor_reset();
+    if (processor_state == 1) accesses.push_front(current);
+    if (processor_state == 1 || processor_state == 2) drop_request();
+  endfunction
+
+  function automatic void access(bit write, logic [7:0] address, logic [15:0] data, int hold = 0,
+                                 int not_before = 0);
+    access_t item;
+    item.write = write;
+    item.address = address;
+    item.data = data;
+    item.hold = hold;
+    item.not_before = not_before;
+    accesses.push_back(item);
+  endfunction
+
+  function automatic void write_register(logic [7:0] address, logic [15:0] data, int hold = 0, int not_before = 0);
+    access(1'b1, address, data, hold, not_before);
+  endfunction
+
+  function automatic void read_register(logic [7:0] address, int hold = 0, int not_before = 0);
+    access(1'b0, address, 16'($urandom), hold, not_before);
+  endfunction
+
+  // CYCLES
+  task automatic cycle();
+    fft0_data = drive.data[0];
+    fft1_data = drive.data[1];
+    fft2_data = drive.data[2];
+    fft3_data = drive.data[3];
+    {fft3_valid, fft2_valid, fft1_valid, fft0_valid} = drive.valid;
+    fft_symbol_start = drive.symbol_start;
+    fft_mode = drive.mode;
+    rst_n = drive.rst_n;
+    reg_req = drive.reg_req;
+    reg_write = drive.reg_write;
+    reg_addr = drive.reg_addr;
+    reg_wdata = drive.reg_wdata;
+    @(posedge clk);
+    edge_count++;
+    edge_time = $realtime;
+    expected = model.step(drive);
+    @(negedge clk);
+    check();
+    processor_step();
+  endtask
+
+  function automatic void quiet_stream();
+    drive.symbol_start = 1'b0;
+    drive.valid = '0;
+    if (junk) begin
+      drive.mode = 1'($urandom);
+      for (int b = 0; b < 4; b++) drive.data[b] = 24'($urandom);
+    end
+  endfunction
+
+  task automatic idle(int cycles);
+    repeat (cycles) begin
+      quiet_stream();
+      cycle();
+    end
+  endtask
+
+  task automatic wait_registers();
+    int spent = 0;
+    while ((accesses.size() > 0 || processor_state != 0) && spent < 2000) begin
+      idle(1);
+      spent++;
+    end
+    if (spent == 2000) mismatch("reg_ack", "register processor did not finish its accesses");
+  endtask
+
+  task automatic reset_block(int low_edges);
+    drive.rst_n = 1'b0;
+    processor_reset();
+    repeat (low_edges) begin
+      cycle();
+      checking = 1'b1;
+    end
+    drive.rst_n = 1'b1;
+  endtask
+
+  function automatic lanes_t lanes(int value);
+    return '{value, value, value, value};
+  endfunction
+
+  function automatic int carriers_of(bit mode);
+    return mode ? CARRIERS_8K : CARRIERS_2K;
+  endfunction
+
+  // One symbol of the given length in cycles. Branch b is valid from carrier start[b] up to stop[b].
+  task automatic symbol(bit mode, int cycles, lanes_t start, lanes_t stop);
+    int phase = model.next_phase();
+    for (int k = 0; k < cycles; k++) begin
+      quiet_stream();
+      drive.symbol_start = (k == 0);
+      if (k == 0) drive.mode = mode;
+      for (int b = 0; b < 4; b++) begin
+        drive.valid[b] = (k >= start[b]) && (k < stop[b]);
+        if (drive.valid[b]) drive.data[b] = carrier(b, k, phase);
+      end
+      cycle();
+      if (k == 0) phase = model.last_phase;
+    end
+    drift();
+  endtask
+
+  task automatic full(bit mode);
+    symbol(mode, carriers_of(mode), lanes(0), lanes(carriers_of(mode)));
+  endtask
+
+  // All branches valid for length carriers, then low up to the end of the cycles.
+  task automatic cut(bit mode, int length, int cycles);
+    symbol(mode, cycles, lanes(0), lanes(length));
+  endtask
+
+  // Carriers k0 onward of the current symbol, with no symbol start.
+  task automatic carriers(int k0, int count, logic [3:0] valid);
+    for (int k = k0; k < k0 + count; k++) begin
+      quiet_stream();
+      drive.valid = valid;
+      for (int b = 0; b < 4; b++) drive.data[b] = carrier(b, k, model.last_phase);
+      cycle();
+    end
+  endtask
+
+  task automatic idle_until(int sample_edge);
+    while (edge_count + 1 < sample_edge) idle(1);
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    int span;
+    int longest = 0;
+    realtime load_start;
+    realtime load_end;
+    realtime idle_start;
+    set_channel(0, 4.0, 25.0, 80.0, 220.0);
+    for (int s = 0; s < 5; s++) begin
+      full(1);
+      if (s == 4) load_end = edge_time;
+    end
+    idle(100);
+    idle_start = edge_time;
+    idle(2000);
+    for (int serial = 1; serial <= 5; serial++) begin
+      if (!symbol_first.exists(serial)) begin
+        mismatch("symbol_cycles", $sformatf("no combined carrier of symbol %0d matched", serial));
+      end else begin
+        span = symbol_last[serial] - symbol_first[serial] + 1;
+        if (symbol_matched[serial] != CARRIERS_8K)
+          mismatch("symbol_cycles", $sformatf("symbol %0d gave %0d matching carriers in %0d cycles", serial,
+                   symbol_matched[serial], span));
+        if (span > longest) longest = span;
+      end
+    end
+    load_start = symbol_first.exists(4) ? symbol_first_time[4] : 0;
+    $display("FIGURE symbol_cycles %0d", longest);
+    $display("FIGURE load_start_ns %0d", $rtoi(load_start));
+    $display("FIGURE load_end_ns %0d", $rtoi(load_end));
+    $display("FIGURE idle_start_ns %0d", $rtoi(idle_start));
+    $display("FIGURE idle_end_ns %0d", $rtoi(edge_time));
+  endtask
+
+  task automatic run_latency();
+    int sample_edge;
+    int first_latency [5];
+    int last_latency [5];
+    int longest = 0;
+    set_channel(0, 4.0, 25.0, 80.0, 220.0);
+    for (int b = 0; b < 5; b++) begin
+      lanes_t stop = lanes(0);
+      if (b < 4) stop[b] = 40;
+      else stop = lanes(40);
+      first_valid_edge = -1;
+      last_valid_edge = -1;
+      sample_edge = edge_count + 1;
+      symbol(0, 40, lanes(0), stop);
+      idle(40);
+      first_latency[b] = first_valid_edge + 1 - sample_edge;
+      last_latency[b] = last_valid_edge + 1 - (sample_edge + 39);
+      $display("latency %s: first carrier %0d cycles, last carrier %0d cycles",
+               (b < 4) ? $sformatf("branch %0d", b) : "all branches", first_latency[b], last_latency[b]);
+      if (first_valid_edge < 0 || first_latency[b] != 25 || last_latency[b] != 25)
+        mismatch("latency", $sformatf("branch set %0d: %0d and %0d cycles, 25 specified", b, first_latency[b],
+                 last_latency[b]));
+      if (first_latency[b] > longest) longest = first_latency[b];
+      if (last_latency[b] > longest) longest = last_latency[b];
+    end
+    $display("FIGURE latency_cycles %0d", longest);
+  endtask
+
+  task automatic run_gaps();
+    int gaps [6] = '{0, 1, 2, 17, 150, 5};
+    set_channel(0, 4.0, 25.0, 80.0, 220.0);
+    junk = 1'b1;
+    for (int s = 0; s < 6; s++) begin
+      if (s == 2) write_register(ADDR_CONFIG, 16'h0010);
+      if (s == 4) write_register(ADDR_CONFIG, 16'hFFC7);
+      full(0);
+      idle(gaps[s]);
+    end
+  endtask
+
+  task automatic run_mode();
+    set_channel(0, 10.0, 40.0, 3.0, 120.0);
+    junk = 1'b1;
+    write_register(ADDR_CONFIG, 16'h0004);
+    for (int s = 0; s < 4; s++) full(0);
+    write_register(ADDR_COMMAND, 16'h0001, 3, edge_count + 3000);
+    full(1);
+    read_register(ADDR_SYMBOL, 0, edge_count + 20);
+    for (int s = 0; s < 3; s++) full(0);
+    cut(1, 40, 40);
+    cut(0, 30, 30);
+  endtask
+
+  task automatic run_restart();
+    set_channel(0, 6.0, 30.0, 90.0, 200.0);
+    write_register(ADDR_PILOT_PHASE, 16'h0001);
+    for (int s = 0; s < 5; s++) begin
+      if (s == 4) begin
+        write_register(ADDR_COMMAND, 16'h0001, 0, edge_count + 800);
+        read_register(ADDR_COMMAND);
+        read_register(ADDR_SYMBOL);
+      end
+      full(0);
+    end
+    read_register(ADDR_COMMAND, 0, edge_count + 10);
+    full(0);
+    full(0);
+    full(0);
+    write_register(ADDR_PILOT_PHASE, 16'h0002, 0, edge_count + 500);
+    write_register(ADDR_COMMAND, 16'h0002);
+    read_register(ADDR_COMMAND);
+    full(0);
+    read_register(ADDR_SYMBOL, 0, edge_count + 10);
+    write_register(ADDR_PILOT_PHASE, 16'h0003, 0, edge_count + 30);
+    write_register(ADDR_COMMAND, 16'h0003);
+    write_register(ADDR_COMMAND, 16'h0000);
+    read_register(ADDR_COMMAND);
+    cut(0, 120, 120);
+    read_register(ADDR_SYMBOL, 0, edge_count + 10);
+    cut(0, 60, 60);
+  endtask
+
+  task automatic run_early();
+    set_channel(0, 5.0, 35.0, 70.0, 160.0);
+    write_register(ADDR_COMMAND, 16'h0002);
+    wait_registers();
+
+    // phase 0 at m = 4, cut while noise writes are still in flight; m >= 3 shows the edge sets at the cut
+    for (int s = 0; s < 4; s++) full(0);
+    symbol(0, 13, lanes(0), '{1, 5, 9, 13});
+
+    // every cut length, next symbol at once
+    for (int length = 1; length <= 24; length++) cut(0, length, length);
+    junk = 1'b1;
+    set_channel(1, 0.0, 0.0, 0.0, 0.0);
+    for (int length = 1; length <= 24; length++) begin
+      lanes_t stop;
+      for (int b = 0; b < 4; b++) stop[b] = (length > b) ? length - b : 1;
+      symbol(0, length, lanes(0), stop);
+    end
+
+    // one-carrier bursts, back to back and with a gap
+    for (int s = 0; s < 40; s++) cut(0, 1, 1);
+    for (int s = 0; s < 20; s++) cut(0, 1, 2);
+    for (int s = 0; s < 10; s++) symbol(1, 1, lanes(0), '{1, 0, 1, 0});
+
+    // recovery, then more cut lengths at m = 3
+    junk = 1'b0;
+    set_channel(0, 5.0, 35.0, 70.0, 160.0);
+    for (int s = 0; s < 3; s++) full(0);
+    symbol(0, 24, lanes(0), '{3, 7, 17, 24});
+    cut(0, 2, 2);
+  endtask
+
+  task automatic run_branch_late();
+    set_channel(0, 8.0, 20.0, 60.0, 180.0);
+    cut(0, 100, 150);
+    for (int s = 0; s < 4; s++) full(0);
+    cut(0, 600, 650);
+    symbol(0, CARRIERS_2K, '{0, 0, 0, 7}, lanes(CARRIERS_2K));
+    for (int s = 0; s < 3; s++) full(0);
+  endtask
+
+  task automatic run_outside();
+    lanes_t start;
+    lanes_t stop;
+    set_channel(0, 8.0, 20.0, 60.0, 180.0);
+    junk = 1'b1;
+
+    // valid before the first symbol start
+    for (int k = 0; k < 20; k++) begin
+      quiet_stream();
+      drive.valid = 4'b0101;
+      cycle();
+    end
+    idle(40);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 16'h0001);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 16'hFFFF);
+    read_register(ADDR_STATUS);
+    wait_registers();
+
+    // valid after a complete burst
+    start = lanes(0);
+    stop = '{CARRIERS_2K, CARRIERS_2K + 30, CARRIERS_2K, CARRIERS_2K};
+    symbol(0, CARRIERS_2K + 30, start, stop);
+    idle(50);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 16'h0002);
+    read_register(ADDR_STATUS);
+    wait_registers();
+
+    // early end then valid again, and a branch without a burst
+    start = '{0, 0, 0, 10};
+    stop = '{500, CARRIERS_2K, CARRIERS_2K, 1000};
+    symbol(0, 500, start, stop);
+    quiet_stream();
+    drive.valid = 4'b1110;
+    for (int k = 0; k < 3; k++) drive.data[k + 1] = 24'($urandom);
+    for (int k = 500; k < 510; k++) begin
+      drive.valid = 4'b1110;
+      cycle();
+    end
+    read_register(ADDR_STATUS);
+    for (int k = 510; k < CARRIERS_2K; k++) begin
+      quiet_stream();
+      drive.valid = {k < 1000, 3'b111};
+      for (int b = 0; b < 4; b++) drive.data[b] = carrier(b, k, model.last_phase);
+      if (k > 800) drive.valid[0] = 1'b0;
+      cycle();
+    end
+    idle(60);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 16'h0100);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 16'h00F0);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 16'h000F);
+    read_register(ADDR_STATUS);
+    wait_registers();
+
+    // recovery, with a clear and reads while flags are in flight
+    write_register(ADDR_STATUS, 16'h01FF, 0, edge_count + 40);
+    read_register(ADDR_STATUS, 2);
+    full(0);
+    idle(60);
+    read_register(ADDR_STATUS);
+    wait_registers();
+  endtask
+
+  task automatic run_registers();
+    int start_edge;
+    junk = 1'b1;
+    set_channel(0, 8.0, 20.0, 60.0, 180.0);
+
+    // every address, reads and writes
+    for (int address = 0; address < 8; address++) read_register(8'(address));
+    read_register(8'h80);
+    read_register(8'hFF);
+    for (int i = 0; i < 6; i++) read_register(8'($urandom));
+    write_register(ADDR_CONFIG, 16'hFFFF);
+    write_register(ADDR_PILOT_PHASE, 16'hFFFF);
+    write_register(ADDR_ID, 16'h0000);
+    write_register(ADDR_SYMBOL, 16'hFFFF);
+    write_register(8'h06, 16'hFFFF);
+    write_register(8'hFF, 16'hFFFF);
+    for (int address = 0; address < 8; address++) read_register(8'(address), address);
+    write_register(ADDR_CONFIG, 16'h5A5A, 60);
+    read_register(ADDR_CONFIG, 45);
+    write_register(ADDR_PILOT_PHASE, 16'h0002, 1);
+    write_register(ADDR_COMMAND, 16'h0002);
+    read_register(ADDR_COMMAND);
+    write_register(ADDR_COMMAND, 16'h0000);
+    read_register(ADDR_COMMAND);
+    write_register(ADDR_STATUS, 16'hFFFF);
+    read_register(ADDR_STATUS);
+    wait_registers();
+
+    // requests held across a symbol start get exactly one access
+    start_edge = edge_count + 40;
+    write_register(ADDR_COMMAND, 16'h0001, 80, start_edge - 20);
+    read_register(ADDR_COMMAND);
+    idle_until(start_edge);
+    cut(0, 10, 30);
+    wait_registers();
+    start_edge = edge_count + 40;
+    read_register(ADDR_SYMBOL, 80, start_edge - 20);
+    idle_until(start_edge);
+    cut(1, 10, 30);
+    wait_registers();
+
+    // pilot-phase load, SYMBOL and COMMAND around the symbol start
+    write_register(ADDR_PILOT_PHASE, 16'h0001);
+    wait_registers();
+    start_edge = edge_count + 40;
+    write_register(ADDR_COMMAND, 16'h0002, 0, start_edge - 1);
+    idle_until(start_edge);
+    cut(0, 100, 120);
+    write_register(ADDR_PILOT_PHASE, 16'h0003);
+    read_register(ADDR_SYMBOL);
+    wait_registers();
+    start_edge = edge_count + 40;
+    write_register(ADDR_COMMAND, 16'h0002, 0, start_edge);
+    idle_until(start_edge);
+    cut(0, 100, 120);
+    read_register(ADDR_SYMBOL);
+    cut(0, 100, 120);
+    wait_registers();
+    start_edge = edge_count + 40;
+    read_register(ADDR_SYMBOL, 0, start_edge);
+    idle_until(start_edge);
+    cut(1, 10, 10);
+    cut(0, 10, 30);
+    wait_registers();
+    start_edge = edge_count + 40;
+    read_register(ADDR_SYMBOL, 0, start_edge + 1);
+    idle_until(start_edge);
+    cut(1, 10, 30);
+    wait_registers();
+    start_edge = edge_count + 40;
+    write_register(ADDR_COMMAND, 16'h0001);
+    read_register(ADDR_COMMAND, 0, start_edge + 1);
+    read_register(ADDR_COMMAND);
+    idle_until(start_edge);
+    cut(0, 10, 30);
+    wait_registers();
+
+    // settings need m >= 3 to reach the combined carrier
+    write_register(ADDR_CONFIG, 16'h0001);
+    for (int s = 0; s < 3; s++) full(0);
+    write_register(ADDR_CONFIG, 16'h0016, 0, edge_count + 900);
+    full(0);
+
+    // acknowledged at the edge that samples a symbol start, and at the edge after one
+    start_edge = edge_count + 1 + CARRIERS_2K;
+    write_register(ADDR_CONFIG, 16'h0000, 0, start_edge - 1);
+    write_register(ADDR_CONFIG, 16'h002D, 0, start_edge + CARRIERS_2K);
+    write_register(ADDR_COMMAND, 16'h0001, 0, start_edge + 2 * CARRIERS_2K);
+    read_register(ADDR_COMMAND);
+    for (int s = 0; s < 4; s++) full(0);
+    read_register(ADDR_COMMAND, 0, edge_count + 10);
+    cut(0, 300, 300);
+  endtask
+
+  task automatic run_reset();
+    set_channel(0, 8.0, 20.0, 60.0, 180.0);
+    write_register(ADDR_CONFIG, 16'h0015);
+    full(0);
+
+    // minimum reset in mid-burst with a write in flight, the stream running on
+    write_register(ADDR_PILOT_PHASE, 16'h0003, 30, edge_count + 690);
+    symbol(0, 700, lanes(0), lanes(CARRIERS_2K));
+    reset_block(2);
+    carriers(700, 60, 4'b1111);
+    wait_registers();
+    full(0);
+
+    // a symbol start, carriers and a request at both ignored edges and at the first edge taken
+    symbol(0, 400, lanes(0), lanes(CARRIERS_2K));
+    read_register(ADDR_CONFIG, 4, edge_count + 3);
+    write_register(ADDR_CONFIG, 16'h0003);
+    reset_block(2);
+    for (int k = 0; k < 3; k++) begin
+      quiet_stream();
+      drive.symbol_start = 1'b1;
+      drive.mode = 1'b0;
+      drive.valid = 4'b1111;
+      for (int b = 0; b < 4; b++) drive.data[b] = carrier(b, 0, 0);
+      cycle();
+    end
+    carriers(1, 200, 4'b1111);
+    wait_registers();
+
+    // a long reset while a read is held, then a request at the first edge taken
+    read_register(ADDR_ID, 40);
+    idle(10);
+    reset_block(10);
+    read_register(ADDR_CONFIG, 0, edge_count + 3);
+    idle(2);
+    quiet_stream();
+    drive.symbol_start = 1'b1;
+    drive.mode = 1'b0;
+    drive.valid = 4'b0011;
+    for (int b = 0; b < 4; b++) drive.data[b] = carrier(b, 0, 0);
+    cycle();
+    carriers(1, 100, 4'b0011);
+    wait_registers();
+    for (int s = 0; s < 4; s++) full(0);
+  endtask
+
+  task automatic run_noise();
+    set_channel(0, 3.0, 25.0, 80.0, 220.0);
+    write_register(ADDR_CONFIG, 16'h003B);
+    for (int s = 0; s < 13; s++) begin
+      if (s == 10) write_register(ADDR_CONFIG, 16'h0003, 0, edge_count + 700);
+      if (s == 11) write_register(ADDR_CONFIG, 16'h0018, 0, edge_count + 700);
+      read_register(ADDR_STATUS, s, edge_count + 100);
+      read_register(ADDR_SYMBOL, 0, edge_count + 200);
+      full(0);
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    model = new();
+    drive = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    checking = 1'b0;
+    junk = 1'b0;
+    first_valid_edge = -1;
+    last_valid_edge = -1;
+    $display("test %s seed %0d period %0.3f ns", test, seed, clock_period());
+
+    reset_block(3);
+    idle(3);
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "gaps": run_gaps();
+      "mode": run_mode();
+      "restart": run_restart();
+      "early": run_early();
+      "late": run_branch_late();
+      "outside": run_outside();
+      "registers": run_registers();
+      "reset": run_reset();
+      "noise": run_noise();
+      default: mismatch("test", $sformatf("unknown test %s", test));
+    endcase
+    wait_registers();
+    idle(40);
+
+    if (model.faults() != 0)
+      mismatch("model", $sformatf("%0d uses of a field that the validity rule excludes", model.faults()));
+    $display("%0d edges, %0d checked, %0d mismatches", edge_count, checks, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

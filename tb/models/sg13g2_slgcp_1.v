@@ -1,0 +1,17 @@
+// Behavioural clock gate for simulation: the enable latch is open while CLK is low.
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latched;
+
+  always @(*) begin
+    if (!CLK) enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
