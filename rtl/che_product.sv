@@ -27,11 +27,27 @@ module che_product (
   assign estimate_i = branch_data[23:14];
   assign estimate_q = branch_data[13:4];
 
-  // MULTIPLY
-  logic signed [21:0] product_ii;
-  logic signed [21:0] product_qq;
-  logic signed [21:0] product_iq;
-  logic signed [21:0] product_qi;
+  // PARTIAL PRODUCTS
+  // Each product is split at bit 6 of the received value and added up in the next cycle, so that
+  // the wire from the partition pin and the multiplier fit one cycle at the slow corner.
+  logic signed [6:0]  data_i_low;
+  logic signed [6:0]  data_q_low;
+  logic signed [5:0]  data_i_high;
+  logic signed [5:0]  data_q_high;
+
+  assign data_i_low = {1'b0, data_i[5:0]};
+  assign data_q_low = {1'b0, data_q[5:0]};
+  assign data_i_high = data_i[11:6];
+  assign data_q_high = data_q[11:6];
+
+  logic signed [16:0] low_ii;
+  logic signed [16:0] low_qq;
+  logic signed [16:0] low_iq;
+  logic signed [16:0] low_qi;
+  logic signed [15:0] high_ii;
+  logic signed [15:0] high_qq;
+  logic signed [15:0] high_iq;
+  logic signed [15:0] high_qi;
   logic [18:0]        square_i;
   logic [18:0]        square_q;
   logic               first_valid;
@@ -39,19 +55,27 @@ module che_product (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_ii <= '0;
-      product_qq <= '0;
-      product_iq <= '0;
-      product_qi <= '0;
+      low_ii <= '0;
+      low_qq <= '0;
+      low_iq <= '0;
+      low_qi <= '0;
+      high_ii <= '0;
+      high_qq <= '0;
+      high_iq <= '0;
+      high_qi <= '0;
       square_i <= '0;
       square_q <= '0;
       first_valid <= 1'b0;
       first_shift <= ZERO_WEIGHT;
     end else begin
-      product_ii <= estimate_i * data_i;
-      product_qq <= estimate_q * data_q;
-      product_iq <= estimate_i * data_q;
-      product_qi <= estimate_q * data_i;
+      low_ii <= estimate_i * data_i_low;
+      low_qq <= estimate_q * data_q_low;
+      low_iq <= estimate_i * data_q_low;
+      low_qi <= estimate_q * data_i_low;
+      high_ii <= estimate_i * data_i_high;
+      high_qq <= estimate_q * data_q_high;
+      high_iq <= estimate_i * data_q_high;
+      high_qi <= estimate_q * data_i_high;
       square_i <= estimate_i * estimate_i;
       square_q <= estimate_q * estimate_q;
       first_valid <= branch_valid;
@@ -65,8 +89,8 @@ module che_product (
   logic [19:0]        sum_power;
   logic               contributes;
 
-  assign sum_i = 23'(product_ii) + 23'(product_qq);
-  assign sum_q = 23'(product_iq) - 23'(product_qi);
+  assign sum_i = (23'(high_ii) <<< 6) + 23'(low_ii) + (23'(high_qq) <<< 6) + 23'(low_qq);
+  assign sum_q = (23'(high_iq) <<< 6) + 23'(low_iq) - (23'(high_qi) <<< 6) - 23'(low_qi);
   assign sum_power = 20'(square_i) + 20'(square_q);
   assign contributes = first_valid & (first_shift != ZERO_WEIGHT);
 
