@@ -17,8 +17,39 @@ sdc = ["constraints/che_branch.shift.sdc", "constraints/che_branch.ports.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# The grid uses the kit's TopVia1 array rule, which only the kit's own technology LEF has.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"]
+
+# Port budgets of the partition, derived from the strip's segments (doc/integration.rst)
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 7.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the two chains are added by the layout flow after synthesis"

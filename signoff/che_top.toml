@@ -23,9 +23,57 @@ lef = "build/che_branch/views/che_branch.lef"
 gds = "build/che_branch/final.gds"
 lib = { slow = "build/che_branch/views/che_branch_slow.lib", typical = "build/che_branch/views/che_branch_typ.lib", fast = "build/che_branch/views/che_branch_fast.lib" }
 
+# The grid uses the kit's TopVia1 array rule, which only the kit's own technology LEF has.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"]
+
+# Ports that the specification gives no budget: clock, reset and test
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The functional budgets apply in the shift mode too
+[[timing.port]]
+name = "fft*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cmb*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the top's chains 8 to 11 are added by the layout flow after synthesis"
 
