@@ -119,7 +119,7 @@ module che_tb;
   real drift_sin [4];
   real sigma [4];
   real amplitude;
-  bit  wild;                           // full-scale random carriers instead of a channel
+  bit  [3:0] wild;                    // full-scale random carriers instead of a channel
 
   function automatic real uniform();
     return real'($urandom) / 4294967296.0;
@@ -134,7 +134,7 @@ module che_tb;
     return 12'(sat(rounded, 12));
   endfunction
 
-  function automatic void set_channel(bit full_scale, real noise0, real noise1, real noise2, real noise3);
+  function automatic void set_channel(bit [3:0] full_scale, real noise0, real noise1, real noise2, real noise3);
     real angle;
     wild = full_scale;
     amplitude = 300.0;
@@ -162,7 +162,7 @@ module che_tb;
     real x_i;
     real x_q;
     bit pilot = (k % 3 == 0) && ((k / 3) % 4 == phase);
-    if (wild) return 24'($urandom);
+    if (wild[b]) return 24'($urandom);
     if (pilot && k < CARRIERS_8K) begin
       x_i = model.pilot_sign(k) ? -4.0 / 3.0 : 4.0 / 3.0;
       x_q = 0.0;
@@ -532,7 +532,7 @@ module che_tb;
     // every cut length, next symbol at once
     for (int length = 1; length <= 24; length++) cut(0, length, length);
     junk = 1'b1;
-    set_channel(1, 0.0, 0.0, 0.0, 0.0);
+    set_channel(4'b1111, 0.0, 0.0, 0.0, 0.0);
     for (int length = 1; length <= 24; length++) begin
       lanes_t stop;
       for (int b = 0; b < 4; b++) stop[b] = (length > b) ? length - b : 1;
@@ -769,12 +769,14 @@ module che_tb;
     for (int s = 0; s < 4; s++) full(0);
   endtask
 
+  // Branch 3 is full-scale noise, and the linear filter from m = 8 on extrapolates it past the 10-bit range.
   task automatic run_noise();
-    set_channel(0, 3.0, 25.0, 80.0, 220.0);
+    set_channel(4'b1000, 3.0, 25.0, 80.0, 0.0);
     write_register(ADDR_CONFIG, 16'h003B);
     for (int s = 0; s < 13; s++) begin
-      if (s == 10) write_register(ADDR_CONFIG, 16'h0003, 0, edge_count + 700);
-      if (s == 11) write_register(ADDR_CONFIG, 16'h0018, 0, edge_count + 700);
+      if (s == 7) write_register(ADDR_CONFIG, 16'h003E, 0, edge_count + 700);
+      if (s == 10) write_register(ADDR_CONFIG, 16'h0006, 0, edge_count + 700);
+      if (s == 11) write_register(ADDR_CONFIG, 16'h0019, 0, edge_count + 700);
       read_register(ADDR_STATUS, s, edge_count + 100);
       read_register(ADDR_SYMBOL, 0, edge_count + 200);
       full(0);
