@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 BUILD ?= build
-FREQ_TAPS ?= 4
+FREQ_TAPS ?= 5
 
 # KIT
 KIT ?= $(PDK_ROOT)/ihp-sg13g2

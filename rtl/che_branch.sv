@@ -1,6 +1,6 @@
 // One antenna branch: pilot extraction, time and frequency filtering, noise and weight.
 module che_branch #(
-  parameter int FREQ_TAPS = 4
+  parameter int FREQ_TAPS = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Polyphase interpolation of the channel estimate across frequency.
 module che_freq_interp #(
-  parameter int FREQ_TAPS = 4
+  parameter int FREQ_TAPS = 5
 ) (
   input  logic              clk,
   input  logic              rst_n,
