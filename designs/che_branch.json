@@ -47,7 +47,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=gaps",
+      "+test=mode",
+      "+test=restart",
+      "+test=early",
+      "+test=late",
+      "+test=outside",
+      "+test=registers",
+      "+test=reset",
+      "+test=noise"
     ],
     "instance": "dut.u_branch0"
   },

@@ -1,7 +1,7 @@
 package che_model_pkg;
 
   // SIZES
-  localparam int FREQ_TAPS = 4;
+  localparam int FREQ_TAPS = 5;
   localparam int CARRIERS_2K = 1705;
   localparam int CARRIERS_8K = 6817;
   localparam int POSITIONS = 2273;
