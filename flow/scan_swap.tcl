@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
   }
   set twin [$db findMaster [dict get $scan_twins $name]]
   set inst_name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -42,6 +43,10 @@ foreach inst [$block getInsts] {
     [$inst findITerm $pin] connect $net
   }
   [$inst findITerm SCE] connect $scan_enable
+  # The twin is a new instance, so it joins the placement region of the flip-flop it replaces.
+  if {$group ne "NULL"} {
+    $group addInst $inst
+  }
   incr swapped
 }
 foreach pattern $scan_exclude {

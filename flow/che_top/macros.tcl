@@ -44,10 +44,15 @@ proc members {patterns} {
   }
 }
 
+# Flip-flops count as their scan twins, which replace them before placement.
 proc members_area {insts} {
+  global scan_twins scan_exclude
   set area 0.0
   foreach inst $insts {
     set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]] && ![matches_any $scan_exclude [$inst getName]]} {
+      set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    }
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
   return $area
