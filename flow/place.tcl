@@ -6,7 +6,8 @@ global_placement -incremental -timing_driven -density $place_density
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement

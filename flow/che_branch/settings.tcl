@@ -34,6 +34,7 @@ set scan_chains 2
 
 # PLACEMENT
 set place_density 0.60
+set max_wire_length 0                 ;# no limit
 set scan_exclude {}
 set scan_first_port 0
 set scan_column_width 40.0
