@@ -38,7 +38,7 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 7.0]
+output_ns = [0.0, 6.5]
 load_ff = 20
 
 [[timing.port]]
