@@ -365,6 +365,8 @@ module che_tb;
   endfunction
 
   // One symbol of the given length in cycles. Branch b is valid from carrier start[b] up to stop[b].
+  // Several runs end with one branch alone for 100 carriers at m >= 3: the clock gates must stay open
+  // on that branch's valid alone, which a symbol with m <= 2 cannot show because its output is zero.
   task automatic symbol(bit mode, int cycles, lanes_t start, lanes_t stop);
     int phase = model.next_phase();
     for (int k = 0; k < cycles; k++) begin
@@ -466,16 +468,19 @@ module che_tb;
     $display("FIGURE latency_cycles %0d", longest);
   endtask
 
+  // Every gap from 0 to 8 cycles meets the bank rotation at a different point. A gap of 4 after
+  // symbols of phase 0 and 3 makes a noise write wait behind the first reads.
   task automatic run_gaps();
-    int gaps [6] = '{0, 1, 2, 17, 150, 5};
+    int gaps [10] = '{1, 2, 3, 5, 4, 0, 6, 4, 7, 8};
     set_channel(0, 4.0, 25.0, 80.0, 220.0);
     junk = 1'b1;
-    for (int s = 0; s < 6; s++) begin
+    for (int s = 0; s < 10; s++) begin
       if (s == 2) write_register(ADDR_CONFIG, 16'h0010);
-      if (s == 4) write_register(ADDR_CONFIG, 16'hFFC7);
+      if (s == 5) write_register(ADDR_CONFIG, 16'hFFC7);
       full(0);
       idle(gaps[s]);
     end
+    symbol(0, 100, lanes(0), '{1, 100, 1, 1});
   endtask
 
   task automatic run_mode();
@@ -548,7 +553,7 @@ module che_tb;
     junk = 1'b0;
     set_channel(0, 5.0, 35.0, 70.0, 160.0);
     for (int s = 0; s < 3; s++) full(0);
-    symbol(0, 24, lanes(0), '{3, 7, 17, 24});
+    symbol(0, 100, lanes(0), '{3, 7, 17, 100});
     cut(0, 2, 2);
   endtask
 
@@ -559,6 +564,7 @@ module che_tb;
     cut(0, 600, 650);
     symbol(0, CARRIERS_2K, '{0, 0, 0, 7}, lanes(CARRIERS_2K));
     for (int s = 0; s < 3; s++) full(0);
+    symbol(0, 100, lanes(0), '{1, 1, 100, 1});
   endtask
 
   task automatic run_outside();
@@ -771,7 +777,7 @@ module che_tb;
 
   // Branch 3 is full-scale noise, and the linear filter from m = 8 on extrapolates it past the 10-bit range.
   task automatic run_noise();
-    set_channel(4'b1000, 3.0, 25.0, 80.0, 0.0);
+    set_channel(4'b1000, 15.0, 40.0, 70.0, 0.0);
     write_register(ADDR_CONFIG, 16'h003B);
     for (int s = 0; s < 13; s++) begin
       if (s == 7) write_register(ADDR_CONFIG, 16'h003E, 0, edge_count + 700);
@@ -781,6 +787,7 @@ module che_tb;
       read_register(ADDR_SYMBOL, 0, edge_count + 200);
       full(0);
     end
+    symbol(0, 100, lanes(0), '{100, 1, 1, 1});
   endtask
 
   // MAIN
