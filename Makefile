@@ -28,7 +28,7 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 FLOW_COMMON = flow/common.tcl
 
 .PHONY: all synth-branch place-branch views-branch synth-top place-top ci-flow prove-branch \
-  check-floorplan early-branch early-top clean-branch clean-top FORCE
+  strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: place-top
@@ -130,6 +130,31 @@ $(eval $(call layout_stage,$(T),che_top,place,scan_stitch))
 place-branch: $(B)/place.odb
 place-top: $(T)/place.odb
 
+# STRIP QUARTERS
+# Utilization and global-route overflow of each quarter of the top's strip, with a map.
+strip-top: $(T)/place.odb
+	$(ENV_che_top) $(call layout,scripts/strip_quarters.tcl,$(T)/logs/strip_quarters.log) || \
+	  { tail -20 $(T)/logs/strip_quarters.log; exit 1; }
+	@sed -n '/^quarter /,$$p' $(T)/logs/strip_quarters.log
+
+# PICTURES
+# A small picture of each placed level, drawn from its DEF and cut down to 32 colours.
+OPENROAD ?= openroad
+IMAGE_WIDTH ?= 800
+IMAGES = doc/images/che_branch_placed.png doc/images/che_top_placed.png
+images: $(IMAGES)
+doc/images/che_branch_placed.png: $(B)/place.odb
+doc/images/che_top_placed.png: $(T)/place.odb
+doc/images/%_placed.png:
+	@mkdir -p $(@D) $(BUILD)/images
+	IMAGE_DEF=$(DIR_$*)/place.def IMAGE_LEFS='$(TECH_LEF) $(CELL_LEF) $(LEFS_$*)' IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  IMAGE_PNG=$(BUILD)/images/$*_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(BUILD)/images/$*.log 2>&1 || \
+	  { tail -20 $(BUILD)/images/$*.log; exit 1; }
+	convert $(BUILD)/images/$*_placed.png -colors 32 PNG8:$@
+LEFS_che_branch = $(SRAM_LEF)
+LEFS_che_top = $(B)/views/che_branch.lef
+
 # PARTITION VIEWS
 # One session for each corner, since a session with several corners writes the slow
 # clock-to-output into every view.
@@ -157,6 +182,13 @@ check-floorplan: $(DIR_$(LEVEL))/$(STAGE).odb
 	  $(call layout,scripts/check_floorplan.tcl,$(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log) || \
 	  { grep -E '^(PASS|FAIL|FLOW|Error)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log
+
+# Timing, size and utilization of one saved stage, for the table in runs/.
+figures: $(DIR_$(LEVEL))/$(STAGE).odb
+	$(ENV_$(LEVEL)) FLOW_CHECK_STAGE=$(STAGE) \
+	  $(call layout,scripts/stage_figures.tcl,$(DIR_$(LEVEL))/logs/figures_$(STAGE).log) || \
+	  { tail -20 $(DIR_$(LEVEL))/logs/figures_$(STAGE).log; exit 1; }
+	@grep '^FIGURES' $(DIR_$(LEVEL))/logs/figures_$(STAGE).log
 
 # Equivalence of the stitched netlist with the RTL, in functional mode, with the synthesis stages
 # as hints.

@@ -28,6 +28,7 @@ set top1_pitch 75.6
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # SCAN
 set scan_chains 2

@@ -7,6 +7,9 @@ set partition_halo 10.0               ;# rows stop short of each partition
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
+# Metal3 and Metal5 are the only horizontal signal layers along the strip, so Metal3 keeps most of
+# its tracks for the buses.
+set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # SCAN
 set scan_chains 4
