@@ -136,6 +136,13 @@ strip-top: $(T)/place.odb
 	$(ENV_che_top) $(call layout,scripts/strip_quarters.tcl,$(T)/logs/strip_quarters.log) || \
 	  { tail -20 $(T)/logs/strip_quarters.log; exit 1; }
 	@sed -n '/^quarter /,$$p' $(T)/logs/strip_quarters.log
+	@# The report counts each overflowing gcell once, the router each layer, so the two totals differ
+	@# but must both be zero or both not.
+	@router=$$(awk '/^Total /{total = $$NF} END {print total}' $(T)/logs/strip_quarters.log); \
+	  table=$$(sed -n 's/^overflow: \([0-9]*\) tracks.*/\1/p' $(T)/logs/strip_quarters.log); \
+	  echo "router's total overflow: $$router tracks"; \
+	  test -n "$$router" && test -n "$$table" && test $$(( router > 0 )) = $$(( table > 0 )) || \
+	  { echo "strip-top: the router counted '$$router' tracks of overflow, the report '$$table'"; exit 1; }
 
 # PICTURES
 # A small picture of each placed level, drawn from its DEF and cut down to 32 colours.

@@ -68,7 +68,10 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set report $build/reports/congestion_[file rootname [file tail $database]].rpt
-global_route -allow_congestion -congestion_report_file $report
+file delete $report
+global_route -allow_congestion -verbose -congestion_report_file $report
+
+# The router writes no report where nothing overflows; the Makefile holds the counts to its own.
 
 set map_columns 40
 set map_rows 6
@@ -84,7 +87,7 @@ set total_edges 0
 set total_overflow 0
 set worst_usage 0.0
 set worst_place ""
-set file [open $report]
+set file [open [expr {[file exists $report] ? $report : "/dev/null"}]]
 set capacity ""
 while {[gets $file line] >= 0} {
   if {[regexp {capacity:(-?[0-9]+) usage:(-?[0-9]+)} $line -> capacity usage]} continue
