@@ -21,13 +21,13 @@ set_input_delay {*}$outside -max 1.5 $input_bus
 set_input_delay {*}$outside -min 0.0 $input_bus
 
 # OUTPUT BUS TO THE STRIP
-# The first register of the product stage sits in the strip right above the pins and takes a
-# half-width partial product of the bus. Slow corner, placed top held to the path: pin to register
-# input 5.68 ns at worst (as synthesized, without wires, 4.84 ns), scan flip-flop setup 0.47 ns and
-# skew 0.30 ns give 6.45 ns, rounded up to 6.5 ns. The partition keeps 3.2 ns for its output
-# registers, which sit at the pins.
+# The first register of the product stage sits in the strip above the partition and takes a
+# half-width partial product of the bus. Slow corner, with the placed top held to the path: pin to
+# register input 4.73 ns at worst, scan flip-flop setup 0.47 ns and skew 0.30 ns give 5.50 ns,
+# rounded up to 6.0 ns for routing. The partition keeps 3.7 ns for its output registers, which sit
+# at the pins.
 set output_bus [get_ports out_*]
-set_output_delay {*}$outside -max 6.5 $output_bus
+set_output_delay {*}$outside -max 6.0 $output_bus
 set_output_delay {*}$outside -min 0.0 $output_bus
 
 # RESET

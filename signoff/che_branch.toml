@@ -38,7 +38,7 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 6.5]
+output_ns = [0.0, 6.0]
 load_ff = 20
 
 [[timing.port]]
