@@ -469,10 +469,11 @@ module che_tb;
   endtask
 
   // Every gap from 0 to 8 cycles meets the bank rotation at a different point. A gap of 4 after
-  // symbols of phase 0 and 3 makes a noise write wait behind the first reads.
+  // symbols of phase 0 and 3 makes a noise write wait behind the first reads. Every branch is noisy, so
+  // a lost noise write changes the weight of its position.
   task automatic run_gaps();
     int gaps [10] = '{1, 2, 3, 5, 4, 0, 6, 4, 7, 8};
-    set_channel(0, 4.0, 25.0, 80.0, 220.0);
+    set_channel(0, 90.0, 120.0, 150.0, 220.0);
     junk = 1'b1;
     for (int s = 0; s < 10; s++) begin
       if (s == 2) write_register(ADDR_CONFIG, 16'h0010);
