@@ -27,7 +27,7 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 
 FLOW_COMMON = flow/common.tcl
 
-.PHONY: all synth-branch place-branch views-branch synth-top place-top ci-flow prove-branch \
+.PHONY: all synth-branch place-branch cts-branch route-branch final-branch views-branch synth-top place-top ci-flow prove-branch \
   strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -119,6 +119,10 @@ $(eval $(call layout_stage,$(B),che_branch,scan_swap,grid))
 $(eval $(call layout_stage,$(B),che_branch,global_place,scan_swap))
 $(eval $(call layout_stage,$(B),che_branch,scan_stitch,global_place))
 $(eval $(call layout_stage,$(B),che_branch,place,scan_stitch))
+$(eval $(call layout_stage,$(B),che_branch,cts,place))
+$(eval $(call layout_stage,$(B),che_branch,global_route,cts))
+$(eval $(call layout_stage,$(B),che_branch,route,global_route))
+$(eval $(call layout_stage,$(B),che_branch,final,route))
 $(eval $(call layout_stage,$(T),che_top,macros,floorplan))
 $(eval $(call layout_stage,$(T),che_top,pins,macros))
 $(eval $(call layout_stage,$(T),che_top,grid,pins))
@@ -128,6 +132,9 @@ $(eval $(call layout_stage,$(T),che_top,scan_stitch,global_place))
 $(eval $(call layout_stage,$(T),che_top,place,scan_stitch))
 
 place-branch: $(B)/place.odb
+cts-branch: $(B)/cts.odb
+route-branch: $(B)/route.odb
+final-branch: $(B)/final.odb
 place-top: $(T)/place.odb
 
 # STRIP QUARTERS

@@ -94,11 +94,24 @@ proc check_supplies {{floorplanning 0}} {
   }
 }
 
+# Stages after the clock tree set ::clock_tree_built first, so that the port budgets count from
+# the registers' mean clock arrival.
 proc load_stage {stage} {
   global build
   read_libraries
   read_db $build/$stage.odb
   read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc set_routing {} {
+  global min_signal_layer max_signal_layer layer_adjustments
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 proc save_stage {stage} {
@@ -133,13 +146,19 @@ proc cell_area_with_scan {} {
   return $area
 }
 
-proc report_stage {stage} {
+proc report_stage {stage {wires placement}} {
   global build
-  estimate_parasitics -placement
+  if {$wires eq "extracted"} {
+    extract_parasitics -for_timing
+  } else {
+    estimate_parasitics -$wires
+  }
   set report $build/reports/$stage.rpt
   file mkdir [file dirname $report]
   report_design_area > $report
   report_worst_slack -max -digits 3 >> $report
   report_tns -max -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
+  report_tns -min -digits 3 >> $report
   report_checks -path_delay max -group_path_count 5 -digits 3 -fields {slew cap fanout} >> $report
 }

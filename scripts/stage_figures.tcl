@@ -1,12 +1,13 @@
 source flow/common.tcl
 set stage $::env(FLOW_CHECK_STAGE)
+set ::clock_tree_built [expr {$stage in {cts global_route route final}}]
 load_stage $stage
 
 # PARASITICS
 # Placed stages are timed on estimated wires, routed ones on extracted wires. Before the clock
 # tree the clock is ideal.
-if {$stage in {route antennas fill final}} {
-  extract_parasitics
+if {$stage in {route final}} {
+  extract_parasitics -for_timing
   set wires extracted
 } elseif {$stage eq "global_route"} {
   estimate_parasitics -global_routing

@@ -10,9 +10,10 @@ set hold_cell sg13g2_dlygate4sd3_1
 # MACROS
 set sram_cell RM_IHPSG13_1P_1024x64_c2_bm_bist
 set macro_halo 10.0
-# The channel between banks B and C holds the pin registers and hold cells of both, about
-# 29,000 um2 at 52% over the bank width.
-set channel_height 70.0
+# The channel between banks B and C holds the pin registers and hold cells of both banks. At 70 um
+# the global route overflowed by 3,058 tracks there, mostly on Metal2 into the pin rows; 120 um
+# routed clean.
+set channel_height 120.0
 set min_strip_width 100.0
 
 # PINS
@@ -28,14 +29,33 @@ set top1_pitch 75.6
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Crowding Metal2 slows detailed routing most, so it and Metal3 keep fewer tracks for the global
+# route. Metal2 at 0.65 and Metal3 at 0.5 overflowed into the SRAM pin rows.
+set layer_adjustments {Metal2 0.5 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set route_time_limit 3600              ;# seconds; a route that needs more is not converging
 
 # SCAN
 set scan_chains 2
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.55
 set max_wire_length 0                 ;# no limit
 set scan_exclude {}
 set scan_first_port 0
 set scan_column_width 40.0
+
+# CLOCK TREE
+set cts_max_skew 0.15
+set cts_cluster_size 8                ;# the kit's fanout limit
+set clock_buffer sg13g2_buf_8
+
+# REPAIR
+set setup_margin 0.0
+# The SRAM inputs need about 1.0 ns of hold at the slow corner, and hold into the kit's SRAMs
+# wants a margin of 0.1 ns.
+set hold_margin 0.1
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
