@@ -27,7 +27,7 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 
 FLOW_COMMON = flow/common.tcl
 
-.PHONY: all synth-branch place-branch cts-branch route-branch final-branch views-branch synth-top place-top ci-flow prove-branch \
+.PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch synth-top place-top ci-flow prove-branch \
   strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -151,6 +151,19 @@ strip-top: $(T)/place.odb
 	  test -n "$$router" && test -n "$$table" && test $$(( router > 0 )) = $$(( table > 0 )) || \
 	  { echo "strip-top: the router counted '$$router' tracks of overflow, the report '$$table'"; exit 1; }
 
+# GDS
+# The routed DEF streamed with the kit's cell and SRAM layouts.
+PYTHON_EXE ?= python3
+LAYER_MAP = $(KIT)/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+gds-branch: $(B)/final.gds
+$(B)/final.gds: $(B)/final.odb scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $(B)/final.def $@ che_branch $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --cells $(CELL_GDS) $(SRAM_GDS) > $(B)/logs/gds.log 2>&1 || \
+	  { tail -20 $(B)/logs/gds.log; exit 1; }
+	@tail -1 $(B)/logs/gds.log
+
 # PICTURES
 # A small picture of each placed level, drawn from its DEF and cut down to 32 colours.
 OPENROAD ?= openroad
@@ -171,14 +184,17 @@ LEFS_che_top = $(B)/views/che_branch.lef
 
 # PARTITION VIEWS
 # One session for each corner, since a session with several corners writes the slow
-# clock-to-output into every view.
+# clock-to-output into every view. The views come from the placed partition unless
+# BRANCH_VIEWS_FROM names a later stage (final for the routed partition's hand-off views).
+BRANCH_VIEWS_FROM ?= place
 views-branch: $(BRANCH_VIEWS)
-$(B)/views.hash: $(B)/place.hash FORCE
-	@$(call stamp,$(B)/place.hash flow/views.tcl $(FLOW_COMMON) $(BRANCH_SDC),)
-$(BRANCH_VIEWS) &: $(B)/views.hash | $(B)/place.odb
+$(B)/views.hash: $(B)/$(BRANCH_VIEWS_FROM).hash FORCE
+	@$(call stamp,$(B)/$(BRANCH_VIEWS_FROM).hash flow/views.tcl $(FLOW_COMMON) $(BRANCH_SDC),$(BRANCH_VIEWS_FROM))
+$(BRANCH_VIEWS) &: $(B)/views.hash | $(B)/$(BRANCH_VIEWS_FROM).odb
 	@mkdir -p $(B)/views
 	for corner in slow fast typ; do \
 	  $(ENV_che_branch) FLOW_MACRO_LIBS_TYP=$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib FLOW_VIEW_CORNER=$$corner \
+	  FLOW_VIEW_STAGE=$(BRANCH_VIEWS_FROM) \
 	  $(call layout,flow/views.tcl,$(B)/logs/views_$$corner.log) || { tail -20 $(B)/logs/views_$$corner.log; exit 1; }; \
 	done
 

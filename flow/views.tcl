@@ -2,13 +2,23 @@ source flow/common.tcl
 
 # TIMING VIEW
 # One corner in this session. The constraints are read without driving cells, because the model
-# would count the clock port's driver into every arc.
+# would count the clock port's driver into every arc. A view of a routed partition carries its
+# clock tree and extracted wires.
 set corner $::env(FLOW_VIEW_CORNER)
-read_libraries $corner
-read_db $build/place.odb
+set stage $::env(FLOW_VIEW_STAGE)
 set ::timing_view 1
+set ::clock_tree_built [expr {$stage in {cts global_route route final}}]
+read_libraries $corner
+read_db $build/$stage.odb
 read_constraints
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage in {route final}} {
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name che_branch_$corner $build/views/che_branch_$corner.lib
 
 # ABSTRACT
