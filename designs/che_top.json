@@ -47,18 +47,19 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=gaps",
-      "+test=mode",
-      "+test=restart",
-      "+test=early",
-      "+test=late",
-      "+test=outside",
-      "+test=registers",
-      "+test=reset",
-      "+test=noise"
-    ]
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=gaps +seed=3",
+      "+test=mode +seed=4",
+      "+test=restart +seed=5",
+      "+test=early +seed=6",
+      "+test=late +seed=7",
+      "+test=outside +seed=8",
+      "+test=registers +seed=9",
+      "+test=reset +seed=10",
+      "+test=noise +seed=11"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/che_model_pkg.sv",

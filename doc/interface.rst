@@ -124,8 +124,8 @@ The outcomes at the edges of a burst are these.
      - that branch has no burst in the symbol and restarts at the next symbol start; its later valids in the symbol
        are dropped as above
    * - branches with different valids
-     - each branch adds its own carriers; a cycle at the combiner in which some but not all branches are valid sets
-       ``DISAGREE``
+     - each branch adds its own carriers; a cycle in which some but not all branches have a carrier of a burst sets
+       ``DISAGREE`` (carriers dropped outside a burst count as none)
    * - mode change at a symbol start
      - every branch restarts with that symbol
    * - the first three symbols after a restart
@@ -145,8 +145,8 @@ access, however long the processor holds ``reg_req``.
 
 The block raises ``reg_ack`` at the rising edge after the one that first samples ``reg_req`` high, and drops it at the
 rising edge after the one that first samples ``reg_req`` low. A write takes effect in the registers at the
-edge at which ``reg_ack`` rises, and a read returns the registers as they were just before that edge. ``reg_rdata`` is 0
-when ``reg_ack`` is low and after a write.
+edge at which ``reg_ack`` rises, and a read returns the registers as they were just before that edge. ``reg_rdata`` keeps
+the value read, unchanged, until ``reg_ack`` falls. It is 0 when ``reg_ack`` is low and after a write.
 
 Registers
 ~~~~~~~~~
