@@ -244,3 +244,5 @@ clean-branch:
 	rm -rf $(B)
 clean-top:
 	rm -rf $(T)
+
+include check.mk
