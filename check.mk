@@ -13,7 +13,7 @@ check:
 	echo "check: $$passed passed, $$failed failed"; \
 	test $$failed = 0
 
-check-function-%:
+check-function-che_top check-function-che_branch: check-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check-$* -j $(THREADS)
 
 check-ci-flow: ci-flow
