@@ -29,7 +29,7 @@ set_propagated_clock [all_clocks]
 # Both corners are loaded, so hold is repaired at the fast corner and, for the SRAM inputs, at the
 # slow one too.
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

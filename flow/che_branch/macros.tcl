@@ -40,6 +40,20 @@ place_macro -macro_name $bank_a -location [list $core_x $a_y] -orientation MX
 # Rows stop a halo short of every bank.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# CORNERS
+# Wires from the east end of a bank's pin row turn into the strip at the bank's east corners,
+# where the global route overflowed by a track or two once repairs had put cells there. Each
+# east corner keeps a square of rows free of cells.
+foreach name $banks {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
+  foreach y [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]] {
+    odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x0] \
+      [ord::microns_to_dbu [expr {$y - $corner_keepout}]] [ord::microns_to_dbu [expr {$x0 + $corner_keepout}]] \
+      [ord::microns_to_dbu [expr {$y + $corner_keepout}]]
+  }
+}
+
 # LEGALITY
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set boxes {}

@@ -15,6 +15,7 @@ set macro_halo 10.0
 # routed clean.
 set channel_height 120.0
 set min_strip_width 100.0
+set corner_keepout 20.0
 
 # PINS
 set pin_layer Metal4
@@ -30,8 +31,9 @@ set top1_pitch 75.6
 set min_signal_layer Metal2
 set max_signal_layer Metal5
 # Crowding Metal2 slows detailed routing most, so it and Metal3 keep fewer tracks for the global
-# route. Metal2 at 0.65 and Metal3 at 0.5 overflowed into the SRAM pin rows.
-set layer_adjustments {Metal2 0.5 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# route. Metal2 at 0.65 and Metal3 at 0.5 overflowed into the SRAM pin rows and round the banks'
+# corners.
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set route_time_limit 3600              ;# seconds; a route that needs more is not converging
@@ -53,6 +55,9 @@ set clock_buffer sg13g2_buf_8
 
 # REPAIR
 set setup_margin 0.0
+# Sign-off's extraction read one routed net 4% over its load limit, so repairs keep 15% in hand.
+set slew_margin 15
+set cap_margin 15
 # The SRAM inputs need about 1.0 ns of hold at the slow corner, and hold into the kit's SRAMs
 # wants a margin of 0.1 ns.
 set hold_margin 0.1

@@ -23,6 +23,8 @@ set place_density 0.65
 # The reset fans out from the synchronizer in the middle of the strip to both ends, 2,000 um each
 # way. Without a length limit its repair left chains of small buffers that missed recovery by 2.6 ns.
 set max_wire_length 200
+set slew_margin 15
+set cap_margin 15
 
 # CLOCK GATES
 set gate_pitch 9.6
