@@ -513,3 +513,102 @@ Register-controlled settings reach the partitions with the symbol start. The in 
 configuration register values in every cycle and ``in_restart`` only with a symbol start, and a partition takes them
 only in the cycle of ``in_symbol_start``. The bus stations delay them with the carrier, so every partition switches
 settings on the same carrier.
+
+Floorplan
+---------
+
+The four partitions sit in a row along the south edge, ``u_branch0`` in the west, with plain channels of 20 um between
+them. The top's logic fills a strip along the north edge, and every partition has its signal pins on Metal4 along its
+own north edge, facing the strip. The FFT streams enter on the west edge of the strip, the combined carrier leaves on its
+east edge, and the register port, clock, reset and test pins sit on its north edge.
+
+::
+
+   north edge: reg_*, clk (middle), rst_n, test_mode, scan
+   +------------------------------------------------------------------------------+
+   | west port  st  P0 | st  P1  gates, wake, regs | st  P2 | P3  sum, east port   |  strip
+   +------------------+--+------------------+--+------------------+--+------------+
+   | u_branch0        |  | u_branch1        |  | u_branch2        |  | u_branch3  |
+   |  logic band      |  |                  |  |                  |  |            |
+   |  A (MX)   |strip |  |                  |  |                  |  |            |
+   |  B (R0)   |      |  |                  |  |                  |  |            |
+   |  channel  |      |  |                  |  |                  |  |            |
+   |  C (MX)   |      |  |                  |  |                  |  |            |
+   +------------------+--+------------------+--+------------------+--+------------+
+   west edge: fft*                                               east edge: cmb*
+
+Partition
+~~~~~~~~~
+
+The three banks (784.48 by 336.46 um each) stack on the partition's west side. Bank A is mirrored (MX) so that its pins
+face the logic band along the north edge, and banks B (R0) and C (MX) face each other across a channel of standard-cell
+rows that holds their pin registers and hold cells. A strip of logic down the east side joins the channel to the band.
+Each bank has a halo of 10 um.
+
+The outline follows from the first synthesis (``runs/002-partition-outline.rst``). The floorplan script counts every
+flip-flop as its scan twin, adds the 830 hold cells of the bank inputs (two delay cells on each of the 138 inputs of
+three banks, finding DR-7), divides by the target utilization of 52% and adds the banks with their halos. With five
+interpolator taps that gives 291,830 um2 of cells and 13,554 um2 of hold cells over 587,276 um2 of free area, 51.9%,
+and a die of 977.28 by 1,466.64 um at a height-to-width ratio of 1.50. The east strip is then 175 um wide. The channel
+between B and C is 120 um tall, because at 70 um the global route overflowed into the banks' pin rows.
+
+Top
+~~~
+
+The strip holds the top's own logic at 56%, so its height follows from the top's synthesized area over the width of the
+four partitions and their channels (``runs/005-strip-quarters.rst``). A product stage sits above each partition, and only
+the four-way sum and the east port at the east end, so that no quarter of the strip is much fuller than another
+(finding DR-5). The bus stations of each segment sit above their partition. Branch ``b``'s in bus passes stations above
+partitions 0 to ``b - 1`` and ends above partition ``b``. Its out bus leaves the product stage above partition ``b`` and
+passes stations above partitions ``b + 1`` to 3 on its way to the sum.
+
+The long buses run in the strip on Metal3 and Metal5 and never cross a partition. The banks block Metal1 to Metal4 over
+most of each partition, and a feedthrough would need identical pins on every instance, so there are none.
+
+Power grid
+~~~~~~~~~~
+
+Inside the partition, Metal1 rails feed the rows, Metal5 straps (1.6 um wide, 50.4 um apart) cross the banks' Metal4
+supply pins, and TopMetal1 straps (2.2 um wide, 75.6 um apart) are the partition's supply pins. The top's TopMetal2 straps
+(4.0 um wide, 60 um apart) cover the die and drop onto the partitions' TopMetal1 straps and onto the strip's own grid.
+The chip's grid meets the TopMetal2 straps at the west and east edges.
+
+The static drop limit of 3% is shared between the levels, 1.5% in the partition and 1.5% in the top, since their drops
+add.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The clock pin is in the middle of the north edge, and the five clock gates sit next to it, so that the idle target costs
+one gate delay at the root and not a gate at every register group. The partitions' trees are built inside the
+partitions. The top's tree balances the partitions' clock pins against its own registers with the latency that the
+partitions' timing views give, because every path between a partition and the strip has a gate at both ends.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered at its pin, and every strip register that talks to a partition sits in the strip
+right above it. The budgets count from the mean clock arrival at the partition's registers, at the slow corner with 5%
+derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (ns)
+     - derivation
+   * - ``in_*``
+     - 0.0 to 1.5
+     - strip register clock-to-output 0.31, one buffer and 280 um of wire 0.21, skew 0.30: 0.82, rounded up for a second
+       repeater and slow slews
+   * - ``out_*``
+     - 0.0 to 6.0
+     - the product stage's first register takes a half-width partial product of the bus: pin to register input 4.73 at
+       worst, setup 0.47, skew 0.30: 5.50, rounded up. The partition keeps 3.7 for its output registers at the pins
+   * - ``rst_n``
+     - 0.0 to 2.5
+     - timed as recovery and removal: synchronizer clock-to-output 0.31, test-mode multiplexer 0.25, 2,200 um of repeated
+       Metal5 0.90, skew 0.30: 1.76, rounded up
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 0.0 to 4.0
+     - unregistered between the top's pins and the partition's, a tenth of the 40 ns shift period on each side
