@@ -25,7 +25,7 @@ First review
      - An early end restarts the branch, and a restart symbol issues no reads, so no read at a bank port meets a
        pending write to its own address (assertion in the pilot buffer). The new noise reaches the weight stage from
        the noise tracker at every pilot. The weight stage sits after the noise update (partition 17 cycles, total 25).
-     - ``early_end``: cuts of 1 to 24 carriers with the next symbol at once, and runs of one-carrier bursts, against
+     - ``early``: cuts of 1 to 24 carriers with the next symbol at once, and runs of one-carrier bursts, against
        the model; the assertion in every run
    * - DR-2
      - After reset, a 2K burst cut after 100 carriers and then full bursts: position 36 was never written but a count
@@ -34,7 +34,7 @@ First review
      - high
      - A restart also follows an early end, a symbol start without a burst on the branch, and a pilot-phase load,
        besides reset, a mode change and the restart command.
-     - ``cuts``: cuts at 100 and 600 carriers followed by full bursts, one branch late by a symbol; ``restart``:
+     - ``late``: cuts at 100 and 600 carriers followed by full bursts, one branch late by a symbol; ``restart``:
        pilot-phase load in mid-stream
    * - DR-3
      - Back-to-back 8K bursts after reset multiply unwritten SRAM words by zero coefficients; 0 times X is X in
@@ -90,7 +90,7 @@ Second review
      - Weight shift 15 means zero weight. A branch sends it for every carrier in its first three symbols after a
        restart, and the combiner leaves such carriers out; with no branch left the combined carrier is zero with
        ``cmb_valid`` high.
-     - ``noise``, ``cuts`` and every run from reset, against the model
+     - ``noise``, ``early``, ``late`` and every run from reset, against the model
    * - DR-9
      - Noise smoothing that starts from a zeroed field after a restart stores a sixteenth of the true power at a shift
        of 4, and the restarted branch is weighted about sixteen times too strongly for many symbols.
@@ -117,4 +117,4 @@ Second review
      - medium
      - A four-phase handshake: request, address and data held until the acknowledge, the acknowledge held until the
        request falls, exactly one access per request.
-     - ``registers``, including a request held long after the acknowledge
+     - ``registers``, including requests held across a symbol start
