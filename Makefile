@@ -246,3 +246,4 @@ clean-top:
 	rm -rf $(T)
 
 include check.mk
+-include checks/checks.mk
