@@ -1,0 +1,217 @@
+Runs
+====
+
+Each row is one run of the flow at the commit given, on the IHP SG13G2 kit at the slow corner for setup. Runs that
+decided something have a record in this folder, named by their number. Slack marked *ideal* rests on an ideal clock
+(before the clock tree); *est.* is on wires estimated from placement or global routes, *ext.* on extracted wires. Worst
+hold is at the fast corner, and before the tree it comes before any hold repair. Overflow is the global router's total
+in tracks, and the DRC count is the detailed router's own violations; KLayout's decks have not run on any layout yet.
+Cells leave out fill; utilization is standard-cell area over the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - worst hold (ns)
+     - overflow
+     - DRC count
+     - area (um2) / utilization
+     - cells
+   * - 001
+     - 2026-12-23
+     - ``28911a5``
+     - ``che_branch``, 3 taps
+     - synthesis
+     - 0.433 ideal
+     - 0
+     - 
+     - 
+     - 
+     - 216,565
+     - 11,806
+   * - 001
+     - 2026-12-23
+     - ``28911a5``
+     - ``che_branch``, 4 taps
+     - synthesis
+     - 0.696 ideal
+     - 0
+     - 
+     - 
+     - 
+     - 232,223
+     - 12,883
+   * - 001
+     - 2026-12-23
+     - ``28911a5``
+     - ``che_branch``, 5 taps
+     - synthesis
+     - 0.972 ideal
+     - 0
+     - 
+     - 
+     - 
+     - 248,972
+     - 14,043
+   * - 001
+     - 2026-12-23
+     - ``28911a5``
+     - ``che_top``
+     - synthesis
+     - -1.890 ideal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,057
+   * - 002
+     - 2026-12-23
+     - ``0bc2f16``
+     - ``che_branch``
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 291,830 with scan / 51.9%
+     - 14,043
+   * - 003
+     - 2026-12-23
+     - ``0bc2f16``
+     - ``che_branch``
+     - placement
+     - 0.551 ideal, est.
+     - 0
+     - -0.301
+     - 
+     - 
+     - 307,307 / 52.5%
+     - 16,185
+   * - 003
+     - 2026-12-23
+     - ``0bc2f16``
+     - ``che_top``
+     - placement
+     - -0.080 ideal, est.
+     - -0.094
+     - 0.049
+     - 
+     - 
+     - 273,691 / 57.0%
+     - 17,862
+   * - 003
+     - 2026-12-23
+     - ``d6d5d17``
+     - ``che_top``
+     - placement
+     - 0.367 ideal, est.
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 004
+     - 2026-12-23
+     - ``28911a5``
+     - ``che_top``, product path
+     - placement
+     - 0.680 ideal, est. (arrival 8.671)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 004
+     - 2026-12-23
+     - ``1cec419``
+     - ``che_top``, product path held to 5.7 ns
+     - placement (scratch)
+     - 0.298 ideal, est.
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 005
+     - 2026-12-23
+     - ``3fe6033``
+     - ``che_top``
+     - global route
+     - 0.367 ideal, est.
+     - 0
+     - 
+     - 35,100 (report)
+     - 
+     - strip 53 to 69% by quarter
+     - 
+   * - 005
+     - 2026-12-23
+     - ``1cec419``
+     - ``che_top``
+     - global route
+     - 0.596 ideal, est.
+     - 0
+     - 0.049
+     - 575
+     - 
+     - 303,839 / 63.3%
+     - 22,108
+   * - 005
+     - 2026-12-23
+     - ``424ecae``
+     - ``che_top``
+     - global route
+     - 0.178 ideal, est.
+     - 0
+     - 0.072
+     - 1,698
+     - 
+     - 302,791 / 63.1%
+     - 21,867
+   * - 006
+     - 2026-12-23
+     - ``918fad6``, channel at 70 um
+     - ``che_branch``
+     - global route
+     - 1.512 est.
+     - 0
+     - 0.102
+     - 3,058
+     - 
+     - 326,944 / 55.9%
+     - 17,291
+   * - 007
+     - 2026-12-23
+     - ``e3997cb``
+     - ``che_branch``
+     - global route
+     - 1.303 est.
+     - 0
+     - 0.102
+     - 0
+     - 
+     - 322,677 / 55.2%
+     - 17,097
+   * - 007
+     - 2026-12-23
+     - ``e3997cb``
+     - ``che_branch``
+     - GDS, timing sign-off checks
+     - 1.309 ext. (sign-off 1.345)
+     - 0
+     - 0.133 (sign-off 0.135)
+     - 0
+     - 0
+     - 324,533 / 55.5%
+     - 17,350
