@@ -1,10 +1,13 @@
 include = "signoff/che_branch.limits.toml"
 design = "designs/che_branch.json"
 
+[vars]
+layout = "build/che_branch"
+
 [files]
-synth = "build/che_branch/synth.v"
-def = "build/che_branch/final.def"
-gds = "build/che_branch/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
