@@ -11,9 +11,9 @@ POPPY ?= poppy
 # synthesis: tools/synthesis.tcl reads its settings from SYNTH_* in the environment
 SYNTHESIZE = $(GATESYN) tools/synthesis.tcl
 
-# layout: one stage script, with its log
+# layout: one stage script, with its log; the scripts take laypnr's own steps from the hooks
 # $(call layout,SCRIPT,LOG)
-layout = $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
+layout = FLOW_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null
 
 # equivalence: the RTL as a flat reference with its macros as boxes, then the job
 # $(call reference,TOP,LIBS,REMOVED_PORTS,OUT,RTL)
