@@ -15,6 +15,7 @@ set scan_twins {
 }
 
 source flow/$level/settings.tcl
+source $::env(FLOW_HOOKS)
 file mkdir $build/reports
 
 proc fail {message} {
@@ -146,10 +147,18 @@ proc cell_area_with_scan {} {
   return $area
 }
 
+# Extracted wires reach the timer through a SPEF file of the stage.
+proc extracted_wires {stage} {
+  global build extraction_rules
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/$stage.spef
+  read_spef $build/$stage.spef
+}
+
 proc report_stage {stage {wires placement}} {
   global build
   if {$wires eq "extracted"} {
-    extract_parasitics -for_timing
+    extracted_wires $stage
   } else {
     estimate_parasitics -$wires
   }

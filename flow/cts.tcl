@@ -3,8 +3,7 @@ load_stage place
 
 # CLOCK TREE
 # The kit's Liberty limits fanout to 8, clock nets included, so leaf clusters hold 8 sinks at most.
-# The skew bound keeps the tree builder from spending skew on data paths.
-clock_tree_synthesis -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size
+build_clock_tree $cts_max_skew $cts_cluster_size
 
 # A clock of ten registers or fewer can be left without a tree. Every clock port then gets at
 # least one buffer, so that no register hangs on the port's net.

@@ -15,7 +15,9 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 if {$stage in {route final}} {
-  extract_parasitics -for_timing
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/views/che_branch_$corner.spef
+  read_spef $build/views/che_branch_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -7,7 +7,9 @@ load_stage $stage
 # Placed stages are timed on estimated wires, routed ones on extracted wires. Before the clock
 # tree the clock is ideal.
 if {$stage in {route final}} {
-  extract_parasitics -for_timing
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/reports/figures_$stage.spef
+  read_spef $build/reports/figures_$stage.spef
   set wires extracted
 } elseif {$stage eq "global_route"} {
   estimate_parasitics -global_routing

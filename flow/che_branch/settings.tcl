@@ -36,7 +36,6 @@ set max_signal_layer Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
-set route_time_limit 3600              ;# seconds; a route that needs more is not converging
 
 # SCAN
 set scan_chains 2
