@@ -178,7 +178,7 @@ doc/images/%_placed.png:
 	  IMAGE_PNG=$(BUILD)/images/$*_placed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/layout_image.tcl > $(BUILD)/images/$*.log 2>&1 || \
 	  { tail -20 $(BUILD)/images/$*.log; exit 1; }
-	convert $(BUILD)/images/$*_placed.png -colors 32 PNG8:$@
+	convert $(BUILD)/images/$*_placed.png -strip -colors 32 PNG8:$@
 LEFS_che_branch = $(SRAM_LEF)
 LEFS_che_top = $(B)/views/che_branch.lef
 
