@@ -63,6 +63,31 @@ partition: the median x of each stage's registers is 592, 1,502, 2,328 and 3,231
      - 482 in the report, 575 by the router
      - 133%
 
+Once every port had a buffer (run 007), the east port's buffers could not stand inside the fenced east end and
+were placed 300 um west of it, at x = 3,660 um, so the port's 57 wires crossed the output stations and the overflow
+rose to 1,698 tracks (commit ``424ecae``). A port buffer whose cells all stand in one region now joins that region
+(commit ``d4035e2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, placed
+     - WNS (ns)
+     - quarters (util %)
+     - overflow (router, tracks)
+   * - port buffers outside the end regions (``424ecae``)
+     - 0.178
+     - 57, 65, 68, 63
+     - 1,698
+   * - port buffers in the end regions (``d4035e2``)
+     - 0.514
+     - 57, 65, 68, 63
+     - 570
+   * - the same over the routed partition's views (``569f039``)
+     - 0.428
+     - 
+     - 745
+
 Quarters 1 to 3 are 61 to 68% full after placement and repair, against 56% before, and quarter 0 is the lightest since
 it holds no output station. What overflows is one column of the strip at x = 3,600 to 3,800 um, where the three output
 buses of branches 0 to 2 meet ``u_product3`` and turn into the east end. That has to be gone before the top's detailed

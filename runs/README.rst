@@ -215,3 +215,27 @@ Cells leave out fill; utilization is standard-cell area over the rows.
      - 0
      - 324,533 / 55.5%
      - 17,350
+   * - 005
+     - 2026-12-23
+     - ``d4035e2``
+     - ``che_top``
+     - global route
+     - 0.514 ideal, est.
+     - 0
+     - 0.073
+     - 570
+     - 
+     - 302,791 / 63.1%
+     - 21,867
+   * - 005
+     - 2026-12-23
+     - ``569f039``, routed partition's views
+     - ``che_top``
+     - global route
+     - 0.428 ideal, est.
+     - 0
+     - 0.075
+     - 745
+     - 
+     - 312,258 / 65.0%
+     - 23,066
