@@ -27,7 +27,7 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 
 FLOW_COMMON = flow/common.tcl
 
-.PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch synth-top place-top ci-flow prove-branch \
+.PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch handoff-branch synth-top place-top ci-flow prove-branch \
   strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -197,6 +197,20 @@ $(BRANCH_VIEWS) &: $(B)/views.hash | $(B)/$(BRANCH_VIEWS_FROM).odb
 	  FLOW_VIEW_STAGE=$(BRANCH_VIEWS_FROM) \
 	  $(call layout,flow/views.tcl,$(B)/logs/views_$$corner.log) || { tail -20 $(B)/logs/views_$$corner.log; exit 1; }; \
 	done
+
+# HAND-OFF
+# The routed partition as the top and chip integration take it: GDS, netlist, abstract, timing
+# views and SPEF of each corner, and the constraints of both modes.
+HANDOFF = $(B)/handoff
+handoff-branch: $(B)/final.gds
+	$(MAKE) views-branch BRANCH_VIEWS_FROM=final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(B)/final.gds $(HANDOFF)/che_branch.gds
+	cp $(B)/final.v $(HANDOFF)/che_branch.v
+	cp $(B)/final.def $(HANDOFF)/che_branch.def
+	cp $(B)/views/che_branch.lef $(B)/views/che_branch_*.lib $(B)/views/che_branch_*.spef $(HANDOFF)/
+	cp constraints/che_branch.*.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # CI
 # The partition through global placement and scan stitching, held to its constraints, floorplan
