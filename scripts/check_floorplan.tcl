@@ -190,7 +190,7 @@ proc follow {net want {inverted 0} {depth 0}} {
     return ""
   }
   if {!$inverted} {
-    if {$want eq "port" && [llength [$net getBTerms]]} {
+    if {$want eq $net} {
       return $net
     }
     if {$want eq "flop"} {
@@ -219,7 +219,8 @@ proc follow {net want {inverted 0} {depth 0}} {
   return ""
 }
 proc sink_flop {net} { follow $net flop }
-proc port_net {net} { follow $net port }
+# A chain's last flip-flop may also drive an output port, so the scan output's own net is sought.
+proc reaches {net target} { expr {[follow $net $target] ne ""} }
 set chained 0
 set broken {}
 set ends {}
@@ -235,7 +236,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flop [sink_flop $net]
   }
   set out [$block findBTerm "scan_out\[$index\]"]
-  if {$length == 0 || [$out getNet] ne [port_net $net]} {
+  if {$length == 0 || ![reaches $net [$out getNet]]} {
     lappend broken "chain $index"
   } else {
     lappend ends [$last getName]
