@@ -224,8 +224,8 @@ STAGE ?= place
 check-floorplan: $(DIR_$(LEVEL))/$(STAGE).odb
 	$(ENV_$(LEVEL)) FLOW_CHECK_STAGE=$(STAGE) \
 	  $(call layout,scripts/check_floorplan.tcl,$(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log) || \
-	  { grep -E '^(PASS|FAIL|FLOW|Error)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log; exit 1; }
-	@grep -E '^(PASS|FAIL)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log
+	  { grep -E '^(PASS|FAIL|NOTE|FLOW|Error)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log; exit 1; }
+	@grep -E '^(PASS|FAIL|NOTE)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log
 
 # Timing, size and utilization of one saved stage, for the table in runs/.
 figures: $(DIR_$(LEVEL))/$(STAGE).odb

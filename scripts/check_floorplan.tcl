@@ -126,7 +126,7 @@ check keep_out [expr {$intruders == 0}] "$intruders rows or cells within $halo u
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set free_area 0.0
@@ -139,9 +139,14 @@ if {$level eq "che_branch"} {
   set hold_master [[ord::get_db] findMaster $hold_cell]
   set allowance [expr {$hold_cells * [um [$hold_master getWidth]] * [um [$hold_master getHeight]]}]
 }
+# The target is the starting utilization, so it binds only before placement's repairs.
 set start [expr {($cell_area + $allowance) / $free_area}]
-check utilization [expr {abs($start - $utilization) <= 0.03}] \
-  "[format %.1f [expr {100 * $start}]]% of [format %.0f $free_area] um2 in rows, target [format %.0f [expr {100 * $utilization}]]% +-3"
+set figure "[format %.1f [expr {100 * $start}]]% of [format %.0f $free_area] um2 in rows, target [format %.0f [expr {100 * $utilization}]]% +-3"
+if {$stage in {floorplan macros pins grid scan_swap global_place scan_stitch}} {
+  check utilization [expr {abs($start - $utilization) <= 0.03}] $figure
+} else {
+  puts "NOTE utilization after repairs: $figure"
+}
 
 # PINS
 set misplaced {}
@@ -184,9 +189,10 @@ check pins [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? [join [l
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through SCD and Q to its scan_out port, across the
-# buffers, delay cells and inverter pairs that repairs put in.
+# buffers, delay cells and inverter pairs that repairs put in. At the top, the wire from the east
+# end to a scan output on the north edge takes a buffer every 200 um.
 proc follow {net want {inverted 0} {depth 0}} {
-  if {$depth > 12} {
+  if {$depth > 40} {
     return ""
   }
   if {!$inverted} {

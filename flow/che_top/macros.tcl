@@ -30,10 +30,11 @@ set strip_bottom [expr {$core_y + $partition_height + $partition_halo}]
 
 # STRIP SEGMENTS
 # The last input station of a branch sits above its partition's input pins (the west third of its
-# north edge) and the output stations of a segment above its output pins (the east third). Station
-# k of a branch's input bus is in segment k + 1, and its output station k in segment k. The input
-# port stays at the west end and the four-way sum and east port at the east end. Each region is as
-# wide as its registers need at the strip's utilization.
+# north edge), and station k of a branch's input bus is in segment k + 1. The output stations of a
+# segment sit in its middle, west of its product stage: at the east third, the output buses of the
+# east segment met the four-way sum in one column and overflowed the global route by 570 tracks. The input port stays at the west end and the
+# four-way sum and east port at the east end. Each region is as wide as its registers need at the
+# strip's utilization.
 # A region is closed to every cell outside it, repair buffers included. The product stages are
 # therefore left out: their logic has no module names after synthesis, and fenced registers pushed
 # it 1,100 um away and overflowed the strip by 35,000 tracks. The partition's output pins and the
@@ -94,7 +95,7 @@ for {set segment 0} {$segment <= $last} {incr segment} {
     make_region inputs_$segment [list "u_in_station*_[expr {$segment - 1}].*"] \
       [expr {$x0 + ($x1 - $x0) / 6}] $x0 $x1
     make_region outputs_$segment [list "u_out_station*_$segment.*"] \
-      [expr {$x0 + 5 * ($x1 - $x0) / 6}] [expr {max($x0, $west_right)}] [expr {min($x1, $east_left)}]
+      [expr {$x0 + ($x1 - $x0) / 2}] [expr {max($x0, $west_right)}] [expr {min($x1, $east_left)}]
   }
 }
 
