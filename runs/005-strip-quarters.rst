@@ -88,9 +88,39 @@ rose to 1,698 tracks (commit ``424ecae``). A port buffer whose cells all stand i
      - 
      - 745
 
-Quarters 1 to 3 are 61 to 68% full after placement and repair, against 56% before, and quarter 0 is the lightest since
-it holds no output station. What overflows is one column of the strip at x = 3,600 to 3,800 um, where the three output
-buses of branches 0 to 2 meet ``u_product3`` and turn into the east end. That has to be gone before the top's detailed
-route; the top was not taken past global route here.
+What still overflowed was one column of the strip at x = 3,600 to 3,800 um, where the output stations of the east
+segment, holding the buses of branches 0 to 2, stood at its east third beside ``u_product3`` and the four-way sum. With
+each segment's output stations in the middle of the segment instead, west of its product stage, the global route is
+clean (commit ``2990c07``, over the routed partition's views):
 
-Not checked: the placed timing with a clock tree, and the map against detailed routing.
+.. code-block:: text
+
+   quarter  x range (um)         cells  flip-flops  util (%)  overflow edges  overflow tracks  worst usage (%)
+   0            3.8 to   996.1    5071         458      58.6               0                0                0
+   1          996.1 to  1988.4    5690         474      63.7               0                0                0
+   2         1988.4 to  2980.7    5667         510      64.9               0                0                0
+   3         2980.7 to  3973.0    4942         547      61.7               0                0                0
+   router's total overflow: 0 tracks
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, placed over the routed partition's views
+     - WNS (ns)
+     - quarters (util %)
+     - overflow (router, tracks)
+   * - output stations at the east third (``569f039``)
+     - 0.428
+     - 
+     - 745
+   * - output stations in the middle (``2990c07``)
+     - 0.810
+     - 59, 64, 65, 62
+     - 0
+
+The quarters are 59 to 65% full after placement and repair, against 56% before, and the product stages still sit
+over their own partitions (median x of their registers 529, 1,591, 2,363 and 3,176 um in a scratch run of the same
+flow).
+
+Not checked: the placed timing with a clock tree, and the map against detailed routing; the top was not taken past
+global route.

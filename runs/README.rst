@@ -239,3 +239,15 @@ Cells leave out fill; utilization is standard-cell area over the rows.
      - 
      - 312,258 / 65.0%
      - 23,066
+   * - 005
+     - 2026-12-23
+     - ``2990c07``, routed partition's views
+     - ``che_top``
+     - global route
+     - 0.810 ideal, est.
+     - 0
+     - 0.071
+     - 0
+     - 
+     - 298,794 / 62.2%
+     - 21,370
