@@ -1,7 +1,8 @@
 007 Partition to GDS
 ====================
 
-Commit ``e3997cb``, 2026-12-23, ``make final-branch gds-branch`` on 8 threads, then ``signoff run
+Commit ``e3997cb``, 2026-12-23, and again at ``d4035e2`` with the same figures, ``make final-branch gds-branch`` on 8
+threads, then ``signoff run
 signoff/che_branch.toml --only slack,electrical,clocks``. Figures by stage come from ``make figures``: before the clock
 tree the clock is ideal, from the tree on it is propagated, and the routed stages are timed on extracted wires. Both
 corners are loaded in every repair, with the SRAM's slow and fast Liberty.
@@ -119,5 +120,11 @@ limits in hand (commit ``e3997cb``).
    * - clock slew at registers (ps)
      - 62
 
-Not run: the rest of sign-off, KLayout's DRC and LVS on this GDS, IR drop, and the top with the routed partition's
-views (``make views-branch BRANCH_VIEWS_FROM=final``).
+Sign-off's layout checks on the same database (``--only placement,macros,grid,routing,antenna``) passed as well:
+placement 3 of 3, grid 7 of 7, macros 7 of 7, antenna 1 of 1 and routing 6 of 6, with 997,050 um of signal wire.
+
+The partition's views from the routed design (``make views-branch BRANCH_VIEWS_FROM=final``, one session a corner)
+give 1.44 ns of clock-to-output at the slow corner and 0.67 ns at the fast one, clock latency included. The three
+SPEF files are alike, because the flow extracts with one set of rules; sign-off extracts each corner itself.
+
+Not run: the rest of sign-off, KLayout's DRC and LVS on this GDS, and IR drop.
