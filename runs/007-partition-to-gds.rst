@@ -124,7 +124,7 @@ Sign-off's layout checks on the same database (``--only placement,macros,grid,ro
 placement 3 of 3, grid 7 of 7, macros 7 of 7, antenna 1 of 1 and routing 6 of 6, with 997,050 um of signal wire.
 
 The partition's views from the routed design (``make views-branch BRANCH_VIEWS_FROM=final``, one session a corner)
-give 1.44 ns of clock-to-output at the slow corner and 0.67 ns at the fast one, clock latency included. The three
+give 1.49 ns of clock-to-output at the slow corner and 0.67 ns at the fast one (smallest load), clock latency included. The three
 SPEF files are alike, because the flow extracts with one set of rules; sign-off extracts each corner itself.
 
 Not run: the rest of sign-off, KLayout's DRC and LVS on this GDS, and IR drop.
