@@ -2,7 +2,9 @@ source flow/common.tcl
 set ::clock_tree_built 1
 load_stage global_route
 
-# Detailed routing starts only where the global route ended without overflow.
+# GATES
+# Detailed routing starts only where the global route ended without overflow, by the router's
+# last table of congestion in its log, and where setup is nearly met on the global routes.
 set log [open $build/logs/global_route.log]
 set overflow ""
 foreach line [split [read $log] "\n"] {
@@ -15,8 +17,14 @@ if {$overflow eq ""} {
   fail "the global route overflows by $overflow tracks"
 }
 
-# DETAILED ROUTE
 set_routing
+estimate_parasitics -global_routing
+set setup_slack [worst_slack -max]
+if {$setup_slack < -$route_slack_limit} {
+  fail "setup misses by [format %.3f [expr {-$setup_slack}]] ns on the global routes"
+}
+
+# DETAILED ROUTE
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -output_drc $build/reports/route_drc.rpt -verbose 1
 

@@ -36,6 +36,7 @@ set max_signal_layer Metal5
 set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+set route_slack_limit 0.2              ;# ns of setup that detailed routing may still close
 
 # SCAN
 set scan_chains 2
