@@ -1,0 +1,31 @@
+# Command lines of the simulator for the project's own checks. checks/checks.mk includes this
+# file and names no tool itself.
+
+CHECK_THREADS ?= 4
+
+# MODELS
+CELL_VERILOG = $(KIT)/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS = $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v
+SRAM_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# RTL
+# $(call simulate_rtl,FILES,TOP,LOG,PLUSARGS): four states, with the RTL found by module name in rtl/
+simulate_rtl = $(POPPY) sim --timescale 1ns/10ps +define+FUNCTIONAL -y rtl +libext+.sv $(CELL_MODELS) $(SRAM_MODELS) \
+  $(1) --top $(strip $(2)) --threads $(CHECK_THREADS) $(4) > $(3) 2>&1
+
+# NETLISTS
+# The kit's cell models have no delays, so a flip-flop behind a clock gate or a clock buffer
+# would take the new value of a flip-flop on the ungated clock. checks/clock_to_q.sdf gives every
+# flip-flop 1 ns from clock to output, with the timing checks off.
+# $(call simulate_netlist,FILES,TOP,LOG,PLUSARGS[,THREADS])
+simulate_netlist = $(POPPY) sim --timescale 1ns/10ps +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(1) --top $(strip $(2)) \
+  -sdf $(strip $(2)).dut=checks/clock_to_q.sdf +notimingchecks --threads $(or $(5),$(CHECK_THREADS)) $(4) > $(3) 2>&1
+
+# ACTIVITY
+# $(call simulate_activity,FILES,TOP,LOG,PLUSARGS,SAIF,FROM,TO): the toggles of TOP.dut between
+# two times, in the simulator's ticks (the finest precision of the design, 1 ps with the bench),
+# written as SAIF. The run stops at the end of the window and exits 1 there. Two such runs go
+# side by side, so each takes half the threads.
+ACTIVITY_THREADS = 2
+simulate_activity = $(call simulate_netlist,$(1),$(2),$(3),$(4) --activity $(5) --activity-scope $(strip $(2)).dut \
+  --activity-from $(6) -timeout $(7),$(ACTIVITY_THREADS))
