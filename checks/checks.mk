@@ -1,9 +1,9 @@
 # PROJECT'S OWN CHECKS
-# Scan shift and reset from unknown state.
+# Scan shift, reset from unknown state and idle power.
 # Each reads what the flow has already built and ends with one line that ends in PASS or FAIL.
 include tools/simulate.mk
 
-CHECKS = check-scan-shift check-reset-x
+CHECKS = check-scan-shift check-reset-x check-idle-power
 CHECK_DIR = $(BUILD)/checks
 # the stage of each level whose netlist the checks read
 CHECK_BRANCH_STAGE ?= place
@@ -75,3 +75,77 @@ check-reset-x-%:
 	@$(call simulate_netlist,$(call reset_bench,$*).sv $(RESET_NETLISTS_$*),$(notdir $(call reset_bench,$*)),\
 	  $(CHECK_DIR)/reset_x_$*.log,); status=$$?; \
 	  $(call verdict,reset-x $(firstword $(subst -, ,$*)) $(notdir $(firstword $(RESET_NETLISTS_$*))),$(CHECK_DIR)/reset_x_$*.log,^RESET ,$$status)
+
+# IDLE POWER
+# Standard-cell power in the workload's idle window over that in its sustained load window, at the
+# typical corner, on the flat netlist. The windows come from the bench's FIGURE lines. Until both
+# levels are routed (CHECK_POWER_FROM = signoff), the placed netlists stand in with wires estimated
+# from the placement and an ideal clock, and the figure is an estimate.
+CHECK_POWER_FROM ?= place
+POWER_DIR = $(CHECK_DIR)/power
+POWER_LIMIT_PCT = 15
+ifeq ($(CHECK_POWER_FROM),signoff)
+POWER_NETLISTS = $(SIGNOFF_OUT)/che_top/layout/final.v $(SIGNOFF_OUT)/che_branch/layout/final.v
+POWER_SPEF_che_top = $(SIGNOFF_OUT)/che_top/parasitics/typ_1p20V_25C.spef
+POWER_SPEF_che_branch = $(SIGNOFF_OUT)/che_branch/parasitics/typ_1p20V_25C.spef
+POWER_CLOCK_TREE = 1
+POWER_KIND = routed, extracted
+else
+POWER_NETLISTS = $(T)/$(CHECK_TOP_STAGE).v $(B)/$(CHECK_BRANCH_STAGE).v
+POWER_SPEF_che_top = $(POWER_DIR)/che_top_typ.spef
+POWER_SPEF_che_branch = $(POWER_DIR)/che_branch_typ.spef
+POWER_CLOCK_TREE = 0
+POWER_KIND = estimate from placed netlists, ideal clock
+endif
+POWER_ENV = CHECK_CORNERS=typ CHECK_TOP_NETLIST=$(word 1,$(POWER_NETLISTS)) CHECK_BRANCH_NETLIST=$(word 2,$(POWER_NETLISTS)) \
+  CHECK_TOP_SPEF_TYP=$(POWER_SPEF_che_top) CHECK_BRANCH_SPEF_TYP=$(POWER_SPEF_che_branch) \
+  CHECK_CLOCK_TREE=$(POWER_CLOCK_TREE) CHECK_SDC='$(TOP_SDC)'
+POWER_SAIF_load = $(POWER_DIR)/load.saif
+POWER_SAIF_idle = $(POWER_DIR)/idle.saif
+POWER_WINDOW_load = $(POWER_DIR)/load.window
+POWER_WINDOW_idle = $(POWER_DIR)/idle.window
+# $(call figure,LOG,NAME): a FIGURE line's value
+figure = $$(awk '/^FIGURE $(2) / {print $$3}' $(1))
+
+.PHONY: check-idle-power-ratio
+check-idle-power:
+	@mkdir -p $(POWER_DIR)
+	@$(call need,$(POWER_NETLISTS))
+	@$(call simulate_rtl,model/che_model_pkg.sv tb/che_tb.sv,che_tb,$(POWER_DIR)/windows.log,+test=workload +seed=1) || \
+	  { echo "idle-power: the workload run on RTL failed FAIL"; exit 1; }
+ifneq ($(CHECK_POWER_FROM),signoff)
+	@$(ENV_che_branch) FLOW_MACRO_LIBS_TYP=$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib CHECK_STAGE=$(CHECK_BRANCH_STAGE) \
+	  CHECK_SPEF=$(POWER_DIR)/che_branch.spef $(call layout,checks/estimate_wires.tcl,$(POWER_DIR)/wires_che_branch.log) || \
+	  { tail -5 $(POWER_DIR)/wires_che_branch.log; echo "idle-power: wire estimate of che_branch failed FAIL"; exit 1; }
+	@$(ENV_che_top) FLOW_MACRO_LIBS_TYP=$(B)/views/che_branch_typ.lib CHECK_STAGE=$(CHECK_TOP_STAGE) \
+	  CHECK_SPEF=$(POWER_DIR)/che_top.spef $(call layout,checks/estimate_wires.tcl,$(POWER_DIR)/wires_che_top.log) || \
+	  { tail -5 $(POWER_DIR)/wires_che_top.log; echo "idle-power: wire estimate of che_top failed FAIL"; exit 1; }
+endif
+	@for window in load idle; do \
+	  from=$(call figure,$(POWER_DIR)/windows.log,$${window}_start_ns); to=$(call figure,$(POWER_DIR)/windows.log,$${window}_end_ns); \
+	  test -n "$$from" -a -n "$$to" || { echo "idle-power: no $$window window in $(POWER_DIR)/windows.log FAIL"; exit 1; }; \
+	  echo "$$from $$to" > $(POWER_DIR)/$$window.window; \
+	done
+	@$(call simulate_activity,model/che_model_pkg.sv tb/che_tb.sv $(POWER_NETLISTS),che_tb,$(POWER_DIR)/load.log,\
+	  +test=workload +seed=1,$(POWER_DIR)/load.saif,$$(awk '{print $$1 "000"}' $(POWER_DIR)/load.window),\
+	  $$(awk '{print $$2 "000"}' $(POWER_DIR)/load.window)) & \
+	$(call simulate_activity,model/che_model_pkg.sv tb/che_tb.sv $(POWER_NETLISTS),che_tb,$(POWER_DIR)/idle.log,\
+	  +test=workload +seed=1,$(POWER_DIR)/idle.saif,$$(awk '{print $$1 "000"}' $(POWER_DIR)/idle.window),\
+	  $$(awk '{print $$2 "000"}' $(POWER_DIR)/idle.window)) & \
+	wait
+	@$(MAKE) --no-print-directory check-idle-power-ratio
+
+# The power of each window from its activity, and their ratio.
+check-idle-power-ratio:
+	@for window in load idle; do \
+	  case $$window in load) saif=$(POWER_SAIF_load); span=$(POWER_WINDOW_load);; *) saif=$(POWER_SAIF_idle); span=$(POWER_WINDOW_idle);; esac; \
+	  $(POWER_ENV) CHECK_SAIF=$$saif CHECK_WINDOW="$$(cat $$span)" \
+	    $(call layout,checks/idle_power.tcl,$(POWER_DIR)/power_$$window.log) || \
+	    { grep -E '^(FAIL|Error)' $(POWER_DIR)/power_$$window.log; echo "idle-power: no power of the $$window window FAIL"; exit 1; }; \
+	done
+	@load=$$(awk '/^POWER / {print $$2}' $(POWER_DIR)/power_load.log); idle=$$(awk '/^POWER / {print $$2}' $(POWER_DIR)/power_idle.log); \
+	  awk -v load="$$load" -v idle="$$idle" -v limit=$(POWER_LIMIT_PCT) 'BEGIN { \
+	    if (load == "" || idle == "" || load <= 0) { print "idle-power: no power figures FAIL"; exit 1 } \
+	    ratio = 100 * idle / load; verdict = ratio <= limit ? "PASS" : "FAIL"; \
+	    printf "idle-power: standard cells %.3f mW idle over %.3f mW under load, %.1f%% ($(POWER_KIND)), limit %d%% %s\n", \
+	      idle, load, ratio, limit, verdict; exit verdict == "FAIL" }'
