@@ -1,9 +1,9 @@
 # PROJECT'S OWN CHECKS
-# Scan shift, reset from unknown state and idle power.
+# Scan shift, reset from unknown state, idle power, and floorplan and clock targets.
 # Each reads what the flow has already built and ends with one line that ends in PASS or FAIL.
 include tools/simulate.mk
 
-CHECKS = check-scan-shift check-reset-x check-idle-power
+CHECKS = check-scan-shift check-reset-x check-idle-power check-targets
 CHECK_DIR = $(BUILD)/checks
 # the stage of each level whose netlist the checks read
 CHECK_BRANCH_STAGE ?= place
@@ -149,3 +149,32 @@ check-idle-power-ratio:
 	    ratio = 100 * idle / load; verdict = ratio <= limit ? "PASS" : "FAIL"; \
 	    printf "idle-power: standard cells %.3f mW idle over %.3f mW under load, %.1f%% ($(POWER_KIND)), limit %d%% %s\n", \
 	      idle, load, ratio, limit, verdict; exit verdict == "FAIL" }'
+
+# FLOORPLAN AND CLOCK TARGETS
+# The partition's aspect ratio and the channels between partitions come from the floorplan check
+# of the flow. Utilization by the plan's definition is held to its start figure once the macros
+# are placed. Skew and insertion delay are read at the latest stage with a clock tree, and fail
+# where there is none yet.
+TARGET_STAGES = che_branch:macros che_top:macros che_branch:$(CHECK_CLOCK_STAGE_che_branch) che_top:$(CHECK_CLOCK_STAGE_che_top)
+check-targets:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for item in che_branch:aspect che_top:channels; do \
+	  level=$${item%%:*}; name=$${item#*:}; stage=$$(if [ $$level = che_top ]; then echo $(CHECK_TOP_STAGE); else echo $(CHECK_BRANCH_STAGE); fi); \
+	  log=$(CHECK_DIR)/floorplan_$$level.log; \
+	  if [ ! -e $(BUILD)/$$level/$$stage.odb ]; then echo "$$name $$level: missing $(BUILD)/$$level/$$stage.odb FAIL"; failed=$$((failed + 1)); continue; fi; \
+	  if [ $$level = che_top ]; then export $(ENV_che_top); else export $(ENV_che_branch); fi; \
+	  FLOW_CHECK_STAGE=$$stage $(call layout,scripts/check_floorplan.tcl,$$log); \
+	  line=$$(sed -n "s/^\(PASS\|FAIL\) $$name: \(.*\)/$$name $$level $$stage: \2 \1/p" $$log); \
+	  echo "$${line:-$$name $$level: no result in $$log FAIL}"; \
+	  case "$$line" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	for item in $(TARGET_STAGES); do \
+	  level=$${item%%:*}; stage=$${item#*:}; log=$(CHECK_DIR)/targets_$${level}_$$stage.log; \
+	  if [ ! -e $(BUILD)/$$level/$$stage.odb ]; then echo "targets $$level: missing $(BUILD)/$$level/$$stage.odb FAIL"; failed=$$((failed + 1)); continue; fi; \
+	  if [ $$level = che_top ]; then export $(ENV_che_top); else export $(ENV_che_branch); fi; \
+	  CHECK_STAGE=$$stage $(call layout,checks/targets.tcl,$$log); \
+	  grep -E '(PASS|FAIL)$$' $$log || echo "targets $$level $$stage: no result in $$log FAIL"; \
+	  grep -q -E '^targets .*: all passed' $$log || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed = 0 ]; then echo "targets: every target met PASS"; else echo "targets: $$failed of 6 steps missed FAIL"; exit 1; fi
