@@ -1,9 +1,9 @@
 # PROJECT'S OWN CHECKS
-# Scan shift, reset from unknown state, idle power, and floorplan and clock targets.
+# Scan shift, reset from unknown state, idle power, floorplan and clock targets, and flat timing.
 # Each reads what the flow has already built and ends with one line that ends in PASS or FAIL.
 include tools/simulate.mk
 
-CHECKS = check-scan-shift check-reset-x check-idle-power check-targets
+CHECKS = check-scan-shift check-reset-x check-idle-power check-targets check-flat-timing
 CHECK_DIR = $(BUILD)/checks
 # the stage of each level whose netlist the checks read
 CHECK_BRANCH_STAGE ?= place
@@ -178,3 +178,27 @@ check-targets:
 	  grep -q -E '^targets .*: all passed' $$log || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed = 0 ]; then echo "targets: every target met PASS"; else echo "targets: $$failed of 6 steps missed FAIL"; exit 1; fi
+
+# FLAT TIMING
+# Both routed levels as sign-off wrote them, linked flat with each level's extracted parasitics,
+# in each mode at the slow and fast corners.
+FLAT_MODES = func shift
+FLAT_ENV = CHECK_CORNERS='slow fast' CHECK_CLOCK_TREE=1 \
+  CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/che_top/layout/final.v CHECK_BRANCH_NETLIST=$(SIGNOFF_OUT)/che_branch/layout/final.v \
+  CHECK_TOP_SPEF_SLOW=$(SIGNOFF_OUT)/che_top/parasitics/slow_1p08V_125C.spef \
+  CHECK_TOP_SPEF_FAST=$(SIGNOFF_OUT)/che_top/parasitics/fast_1p32V_m40C.spef \
+  CHECK_BRANCH_SPEF_SLOW=$(SIGNOFF_OUT)/che_branch/parasitics/slow_1p08V_125C.spef \
+  CHECK_BRANCH_SPEF_FAST=$(SIGNOFF_OUT)/che_branch/parasitics/fast_1p32V_m40C.spef
+
+check-flat-timing:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  log=$(CHECK_DIR)/flat_timing_$$mode.log; \
+	  $(FLAT_ENV) CHECK_MODE=$$mode CHECK_SDC="constraints/che_top.$$mode.sdc constraints/che_top.ports.sdc" \
+	    $(call layout,checks/flat_timing.tcl,$$log); \
+	  line=$$(grep -h -E '^(FLAT|FAIL) ' $$log | tail -1); \
+	  echo "flat-timing $$mode: $${line:-no result in $$log FAIL}"; \
+	  case "$$line" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	test $$failed = 0
