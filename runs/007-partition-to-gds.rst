@@ -127,4 +127,8 @@ The partition's views from the routed design (``make views-branch BRANCH_VIEWS_F
 give 1.49 ns of clock-to-output at the slow corner and 0.67 ns at the fast one (smallest load), clock latency included. The three
 SPEF files are alike, because the flow extracts with one set of rules; sign-off extracts each corner itself.
 
-Not run: the rest of sign-off, KLayout's DRC and LVS on this GDS, and IR drop.
+Sign-off's decks on the GDS (``--only drc,lvs -j 4``, 9.5 minutes) passed too: lvs 10 of 10 and drc 3 of 3, with the
+SRAMs as the kit's black boxes and density not checked. The pins on the drawing and pin datatypes with their labels
+were enough for the ports; no shape was copied between datatypes.
+
+Not run: the rest of sign-off (bench, equivalence of the routed netlist, power, IR drop, density and the others).
