@@ -2,7 +2,7 @@
 ===================================
 
 Commit ``0bc2f16``, 2026-12-23, ``make place-top``: the 5-tap partition through placement, its views from the placed
-design, then the top through placement. All slack here is by an ideal clock on estimated wires; the hold figures come
+design, then the top through placement. All slack here is by an ideal clock on estimated wires, and the hold figures come
 before any hold repair.
 
 .. list-table::

@@ -40,7 +40,7 @@ Budget
 
 Pin to register input 4.73 ns, setup of the scan flip-flop 0.47 ns and clock skew 0.30 ns give 5.50 ns, which we round
 up to 6.0 ns for routing (commit ``68ff8c2``). The partition now keeps 3.7 ns for its output registers, which sit at the
-pins; the routed partition's clock-to-output, clock latency included, is 1.49 ns at the slow corner (run 007). The
+pins. The routed partition's clock-to-output, clock latency included, is 1.49 ns at the slow corner (run 007). The
 budget is in ``constraints/che_branch.ports.sdc`` and the ``out_*`` entry of ``signoff/che_branch.toml``.
 
 The top is still timed against the partition's views, not held to the budget: its placed paths from the pins run to

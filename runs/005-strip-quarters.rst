@@ -122,5 +122,5 @@ The quarters are 59 to 65% full after placement and repair, against 56% before, 
 over their own partitions (median x of their registers 529, 1,591, 2,363 and 3,176 um in a scratch run of the same
 flow).
 
-Not checked: the placed timing with a clock tree, and the map against detailed routing; the top was not taken past
+Not checked: the placed timing with a clock tree, and the map against detailed routing. The top was not taken past
 global route.

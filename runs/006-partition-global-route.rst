@@ -63,12 +63,12 @@ banks face each other (348 pins a bank on Metal2, off the track grid) and the pi
 
 The wider channel costs the logic band 50 um of height and leaves the outline as it was. Metal2 keeps more tracks
 than the 0.65 that served elsewhere, since this partition's vertical wires all pass the banks through one 175 um
-strip. The last overflow was one or two tracks where the read data of bank A's east end turns into the strip; the
+strip. The last overflow was one or two tracks where the read data of bank A's east end turns into the strip, and the
 repairs at global route had put their buffers right in that corner.
 
 The router's final congestion table now decides: ``flow/route.tcl`` reads the last one from the global route's log and
 stops on any overflow (seen to stop with "the global route overflows by 2 tracks"). The router's gcell report can
-still list an edge or two at full use where the table shows none; we read the table.
+still list an edge or two at full use where the table shows none, and we go by the table.
 
 Not checked: whether the detailed router would have closed the overflowing runs too. Each rejected run stopped at
 global route.

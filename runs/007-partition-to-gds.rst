@@ -125,10 +125,10 @@ placement 3 of 3, grid 7 of 7, macros 7 of 7, antenna 1 of 1 and routing 6 of 6,
 
 The partition's views from the routed design (``make views-branch BRANCH_VIEWS_FROM=final``, one session a corner)
 give 1.49 ns of clock-to-output at the slow corner and 0.67 ns at the fast one (smallest load), clock latency included. The three
-SPEF files are alike, because the flow extracts with one set of rules; sign-off extracts each corner itself.
+SPEF files are alike, because the flow extracts with one set of rules. Sign-off extracts each corner itself.
 
 Sign-off's decks on the GDS (``--only drc,lvs -j 4``, 9.5 minutes) passed too: lvs 10 of 10 and drc 3 of 3, with the
 SRAMs as the kit's black boxes and density not checked. The pins on the drawing and pin datatypes with their labels
-were enough for the ports; no shape was copied between datatypes.
+were enough for the ports, and no shape was copied between datatypes.
 
 Not run: the rest of sign-off (bench, equivalence of the routed netlist, power, IR drop, density and the others).
