@@ -4,11 +4,10 @@ Runs
 Each row is one run of the flow at the commit given, on the IHP SG13G2 kit at the slow corner for setup. Runs that
 decided something have a record in this folder, named by their number. Slack marked *ideal* rests on an ideal clock
 (before the clock tree). Slack marked *est.* is on wires estimated from placement or global routes, *ext.* on
-extracted wires. Worst
-hold is at the fast corner, and before the tree it comes before any hold repair. Overflow is the global router's total
-in tracks, and the DRC count is the detailed router's own violations. Sign-off's KLayout decks ran on the routed
-partition only (run 007, no marker).
-Cells leave out fill; utilization is standard-cell area over the rows.
+extracted wires. Worst hold is at the fast corner, and before the tree it comes before any hold repair. Overflow is
+the global router's total in tracks, and the DRC count is the detailed router's own violations. Sign-off's KLayout
+decks ran on the routed partition only (run 007, no marker). Cells leave out fill, and utilization is standard-cell
+area over the rows.
 
 .. list-table::
    :header-rows: 1
