@@ -6,7 +6,6 @@ package che_model_pkg;
   localparam int CARRIERS_8K = 6817;
   localparam int POSITIONS = 2273;
   localparam int LATENCY = 24;          // edges from the west port sample to cmb_data
-  localparam int FLAG_WINDOW = 27;      // edges after its cause in which a status flag may be set
   localparam int RING = 64;
 
   // REGISTER MAP
@@ -41,7 +40,6 @@ package che_model_pkg;
     logic [55:0] cmb_data;
     logic        reg_ack;
     logic [15:0] reg_rdata;
-    logic [15:0] rdata_care;           // 0 for a bit whose read value is open, such as a flag in flight
   } che_outputs_t;
 
   // TIME FILTER SETS, c0 to c3
@@ -405,12 +403,9 @@ package che_model_pkg;
     logic [2:0] symbol_next;
     bit symbol_update;
 
-    // status: known value, unknown, open window of a cause in flight
+    // status, and the flags that later edges set
     bit [8:0] status_value;
-    bit [8:0] status_unknown;
-    int status_window_end [9];
-    int status_last_event [9];
-    int status_last_clear [9];
+    bit [8:0] status_due [RING];
 
     // handshake
     bit request_sampled;
@@ -419,7 +414,6 @@ package che_model_pkg;
     logic [15:0] wdata_sampled;
     bit ack;
     logic [15:0] rdata;
-    logic [15:0] rdata_care;
 
     // symbols
     logic [1:0] phase_counter;
@@ -458,15 +452,13 @@ package che_model_pkg;
       symbol_reg = 0;
       symbol_update = 0;
       status_value = 0;
-      status_unknown = 0;
-      for (int i = 0; i < 9; i++) status_window_end[i] = -1;
+      for (int i = 0; i < RING; i++) status_due[i] = 0;
       request_sampled = 0;
       write_sampled = 0;
       address_sampled = 0;
       wdata_sampled = 0;
       ack = 0;
       rdata = 0;
-      rdata_care = '1;
       phase_counter = 0;
       out_serial = -1;
       out_carrier = -1;
@@ -480,60 +472,25 @@ package che_model_pkg;
     endfunction
 
     // STATUS
-    function void status_resolve();
-      for (int i = 0; i < 9; i++) begin
-        if (status_window_end[i] >= 0 && edge_number > status_window_end[i]) begin
-          if (status_last_clear[i] <= status_last_event[i] + 1) begin
-            status_value[i] = 1;
-            status_unknown[i] = 0;
-          end else begin
-            status_unknown[i] = 1;
-          end
-          status_window_end[i] = -1;
-        end
-      end
+    // A flag is set delay edges after the edge that samples its cause.
+    function void status_event(int i, int delay);
+      status_due[(edge_number + delay) % RING][i] = 1;
     endfunction
 
-    function void status_event(int i);
-      if (status_window_end[i] < 0) status_last_clear[i] = -1;
-      status_window_end[i] = edge_number + FLAG_WINDOW;
-      status_last_event[i] = edge_number;
-    endfunction
-
-    function void status_clear(bit [8:0] mask);
-      for (int i = 0; i < 9; i++) begin
-        if (mask[i]) begin
-          if (status_window_end[i] >= 0) begin
-            status_last_clear[i] = edge_number;
-          end else begin
-            status_value[i] = 0;
-            status_unknown[i] = 0;
-          end
-        end
-      end
-    endfunction
-
-    function logic [15:0] status_care();
-      logic [15:0] care = '1;
-      for (int i = 0; i < 9; i++) begin
-        if (status_unknown[i] || status_window_end[i] >= 0) care[i] = 0;
-      end
-      return care;
+    // A clear and a set at the same edge leave the flag set.
+    function void status_update();
+      status_value = status_value | status_due[edge_number % RING];
+      status_due[edge_number % RING] = 0;
     endfunction
 
     // REGISTERS
     function void register_read(logic [7:0] address);
-      rdata_care = '1;
       case (address)
         ADDR_ID: rdata = ID_VALUE;
         ADDR_CONFIG: rdata = {10'd0, config_reg};
         ADDR_PILOT_PHASE: rdata = {14'd0, phase_reg};
         ADDR_COMMAND: rdata = {14'd0, command};
-        ADDR_STATUS: begin
-          rdata = {7'd0, status_value};
-          rdata_care = status_care();
-          rdata = rdata & rdata_care;
-        end
+        ADDR_STATUS: rdata = {7'd0, status_value};
         ADDR_SYMBOL: rdata = {13'd0, symbol_reg};
         default: rdata = 0;
       endcase
@@ -544,7 +501,7 @@ package che_model_pkg;
         ADDR_CONFIG: config_reg = data[5:0];
         ADDR_PILOT_PHASE: phase_reg = data[1:0];
         ADDR_COMMAND: command = command | data[1:0];
-        ADDR_STATUS: status_clear(data[8:0]);
+        ADDR_STATUS: status_value = status_value & ~data[8:0];
         default: ;
       endcase
     endfunction
@@ -557,7 +514,6 @@ package che_model_pkg;
       int slot;
       edge_number++;
       out = '0;
-      out.rdata_care = '1;
 
       // reset
       if (!in.rst_n) begin
@@ -571,19 +527,16 @@ package che_model_pkg;
         in.reg_req = 0;
       end
       for (int b = 0; b < 4; b++) branch[b].clear_slot(edge_number);
-      status_resolve();
 
       // register access on the port registers of the previous edge
       if (request_sampled && !ack) begin
         if (write_sampled) begin
           rdata = 0;
-          rdata_care = '1;
         end else begin
           register_read(address_sampled);
         end
       end else if (!request_sampled) begin
         rdata = 0;
-        rdata_care = '1;
       end
 
       // the previous symbol start updates SYMBOL and takes the pending commands
@@ -594,6 +547,7 @@ package che_model_pkg;
         symbol_update = 0;
       end
       if (request_sampled && !ack && write_sampled) register_write(address_sampled, wdata_sampled);
+      status_update();
       ack = request_sampled;
       request_sampled = in.reg_req;
       write_sampled = in.reg_write;
@@ -615,7 +569,7 @@ package che_model_pkg;
         for (int b = 0; b < 4; b++) begin
           if (branch[b].symbol_start(restart, in.mode, int'(symbol_phase), config_reg[0], int'(config_reg[2:1]),
                                      int'(config_reg[5:3]), in.valid[b], edge_number, symbol_serial))
-            status_event(STATUS_EARLY_END + b);
+            status_event(STATUS_EARLY_END + b, 1);
         end
       end
 
@@ -627,15 +581,15 @@ package che_model_pkg;
             branch[b].take(in.data[b], pilot_sign_table[edge_number - symbol_start_edge]);
             taken[b] = 1;
           end else begin
-            status_event(STATUS_OUTSIDE + b);
+            status_event(STATUS_OUTSIDE + b, 1);
           end
         end else if (branch[b].open) begin
           branch[b].cut();
-          status_event(STATUS_EARLY_END + b);
+          status_event(STATUS_EARLY_END + b, 1);
         end
       end
       count = taken[0] + taken[1] + taken[2] + taken[3];
-      if (count > 0 && count < 4) status_event(STATUS_DISAGREE);
+      if (count > 0 && count < 4) status_event(STATUS_DISAGREE, LATENCY);
 
       // combined carrier of the cycle LATENCY edges back
       out_serial = -1;
@@ -679,7 +633,6 @@ package che_model_pkg;
 
       out.reg_ack = ack;
       out.reg_rdata = rdata;
-      out.rdata_care = rdata_care;
       return out;
     endfunction
 

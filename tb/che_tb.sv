@@ -200,9 +200,8 @@ module che_tb;
                model.out_branches));
     if (reg_ack !== expected.reg_ack)
       mismatch("reg_ack", $sformatf("expected %b got %b", expected.reg_ack, reg_ack));
-    if (((reg_rdata ^ expected.reg_rdata) & expected.rdata_care) !== 16'd0)
-      mismatch("reg_rdata", $sformatf("expected %h (care %h) got %h", expected.reg_rdata, expected.rdata_care,
-               reg_rdata));
+    if (reg_rdata !== expected.reg_rdata)
+      mismatch("reg_rdata", $sformatf("expected %h got %h", expected.reg_rdata, reg_rdata));
 
     // symbol spans for the throughput figure
     if (cmb_valid === 1'b1) begin
@@ -568,6 +567,49 @@ module che_tb;
     symbol(0, 100, lanes(0), '{1, 1, 100, 1});
   endtask
 
+  // A flag cause sampled at edge t, with a STATUS access acknowledged at edge t + offset. OUTSIDE and
+  // EARLY_END are set at t + 1 and DISAGREE at t + 24, so a clear acknowledged at the setting edge
+  // must leave the flag set and a read acknowledged there must not see it yet.
+  task automatic flag_edge(int flag, bit write, int offset);
+    int cause_edge;
+    int delay = (flag == STATUS_DISAGREE) ? LATENCY : 1;
+    int status_bit = (flag == STATUS_DISAGREE) ? flag : flag + 2;   // branch 2 for the per-branch flags
+    bit expected_flag = write ? (offset <= delay) : (offset > delay);
+    write_register(ADDR_STATUS, 16'h01FF);
+    wait_registers();
+    idle(4);
+    cause_edge = edge_count + 10;
+    if (write) write_register(ADDR_STATUS, 16'h01FF, 0, cause_edge + offset - 1);
+    else read_register(ADDR_STATUS, 0, cause_edge + offset - 1);
+    case (flag)
+      STATUS_OUTSIDE: begin
+        idle_until(cause_edge);
+        quiet_stream();
+        drive.valid = 4'b0100;
+        drive.data[2] = 24'($urandom);
+        cycle();
+      end
+      STATUS_EARLY_END: begin
+        idle_until(cause_edge - 3);
+        cut(0, 3, 4);
+      end
+      default: begin
+        idle_until(cause_edge);
+        symbol(0, 1, lanes(0), '{1, 1, 1, 0});
+      end
+    endcase
+    while (edge_count < cause_edge + offset + 1) idle(1);
+    if (write && model.status_value[status_bit] != expected_flag)
+      mismatch("flag_edge", $sformatf("clear at cause + %0d left STATUS bit %0d at %b", offset, status_bit,
+               !expected_flag));
+    if (!write && model.rdata[status_bit] != expected_flag)
+      mismatch("flag_edge", $sformatf("read at cause + %0d saw STATUS bit %0d at %b", offset, status_bit,
+               !expected_flag));
+    idle(30);
+    read_register(ADDR_STATUS);
+    wait_registers();
+  endtask
+
   task automatic run_outside();
     lanes_t start;
     lanes_t stop;
@@ -634,6 +676,18 @@ module che_tb;
     idle(60);
     read_register(ADDR_STATUS);
     wait_registers();
+
+    // clears and reads at the edges around the setting edge of each flag
+    for (int offset = 0; offset <= 2; offset++) begin
+      flag_edge(STATUS_OUTSIDE, 1'b1, offset);
+      flag_edge(STATUS_EARLY_END, 1'b1, offset);
+      flag_edge(STATUS_DISAGREE, 1'b1, LATENCY - 1 + offset);
+    end
+    for (int offset = 1; offset <= 2; offset++) begin
+      flag_edge(STATUS_OUTSIDE, 1'b0, offset);
+      flag_edge(STATUS_EARLY_END, 1'b0, offset);
+      flag_edge(STATUS_DISAGREE, 1'b0, LATENCY - 1 + offset);
+    end
   endtask
 
   task automatic run_registers();
@@ -712,6 +766,23 @@ module che_tb;
     idle_until(start_edge);
     cut(0, 10, 30);
     wait_registers();
+
+    // COMMAND read at the edge that samples a symbol start and at the edge after it, where the taken
+    // bits still read as 1
+    for (int offset = 0; offset <= 1; offset++) begin
+      write_register(ADDR_COMMAND, 16'h0003);
+      wait_registers();
+      start_edge = edge_count + 40;
+      read_register(ADDR_COMMAND, 0, start_edge + offset - 1);
+      idle_until(start_edge);
+      cut(0, 2, 2);
+      if (model.rdata != 16'h0003)
+        mismatch("command_edge", $sformatf("read at symbol start + %0d returned %h in the model", offset,
+                 model.rdata));
+      read_register(ADDR_COMMAND);
+      cut(0, 10, 30);
+      wait_registers();
+    end
 
     // settings need m >= 3 to reach the combined carrier
     write_register(ADDR_CONFIG, 16'h0001);
