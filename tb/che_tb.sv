@@ -804,9 +804,10 @@ module che_tb;
   task automatic run_reset();
     set_channel(0, 8.0, 20.0, 60.0, 180.0);
     write_register(ADDR_CONFIG, 16'h0015);
-    full(0);
+    for (int s = 0; s < 3; s++) full(0);
 
-    // minimum reset in mid-burst with a write in flight, the stream running on
+    // minimum reset in mid-burst at m = 3, with every branch adding to the combined carrier and a
+    // write in flight, the stream running on
     write_register(ADDR_PILOT_PHASE, 16'h0003, 30, edge_count + 690);
     symbol(0, 700, lanes(0), lanes(CARRIERS_2K));
     reset_block(2);
