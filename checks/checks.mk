@@ -95,7 +95,7 @@ POWER_NETLISTS = $(T)/$(CHECK_TOP_STAGE).v $(B)/$(CHECK_BRANCH_STAGE).v
 POWER_SPEF_che_top = $(POWER_DIR)/che_top_typ.spef
 POWER_SPEF_che_branch = $(POWER_DIR)/che_branch_typ.spef
 POWER_CLOCK_TREE = 0
-POWER_KIND = estimate from placed netlists, ideal clock
+POWER_KIND = estimate on the $(CHECK_TOP_STAGE) and $(CHECK_BRANCH_STAGE) netlists with wires from the placement
 endif
 POWER_ENV = CHECK_CORNERS=typ CHECK_TOP_NETLIST=$(word 1,$(POWER_NETLISTS)) CHECK_BRANCH_NETLIST=$(word 2,$(POWER_NETLISTS)) \
   CHECK_TOP_SPEF_TYP=$(POWER_SPEF_che_top) CHECK_BRANCH_SPEF_TYP=$(POWER_SPEF_che_branch) \
@@ -105,7 +105,7 @@ POWER_SAIF_idle = $(POWER_DIR)/idle.saif
 POWER_WINDOW_load = $(POWER_DIR)/load.window
 POWER_WINDOW_idle = $(POWER_DIR)/idle.window
 # $(call figure,LOG,NAME): a FIGURE line's value
-figure = $$(awk '/^FIGURE $(2) / {print $$3}' $(1))
+figure = $$(awk -v name="$(2)" '$$1 == "FIGURE" && $$2 == name {print $$3}' $(1))
 
 .PHONY: check-idle-power-ratio
 check-idle-power:
