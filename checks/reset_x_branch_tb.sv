@@ -46,10 +46,12 @@ module reset_x_branch_tb;
   int checked = 0;
   int unknown = 0;
   int carriers = 0;
+  int data_unknown = 0;                // reported, not judged
   bit watching = 0;
 
   function automatic void sample();
     checked++;
+    data_unknown += $isunknown({out_data, scan_out});
     carriers += (out_valid === 1'b1);
     if ($isunknown(out_valid)) begin
       if (unknown < 10) $display("%.1f ns: out_valid %b", $realtime, out_valid);
@@ -99,7 +101,8 @@ module reset_x_branch_tb;
       unknown++;
     end
 
-    $display("RESET %0d cycles of out_valid checked, %0d unknown %s", checked, unknown, unknown ? "FAIL" : "PASS");
+    $display("RESET %0d cycles of out_valid checked, %0d unknown (data unknown in %0d) %s", checked, unknown,
+             data_unknown, unknown ? "FAIL" : "PASS");
     $finish;
   end
 endmodule

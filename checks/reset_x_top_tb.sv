@@ -54,10 +54,12 @@ module reset_x_top_tb;
   int checked = 0;
   int unknown = 0;
   int carriers = 0;
+  int data_unknown = 0;                // reported, not judged
   bit watching = 0;
 
   function automatic void sample();
     checked++;
+    data_unknown += $isunknown({cmb_data, reg_rdata, scan_out});
     carriers += (cmb_valid === 1'b1);
     if ($isunknown({cmb_valid, reg_ack})) begin
       if (unknown < 10) $display("%.1f ns: cmb_valid %b reg_ack %b", $realtime, cmb_valid, reg_ack);
@@ -118,8 +120,8 @@ module reset_x_top_tb;
       unknown++;
     end
 
-    $display("RESET %0d cycles of cmb_valid and reg_ack checked, %0d unknown %s", checked, unknown,
-             unknown ? "FAIL" : "PASS");
+    $display("RESET %0d cycles of cmb_valid and reg_ack checked, %0d unknown (data unknown in %0d) %s", checked,
+             unknown, data_unknown, unknown ? "FAIL" : "PASS");
     $finish;
   end
 endmodule
