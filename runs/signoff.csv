@@ -1,0 +1,19 @@
+name,figure,value
+che_branch,bench_idle_end_ns,361905
+che_branch,bench_idle_start_ns,341905
+che_branch,bench_latency_cycles,25
+che_branch,bench_load_end_ns,340905
+che_branch,bench_load_start_ns,204815
+che_branch,bench_symbol_cycles,6817
+che_branch,cell_area_um2,324498
+che_branch,core_area_um2,1.41472e+06
+che_branch,die_area_um2,1.43332e+06
+che_branch,excepted_endpoints,0
+che_branch,exceptions,2
+che_branch,hold_slack_ns,0.140769
+che_branch,period_ns,10
+che_branch,power_mw,19.8261
+che_branch,setup_slack_ns,1.36513
+che_branch,synth_cells,14021
+che_branch,timed_endpoints,18616
+che_branch,wire_length_um,999862
