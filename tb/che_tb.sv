@@ -89,6 +89,7 @@ module che_tb;
   realtime symbol_first_time [int];
   int      first_valid_edge;
   int      last_valid_edge;
+  int      saturated;                  // combined carriers at the denominator limit
 
   // CLOCK AND WATCHDOG
   function automatic real clock_period();
@@ -120,6 +121,9 @@ module che_tb;
   real sigma [4];
   real amplitude;
   bit  [3:0] wild;                    // full-scale random carriers instead of a channel
+  bit  pattern;                       // pilots set position by position, see run_noise
+  int  pattern_symbol;
+  int  pattern_phase;                 // pilot phase of the symbol that saturates
 
   function automatic real uniform();
     return real'($urandom) / 4294967296.0;
@@ -158,10 +162,20 @@ module che_tb;
     end
   endfunction
 
+  // Full-scale pilots that extract to -256 or +255 on I and Q, random data elsewhere
+  function automatic logic [23:0] pattern_carrier(int k, bit pilot);
+    int position_class = ((k / 3 - pattern_phase) % 4 + 4) % 4;
+    bit negative = (position_class == 0) || (position_class == 1 && pattern_symbol >= 4);
+    logic [11:0] value = (negative ^ model.pilot_sign(k)) ? 12'h800 : 12'h7FF;
+    if (!pilot) return 24'($urandom);
+    return {value, value};
+  endfunction
+
   function automatic logic [23:0] carrier(int b, int k, int phase);
     real x_i;
     real x_q;
     bit pilot = (k % 3 == 0) && ((k / 3) % 4 == phase);
+    if (pattern) return pattern_carrier(k, pilot);
     if (wild[b]) return 24'($urandom);
     if (pilot && k < CARRIERS_8K) begin
       x_i = model.pilot_sign(k) ? -4.0 / 3.0 : 4.0 / 3.0;
@@ -202,6 +216,8 @@ module che_tb;
       mismatch("reg_ack", $sformatf("expected %b got %b", expected.reg_ack, reg_ack));
     if (reg_rdata !== expected.reg_rdata)
       mismatch("reg_rdata", $sformatf("expected %h got %h", expected.reg_rdata, reg_rdata));
+
+    if (expected.cmb_valid && expected.cmb_data[19:6] == 14'h3FFF) saturated++;
 
     // symbol spans for the throughput figure
     if (cmb_valid === 1'b1) begin
@@ -380,6 +396,7 @@ module che_tb;
       if (k == 0) phase = model.last_phase;
     end
     drift();
+    if (pattern) pattern_symbol++;
   endtask
 
   task automatic full(bit mode);
@@ -861,6 +878,20 @@ module che_tb;
       full(0);
     end
     symbol(0, 100, lanes(0), '{100, 1, 1, 1});
+
+    // The denominator saturates only when all four estimates are -512-512j at shift 0. After the
+    // restart, positions q = L (mod 4), L being the phase of the eighth symbol, see -256 at every
+    // pilot, so their noise stays 0. Position q + 1 sees +255 and then -256, which the linear filter
+    // extrapolates past -512, and with echo delay 3 carrier 3q + 2 leaves the 10-bit range.
+    write_register(ADDR_CONFIG, 16'h0006);
+    wait_registers();
+    pattern = 1'b1;
+    pattern_symbol = 0;
+    pattern_phase = (model.next_phase() + 7) % 4;
+    for (int s = 0; s < 8; s++) full(0);
+    pattern = 1'b0;
+    $display("%0d combined carriers at the denominator limit", saturated);
+    if (saturated == 0) mismatch("saturation", "no combined carrier reached the denominator limit");
   endtask
 
   // MAIN
@@ -875,6 +906,8 @@ module che_tb;
     scan_in = '0;
     checking = 1'b0;
     junk = 1'b0;
+    pattern = 1'b0;
+    saturated = 0;
     first_valid_edge = -1;
     last_valid_edge = -1;
     $display("test %s seed %0d period %0.3f ns", test, seed, clock_period());
