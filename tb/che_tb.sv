@@ -863,6 +863,30 @@ module che_tb;
     carriers(1, 100, 4'b0011);
     wait_registers();
     for (int s = 0; s < 4; s++) full(0);
+
+    // test_mode with rst_n high resets nothing, so CONFIG keeps its value and m goes on to 4
+    write_register(ADDR_CONFIG, 16'h002A);
+    wait_registers();
+    idle(40);
+    test_mode = 1'b1;
+    idle(20);
+    test_mode = 1'b0;
+    read_register(ADDR_CONFIG);
+    wait_registers();
+    full(0);
+
+    // A reset asserted in test_mode clears the block at once. test_mode falls while rst_n is still
+    // low, because the release in test_mode is a scan case with no functional outcome.
+    test_mode = 1'b1;
+    drive.rst_n = 1'b0;
+    processor_reset();
+    repeat (2) cycle();
+    test_mode = 1'b0;
+    cycle();
+    drive.rst_n = 1'b1;
+    read_register(ADDR_CONFIG, 0, edge_count + 3);
+    wait_registers();
+    full(0);
   endtask
 
   // Branch 3 is full-scale noise, and the linear filter from m = 8 on extrapolates it past the 10-bit range.
