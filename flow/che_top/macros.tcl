@@ -107,12 +107,52 @@ set gates [lsort -dictionary [lmap inst [$block getInsts] {
 if {[llength $gates] != 5} {
   fail "expected five clock gates, found [llength $gates]"
 }
+
+# Fixed cells take their row's own orientation, which alternates with the row count: gates in R0
+# on a flipped top row had their supply pins on the wrong rails, and the grid check failed.
+proc row_orient {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    if {abs([ord::dbu_to_microns [[$row getBBox] yMin]] - $y) < 0.01} {
+      return [$row getOrient]
+    }
+  }
+  fail "no row at y [format %.2f $y] um"
+}
+
 set gate_row [expr {$core_top - $row_height}]
 set gate_x [expr {($core_x + $core_right) / 2 - 2.5 * $gate_pitch}]
 foreach name $gates {
   set x [expr {round($gate_x / $site_width) * $site_width}]
-  place_inst -name $name -location [list $x $gate_row] -orientation R0 -status FIRM
+  place_inst -name $name -location [list $x $gate_row] -orientation [row_orient $gate_row] -status FIRM
   set gate_x [expr {$gate_x + $gate_pitch}]
+}
+
+# RESET SYNCHRONIZER
+# The synchronizer and its test-mode bypass mux sit in the row below the gates, under the rst_n
+# pin. Left to the placer they stood 1,000 um west of it, and in shift mode the bypass path from
+# the pin to the partitions' reset pins missed its 8 ns bound by 2 ns.
+set stages [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[string match u_reset_sync.* [$inst getName]]} {$inst getName} else continue
+}]]
+if {[llength $stages] != 2} {
+  fail "expected two reset synchronizer flip-flops, found [llength $stages]"
+}
+set second_stage [[[$block findInst [lindex $stages end]] findITerm Q] getNet]
+set bypass ""
+foreach iterm [$second_stage getITerms] {
+  if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+    set bypass [[$iterm getInst] getName]
+  }
+}
+if {$bypass eq ""} {
+  fail "no bypass mux after [lindex $stages end]"
+}
+set reset_row [expr {$gate_row - $row_height}]
+set reset_x [expr {round((($core_x + $core_right) / 2 - 2 * $gate_pitch) / $site_width) * $site_width}]
+foreach name [concat $stages [list $bypass]] {
+  place_inst -name $name -location [list $reset_x $reset_row] -orientation [row_orient $reset_row] -status FIRM
+  set width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
+  set reset_x [expr {$reset_x + $width + 2 * $site_width}]
 }
 
 save_stage macros
