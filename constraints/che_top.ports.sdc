@@ -33,8 +33,10 @@ set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # RESET
-# The input delay only marks rst_n as constrained; its paths are bounded below.
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# The input delay only marks rst_n as constrained; its paths are bounded below. It is given
+# against the clock itself, not the registers' mean arrival, so that the bound counts from the pin
+# and not from 1.9 ns of clock latency.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 # rst_n is asserted asynchronously and released through the two-stage synchronizer, so its paths
 # are bounded rather than timed to the clock. 8.0 ns, a fifth of the shift period, covers the
 # route to the synchronizer and, in test mode, the bypass to every reset pin, the partitions' reset
