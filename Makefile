@@ -28,10 +28,10 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 FLOW_COMMON = flow/common.tcl
 
 .PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch handoff-branch synth-top place-top ci-flow prove-branch \
-  strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
+  cts-top route-top final-top gds-top strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
-all: place-top
+all: gds-top
 
 # $(call stamp,FILES,WORDS): writes a hash of the files' content and the words to the target, and
 # leaves the target untouched when it is unchanged, so that stages rebuild by content, not date.
@@ -130,12 +130,20 @@ $(eval $(call layout_stage,$(T),che_top,scan_swap,grid))
 $(eval $(call layout_stage,$(T),che_top,global_place,scan_swap))
 $(eval $(call layout_stage,$(T),che_top,scan_stitch,global_place))
 $(eval $(call layout_stage,$(T),che_top,place,scan_stitch))
+$(eval $(call layout_stage,$(T),che_top,cts,place))
+$(eval $(call layout_stage,$(T),che_top,antennas,cts))
+$(eval $(call layout_stage,$(T),che_top,global_route,antennas))
+$(eval $(call layout_stage,$(T),che_top,route,global_route))
+$(eval $(call layout_stage,$(T),che_top,final,route))
 
 place-branch: $(B)/place.odb
 cts-branch: $(B)/cts.odb
 route-branch: $(B)/route.odb
 final-branch: $(B)/final.odb
 place-top: $(T)/place.odb
+cts-top: $(T)/cts.odb
+route-top: $(T)/route.odb
+final-top: $(T)/final.odb
 
 # STRIP QUARTERS
 # Utilization and global-route overflow of each quarter of the top's strip, with a map.
@@ -163,6 +171,13 @@ $(B)/final.gds: $(B)/final.odb scripts/def_to_gds.py
 	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --cells $(CELL_GDS) $(SRAM_GDS) > $(B)/logs/gds.log 2>&1 || \
 	  { tail -20 $(B)/logs/gds.log; exit 1; }
 	@tail -1 $(B)/logs/gds.log
+# The top takes the routed partition's GDS for its four instances.
+gds-top: $(T)/final.gds
+$(T)/final.gds: $(T)/final.odb $(B)/final.gds scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $(T)/final.def $@ che_top $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(B)/views/che_branch.lef --cells $(CELL_GDS) $(B)/final.gds > $(T)/logs/gds.log 2>&1 || \
+	  { tail -20 $(T)/logs/gds.log; exit 1; }
+	@tail -1 $(T)/logs/gds.log
 
 # PICTURES
 # A small picture of each placed level, drawn from its DEF and cut down to 32 colours.
@@ -184,9 +199,9 @@ LEFS_che_top = $(B)/views/che_branch.lef
 
 # PARTITION VIEWS
 # One session for each corner, since a session with several corners writes the slow
-# clock-to-output into every view. The views come from the placed partition unless
-# BRANCH_VIEWS_FROM names a later stage (final for the routed partition's hand-off views).
-BRANCH_VIEWS_FROM ?= place
+# clock-to-output into every view. The views come from the routed partition, whose clock latency
+# the top's tree allows for; BRANCH_VIEWS_FROM=place lets the top start from a placed partition.
+BRANCH_VIEWS_FROM ?= final
 views-branch: $(BRANCH_VIEWS)
 $(B)/views.hash: $(B)/$(BRANCH_VIEWS_FROM).hash FORCE
 	@$(call stamp,$(B)/$(BRANCH_VIEWS_FROM).hash flow/views.tcl $(FLOW_COMMON) $(BRANCH_SDC),$(BRANCH_VIEWS_FROM))

@@ -48,13 +48,17 @@ proc read_libraries {{corners {slow fast}}} {
 }
 
 # A constraint that names nothing only warns in the timer, so its warnings are caught and fail
-# the stage.
+# the stage. STA-3793 is let pass: it tells that the scan_en case analysis reaches the
+# partitions' scan_en pins, which is meant, and it comes only when the constraints are read again
+# after the tree.
 proc read_constraints {} {
   foreach sdc $::env(FLOW_SDC) {
     with_output_to_variable messages { read_sdc $sdc }
     puts -nonewline $messages
-    if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages found]} {
-      fail "$sdc: $found"
+    foreach line [split $messages "\n"] {
+      if {[regexp {\[(WARNING|ERROR) STA-([0-9]+)\]} $line -> kind code] && $code ne "3793"} {
+        fail "$sdc: $line"
+      }
     }
   }
 

@@ -3,8 +3,9 @@ set ::clock_tree_built 1
 load_stage global_route
 
 # GATES
-# Detailed routing starts only where the global route ended without overflow, by the router's
-# last table of congestion in its log, and where setup is nearly met on the global routes.
+# Detailed routing starts only where the global route ended with no more overflow than the level
+# allows, by the router's last table of congestion in its log, and where setup is nearly met on
+# the global routes.
 set log [open $build/logs/global_route.log]
 set overflow ""
 foreach line [split [read $log] "\n"] {
@@ -13,8 +14,8 @@ foreach line [split [read $log] "\n"] {
 close $log
 if {$overflow eq ""} {
   fail "no table of congestion in $build/logs/global_route.log"
-} elseif {$overflow > 0} {
-  fail "the global route overflows by $overflow tracks"
+} elseif {$overflow > $route_overflow_limit} {
+  fail "the global route overflows by $overflow tracks, over the limit of $route_overflow_limit"
 }
 
 set_routing

@@ -30,14 +30,17 @@ def main():
         sys.exit(f"def_to_gds: no cell {args.top} in {args.def_file}")
 
     # CELLS
-    # Every placed cell is an empty shell until the kit's GDS fills it. Via cells made from the DEF
-    # keep their shapes.
+    # Every placed cell is an empty shell until a GDS fills it: the kit's cells and SRAM, or a
+    # routed partition. A partition's GDS holds the kit's cells and vias again under the same
+    # names, so only shells are filled and cells that already have shapes are kept as they are.
     shells = set()
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA") and cell.is_empty():
             shells.add(cell.name)
+    cell_options = db.LoadLayoutOptions()
+    cell_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for gds in args.cells:
-        layout.read(gds)
+        layout.read(gds, cell_options)
     missing = sorted(name for name in shells if layout.cell(name).is_empty())
     if missing:
         sys.exit(f"def_to_gds: no layout for {len(missing)} cells: {' '.join(missing[:10])}")

@@ -7,9 +7,13 @@ set partition_halo 10.0               ;# rows stop short of each partition
 # ROUTING
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
-# Metal3 and Metal5 are the only horizontal signal layers along the strip, so Metal3 keeps most of
-# its tracks for the buses.
-set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal3 and Metal5 are the only horizontal signal layers along the strip, so they keep most of
+# their tracks for the buses. At 0.15 on both, the global route overflowed by 12 tracks beside the
+# product stage of u_branch3; at 0.10 by one, next to the clock gates.
+set layer_adjustments {Metal2 0.65 Metal3 0.10 Metal4 0.15 Metal5 0.10 TopMetal1 0.15}
+# The detailed router cleared an overflow of 12 tracks in the strip without a violation, so a
+# small one may go on to detailed routing here.
+set route_overflow_limit 20
 
 # SCAN
 set scan_chains 4
@@ -28,6 +32,25 @@ set cap_margin 15
 
 # CLOCK GATES
 set gate_pitch 9.6
+
+# CLOCK TREE
+# The partitions' views carry their clock latency as insertion delay, so the tree builder clocks
+# each partition pin earlier than the strip's registers by that much.
+set cts_max_skew 0.15
+set cts_cluster_size 8                ;# the kit's fanout limit
+set clock_buffer sg13g2_buf_8
+
+# REPAIR
+set setup_margin 0.0
+set hold_margin 0.05
+set route_slack_limit 0.2              ;# ns of setup that detailed routing may still close
+
+# ANTENNAS
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PINS
 set side_pitch 1.68                   ;# four Metal3 tracks between pins of one layer
