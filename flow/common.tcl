@@ -159,6 +159,22 @@ proc extracted_wires {stage} {
   read_spef $build/$stage.spef
 }
 
+# The kit gives the extractor nominal rules only. A corner's SPEF scales their capacitance by the
+# spread of the kit's minimum and maximum rule sets, about 12% either way.
+proc corner_spef {corner file} {
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+  write_spef $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    fail "no capacitance unit of 1 PF in $file"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 proc report_stage {stage {wires placement}} {
   global build
   if {$wires eq "extracted"} {

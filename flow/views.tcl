@@ -16,14 +16,14 @@ if {$::clock_tree_built} {
 }
 if {$stage in {route final}} {
   extract_parasitics -ext_model_file $extraction_rules
-  write_spef $build/views/che_branch_$corner.spef
-  read_spef $build/views/che_branch_$corner.spef
+  corner_spef $corner $build/views/${level}_$corner.spef
+  read_spef $build/views/${level}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -corner $corner -library_name che_branch_$corner $build/views/che_branch_$corner.lib
+write_timing_model -corner $corner -library_name ${level}_$corner $build/views/${level}_$corner.lib
 
 # ABSTRACT
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/che_branch.lef
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }
