@@ -1,5 +1,9 @@
 # ELECTRICAL
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without driving cells, because write_timing_model would
+# count the clock port's driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
