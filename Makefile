@@ -27,7 +27,7 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 
 FLOW_COMMON = flow/common.tcl
 
-.PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch handoff-branch synth-top place-top ci-flow prove-branch \
+.PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch views-top handoff signoff synth-top place-top ci-flow prove-branch \
   cts-top route-top final-top gds-top strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -213,18 +213,30 @@ $(BRANCH_VIEWS) &: $(B)/views.hash | $(B)/$(BRANCH_VIEWS_FROM).odb
 	  $(call layout,flow/views.tcl,$(B)/logs/views_$$corner.log) || { tail -20 $(B)/logs/views_$$corner.log; exit 1; }; \
 	done
 
+# TOP VIEWS
+# The routed top as one hard block, written as the partition's are.
+TOP_VIEWS = $(T)/views/che_top.lef $(T)/views/che_top_slow.lib $(T)/views/che_top_fast.lib $(T)/views/che_top_typ.lib
+views-top: $(TOP_VIEWS)
+$(TOP_VIEWS) &: $(T)/final.odb flow/views.tcl
+	@mkdir -p $(T)/views
+	for corner in slow fast typ; do \
+	  $(ENV_che_top) FLOW_MACRO_LIBS_TYP=$(B)/views/che_branch_typ.lib FLOW_VIEW_CORNER=$$corner FLOW_VIEW_STAGE=final \
+	  $(call layout,flow/views.tcl,$(T)/logs/views_$$corner.log) || { tail -20 $(T)/logs/views_$$corner.log; exit 1; }; \
+	done
+
 # HAND-OFF
-# The routed partition as the top and chip integration take it: GDS, netlist, abstract, timing
-# views and SPEF of each corner, and the constraints of both modes.
-HANDOFF = $(B)/handoff
-handoff-branch: $(B)/final.gds
-	$(MAKE) views-branch BRANCH_VIEWS_FROM=final
+# Both routed levels as chip integration takes them: GDS (the top's with the partitions merged),
+# netlist, DEF, abstract, timing views and SPEF of each corner, and the constraints of both modes.
+HANDOFF = $(BUILD)/handoff
+handoff: $(T)/final.gds $(TOP_VIEWS) $(BRANCH_VIEWS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(B)/final.gds $(HANDOFF)/che_branch.gds
-	cp $(B)/final.v $(HANDOFF)/che_branch.v
-	cp $(B)/final.def $(HANDOFF)/che_branch.def
-	cp $(B)/views/che_branch.lef $(B)/views/che_branch_*.lib $(B)/views/che_branch_*.spef $(HANDOFF)/
-	cp constraints/che_branch.*.sdc $(HANDOFF)/
+	for level in che_branch che_top; do \
+	  dir=$(BUILD)/$$level; \
+	  cp $$dir/final.gds $(HANDOFF)/$$level.gds && cp $$dir/final.v $(HANDOFF)/$$level.v && \
+	  cp $$dir/final.def $(HANDOFF)/$$level.def && \
+	  cp $$dir/views/$$level.lef $$dir/views/$${level}_*.lib $$dir/views/$${level}_*.spef $(HANDOFF)/ && \
+	  cp constraints/$$level.*.sdc $(HANDOFF)/ || exit 1; \
+	done
 	@ls $(HANDOFF)
 
 # CI
@@ -268,6 +280,28 @@ early-branch: $(B)/scan_stitch.odb
 	signoff run signoff/che_branch.toml --early $(B)/scan_stitch.def
 early-top: $(T)/synth.v
 	signoff run signoff/che_top.toml --early $(T)/synth.v
+
+# SIGN-OFF
+# Every level from a clean build to GDS, the partition and its routed views first, then a whole
+# sign-off run of each level, one at a time, and the project's own checks on the routed netlists.
+# Every step after the build runs, even after a failure. The sign-off configurations read build/,
+# so this target keeps BUILD at its default.
+OWN_CHECKS ?= checks
+OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final
+SIGNOFF_JOBS ?= 6
+signoff:
+	test "$(BUILD)" = build
+	rm -rf $(B) $(T)
+	$(MAKE) gds-branch views-branch
+	$(MAKE) gds-top
+	@failed=0; \
+	for level in che_branch che_top; do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || \
+	  { failed=$$((failed + 1)); echo "signoff: $$level failed"; }; \
+	done; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) || { failed=$$((failed + 1)); echo "signoff: own checks failed"; }; \
+	echo "signoff: $$failed of 3 steps failed"; \
+	test $$failed = 0
 
 clean-branch:
 	rm -rf $(B)
