@@ -28,7 +28,7 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 FLOW_COMMON = flow/common.tcl
 
 .PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch views-top handoff signoff synth-top place-top ci-flow prove-branch \
-  cts-top route-top final-top gds-top strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
+  cts-top route-top final-top gds-top bus-layers strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: gds-top
@@ -158,6 +158,13 @@ strip-top: $(T)/place.odb
 	  echo "router's total overflow: $$router tracks"; \
 	  test -n "$$router" && test -n "$$table" && test $$(( router > 0 )) = $$(( table > 0 )) || \
 	  { echo "strip-top: the router counted '$$router' tracks of overflow, the report '$$table'"; exit 1; }
+
+# BUS LAYERS
+# Wire of each hop of every long bus by layer, from the routed DEF of the top.
+bus-layers: $(T)/final.odb scripts/bus_layers.py
+	$(PYTHON_EXE) scripts/bus_layers.py $(T)/final.def > $(T)/reports/bus_layers.rpt || \
+	  { cat $(T)/reports/bus_layers.rpt; exit 1; }
+	@cat $(T)/reports/bus_layers.rpt
 
 # GDS
 # The routed DEF streamed with the kit's cell and SRAM layouts.
