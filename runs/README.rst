@@ -252,3 +252,39 @@ area over the rows.
      - 
      - 298,794 / 62.2%
      - 21,370
+   * - 008
+     - 2026-12-23
+     - ``be9ddfa``
+     - ``che_top``
+     - placement
+     - 0.528 ideal, est.
+     - 0
+     - 0.070
+     - 
+     - 
+     - 286,015 / 59.6%
+     - 19,637
+   * - 008
+     - 2026-12-23
+     - ``be9ddfa``
+     - ``che_top``
+     - global route
+     - 0.499 est.
+     - 0
+     - 0.077
+     - 5
+     - 
+     - 322,800 / 67.2%
+     - 24,033
+   * - 008
+     - 2026-12-23
+     - ``be9ddfa``
+     - ``che_top``
+     - GDS, timing sign-off checks
+     - 0.558 ext. (sign-off 0.218)
+     - 0
+     - 0.076 (sign-off 0.077)
+     - 
+     - 0
+     - 322,800 / 67.2%
+     - 24,033
