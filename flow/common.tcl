@@ -48,15 +48,13 @@ proc read_libraries {{corners {slow fast}}} {
 }
 
 # A constraint that names nothing only warns in the timer, so its warnings are caught and fail
-# the stage. STA-3793 is let pass: it tells that the scan_en case analysis reaches the
-# partitions' scan_en pins, which is meant, and it comes only when the constraints are read again
-# after the tree.
+# the stage, all but those that the hooks list as expected.
 proc read_constraints {} {
   foreach sdc $::env(FLOW_SDC) {
     with_output_to_variable messages { read_sdc $sdc }
     puts -nonewline $messages
     foreach line [split $messages "\n"] {
-      if {[regexp {\[(WARNING|ERROR) STA-([0-9]+)\]} $line -> kind code] && $code ne "3793"} {
+      if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $line] && ![expected_timer_warning $line]} {
         fail "$sdc: $line"
       }
     }

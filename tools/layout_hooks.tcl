@@ -11,3 +11,11 @@ proc repair_routed {setup_margin hold_margin slew_margin cap_margin bottom_layer
     -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# EXPECTED WARNINGS OF THE TIMER
+# STA-3793 tells that case analysis reaches the pins of a timing model. At the top it is the
+# scan_en case on the partitions, which is meant, and it comes only when the constraints are read
+# again after the tree.
+proc expected_timer_warning {line} {
+  regexp {\[WARNING STA-3793\]} $line
+}
