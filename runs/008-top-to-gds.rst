@@ -4,7 +4,7 @@
 Commit ``be9ddfa``, 2026-12-23, ``make gds-top handoff bus-layers`` on 8 threads from an empty build, then ``signoff run
 signoff/che_top.toml --only slack,electrical,clocks``. The partition is rebuilt first and the top reads its routed
 views, one session a corner. Figures by stage come from ``make figures``, as in run 007. The whole build, both levels
-and both GDS files, took 54 s.
+and both GDS files, took 54 s. A rebuild at ``a0ef845`` gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,9 @@ Antennas
 The abstract of the partition has no antenna areas, so 168 diodes stand in the strip above the partitions' inputs
 and 646 beside the top's cells that a partition output drives. The router's own antenna check found nothing after
 detailed routing. The kit's deck, tightened so that a diode counts only on its own net ('signoff help closing'), found
-no marker in the top's GDS of the same flow (commit ``ed49cbc``, 9 minutes on one core).
+no marker in the top's GDS (10 minutes on one core). It found none either in a scratch build of the same commit
+without the boundary diodes, so it does not show that the diodes are needed here, and we have not seen it fail on
+this design. The diodes stay, since the partition's abstract cannot tell the top's check what lies behind its pins.
 
 Not run
 -------
@@ -177,4 +179,4 @@ Not run
 - The rest of sign-off on the top (bench, equivalence, layout checks, power, IR drop, DRC and LVS on the merged GDS),
   which a whole run covers.
 - Flat timing across both levels and the idle-power ratio on the routed top, which are the project's own checks.
-- The tightened antenna deck on a top without the boundary diodes, to see it fail.
+- A bad input on which the tightened antenna deck fails.
