@@ -163,6 +163,9 @@ bypass from the pin to ``u_product0`` within the 8 ns bound (0.218 ns). The stri
 flow's routed repair times its own extraction without the 12% corner spread that sign-off adds at the slow corner,
 and reads 0.558 ns with ``scan_en`` left free.
 
+Sign-off's layout checks on the same database (``--only placement,macros,grid,routing,antenna``) passed too:
+placement 3 of 3, grid 7 of 7, macros 7 of 7, antenna 1 of 1 and routing 6 of 6, with 1,462,700 um of signal wire.
+
 Antennas
 --------
 
