@@ -220,6 +220,18 @@ $(BRANCH_VIEWS) &: $(B)/views.hash | $(B)/$(BRANCH_VIEWS_FROM).odb
 	  $(call layout,flow/views.tcl,$(B)/logs/views_$$corner.log) || { tail -20 $(B)/logs/views_$$corner.log; exit 1; }; \
 	done
 
+# CONSTRAINTS OF EACH MODE
+# Written from each routed level for the hand-off, as the timer holds them after the tree.
+SDC_VIEWS = $(foreach mode,func shift,$(B)/views/che_branch_$(mode).sdc $(T)/views/che_top_$(mode).sdc)
+$(B)/views/che_branch_%.sdc: $(B)/final.odb constraints/che_branch.%.sdc constraints/che_branch.ports.sdc flow/write_constraints.tcl
+	@mkdir -p $(@D)
+	$(ENV_che_branch) FLOW_SDC='constraints/che_branch.$*.sdc constraints/che_branch.ports.sdc' FLOW_SDC_MODE=$* \
+	  $(call layout,flow/write_constraints.tcl,$(B)/logs/constraints_$*.log) || { tail -20 $(B)/logs/constraints_$*.log; exit 1; }
+$(T)/views/che_top_%.sdc: $(T)/final.odb constraints/che_top.%.sdc constraints/che_top.ports.sdc flow/write_constraints.tcl
+	@mkdir -p $(@D)
+	$(ENV_che_top) FLOW_SDC='constraints/che_top.$*.sdc constraints/che_top.ports.sdc' FLOW_SDC_MODE=$* \
+	  $(call layout,flow/write_constraints.tcl,$(T)/logs/constraints_$*.log) || { tail -20 $(T)/logs/constraints_$*.log; exit 1; }
+
 # TOP VIEWS
 # The routed top as one hard block, written as the partition's are.
 TOP_VIEWS = $(T)/views/che_top.lef $(T)/views/che_top_slow.lib $(T)/views/che_top_fast.lib $(T)/views/che_top_typ.lib
@@ -233,16 +245,17 @@ $(TOP_VIEWS) &: $(T)/final.odb flow/views.tcl
 
 # HAND-OFF
 # Both routed levels as chip integration takes them: GDS (the top's with the partitions merged),
-# netlist, DEF, abstract, timing views and SPEF of each corner, and the constraints of both modes.
+# netlist, DEF, abstract, timing views and SPEF of each corner, and the constraints of both modes
+# as timed, with their sources and the reasons for their exceptions in constraints/.
 HANDOFF = $(BUILD)/handoff
-handoff: $(T)/final.gds $(TOP_VIEWS) $(BRANCH_VIEWS)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+handoff: $(T)/final.gds $(TOP_VIEWS) $(BRANCH_VIEWS) $(SDC_VIEWS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
 	for level in che_branch che_top; do \
 	  dir=$(BUILD)/$$level; \
 	  cp $$dir/final.gds $(HANDOFF)/$$level.gds && cp $$dir/final.v $(HANDOFF)/$$level.v && \
 	  cp $$dir/final.def $(HANDOFF)/$$level.def && \
 	  cp $$dir/views/$$level.lef $$dir/views/$${level}_*.lib $$dir/views/$${level}_*.spef $(HANDOFF)/ && \
-	  cp constraints/$$level.*.sdc $(HANDOFF)/ || exit 1; \
+	  cp $$dir/views/$${level}_*.sdc $(HANDOFF)/ && cp constraints/$$level.*.sdc $(HANDOFF)/constraints/ || exit 1; \
 	done
 	@ls $(HANDOFF)
 
