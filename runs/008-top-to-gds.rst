@@ -73,13 +73,9 @@ Clock tree
 
 The five gates stand in the top row under the clock pin, and the tree has 1,988 sinks. The partition's routed views
 give each ``u_branch*/clk`` pin an insertion delay (``max_clock_tree_path``, 1.00 to 1.49 ns at the slow corner), and
-the tree builder honours it, so the partitions' pins are clocked about 1 ns before the strip's registers:
-
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 717.1 - 1758.3 ps, skew 1041.3 ps, largest slew at a register 131.8 ps, wire 44035 um
-   [WARNING CTS-0928] By the timer the registers of clk lie 360.0 ps apart, over all ways and edges, derates included.
-
+the tree builder honours it, so the partitions' pins are clocked about 1 ns before the strip's registers. The tree
+builder reported sink latencies of 0.72 to 1.76 ns at the partitions' pins and the strip's registers, 44,035 um of
+clock wire and at most 132 ps of slew at a register, and 360 ps between registers by the timer, derates included.
 With the partitions' internal latency counted, every register of both levels is clocked between 1.61 and 2.00 ns at
 the slow corner and between 0.70 and 0.93 ns at the fast corner, derates included. Sign-off gives the strip's own
 registers a mean latency of 1.835 ns and a skew of 0.161 ns.
@@ -88,14 +84,8 @@ Faults found on the way
 -----------------------
 
 The five clock gates were placed in R0 whatever the orientation of the top row, which alternates with the row count.
-At a utilization of 0.55 the strip is 126.1 um tall, the top row is flipped, and the grid stage stopped:
-
-.. code-block:: text
-
-   [WARNING PSM-0038] Unconnected shape on net VDD at (1993.440um, 1606.280um) - (2001.600um, 1606.720um), layer: Metal1.
-   Error: grid.tcl, 35 PSM-0069
-
-Fixed cells now take their row's orientation (commit ``9a73465``), and the same strip then passed the grid check and
+At a utilization of 0.55 the strip is 126.1 um tall and the top row is flipped. The grid stage then stopped in its
+power grid check, which found the gates' Metal1 VDD shapes at y = 1,605 to 1,607 um joined to nothing. Fixed cells now take their row's orientation (commit ``9a73465``), and the same strip then passed the grid check and
 placement.
 
 The first sign-off run on the routed top failed slack in the shift mode, where ``rst_n`` bypasses the synchronizer
