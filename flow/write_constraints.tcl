@@ -2,8 +2,8 @@ source flow/common.tcl
 
 # CONSTRAINTS AS TIMED
 # The mode's constraints as the timer holds them after the tree, with each port delay resolved
-# against its reference pin, so that the hand-off needs no helper script. They are read as they
-# stand, with the mode's case analysis kept.
+# against its reference pin at the slow corner, so that the hand-off needs no helper script. They
+# are read as they stand, with the mode's case analysis kept.
 set ::clock_tree_built 1
 read_libraries slow
 read_db $build/final.odb
