@@ -88,3 +88,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan test the reset goes around the synchronizer and is held inactive while shifting"
+
+# The flat top holds about 92,000 cells, and a release over 10,000 cells leaves the kit's extra
+# rules out, so every run of the top is held to the release's rule set.
+[decks]
+extra_rules = false
