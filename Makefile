@@ -309,6 +309,7 @@ early-top: $(T)/synth.v
 OWN_CHECKS ?= checks
 OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final
 SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff:
 	test "$(BUILD)" = build
 	rm -rf $(B) $(T)
@@ -316,7 +317,7 @@ signoff:
 	$(MAKE) gds-top
 	@failed=0; \
 	for level in che_branch che_top; do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || \
 	  { failed=$$((failed + 1)); echo "signoff: $$level failed"; }; \
 	done; \
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) || { failed=$$((failed + 1)); echo "signoff: own checks failed"; }; \
