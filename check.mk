@@ -1,5 +1,5 @@
 # CHECKS OF EVERY LANDING
-# Bench and mutants at both levels, the partition through global placement with its equivalence
+# Bench, coverage and mutants at both levels, the partition through global placement with its equivalence
 # proof, and the early constraint checks of both levels. Every step runs, even after a failure.
 CHECK_STEPS = function-che_top function-che_branch ci-flow early-branch early-top
 
@@ -14,7 +14,7 @@ check:
 	test $$failed = 0
 
 check-function-che_top check-function-che_branch: check-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/check-$* -j $(THREADS)
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check-$* -j $(THREADS)
 
 check-ci-flow: ci-flow
 check-early-branch: early-branch
