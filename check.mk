@@ -1,6 +1,7 @@
 # CHECKS OF EVERY LANDING
-# Bench, coverage and mutants at both levels, the partition through global placement with its equivalence
-# proof, and the early constraint checks of both levels. Every step runs, even after a failure.
+# Bench, coverage and mutants at both levels, the partition through global placement with its
+# equivalence proof, and the early constraint checks of both levels. Every step runs, even after a
+# failure.
 CHECK_STEPS = function-che_top function-che_branch ci-flow early-branch early-top
 
 .PHONY: check check-function-che_top check-function-che_branch check-ci-flow check-early-branch check-early-top
