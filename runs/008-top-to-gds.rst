@@ -169,7 +169,8 @@ this design. The diodes stay, since the partition's abstract cannot tell the top
 Not run
 -------
 
-- The rest of sign-off on the top (bench, equivalence, layout checks, power, IR drop, DRC and LVS on the merged GDS),
-  which a whole run covers.
+- The rest of sign-off on the top (bench, equivalence, power, IR drop, DRC and LVS on the merged GDS), which a whole
+  run covers. A run of ``--only drc -j 6`` with the extra rules was stopped after 25 minutes, unfinished, when its
+  KLayout jobs held 44 GB (one of them 18.7 GB) and the machine had 1 GB left.
 - Flat timing across both levels and the idle-power ratio on the routed top, which are the project's own checks.
 - A bad input on which the tightened antenna deck fails.
