@@ -558,9 +558,12 @@ Top
 The strip holds the top's own logic at 56%, so its height follows from the top's synthesized area over the width of the
 four partitions and their channels (``runs/005-strip-quarters.rst``). A product stage sits above each partition, and only
 the four-way sum and the east port at the east end, so that no quarter of the strip is much fuller than another
-(finding DR-5). The bus stations of each segment sit above their partition. Branch ``b``'s in bus passes stations above
-partitions 0 to ``b - 1`` and ends above partition ``b``. Its out bus leaves the product stage above partition ``b`` and
-passes stations above partitions ``b + 1`` to 3 on its way to the sum.
+(finding DR-5). The bus stations of each segment sit above their partition, the output stations in the middle of the
+segment. Branch ``b``'s in bus passes stations above partitions 0 to ``b - 1`` and ends above partition ``b``. Its out
+bus leaves the product stage above partition ``b`` and passes stations above partitions ``b + 1`` to 3 on its way to the
+sum. The stations and the two ends of the strip are held in placement regions; the product stages are left to the
+placer, which keeps each over its own partition because its inputs come from that partition's pins
+(``runs/005-strip-quarters.rst``).
 
 The long buses run in the strip on Metal3 and Metal5 and never cross a partition. The banks block Metal1 to Metal4 over
 most of each partition, and a feedthrough would need identical pins on every instance, so there are none.

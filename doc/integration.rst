@@ -1,0 +1,136 @@
+Integration notes
+=================
+
+Yankton-CHE is handed to chip integration as one hard block, ``che_top``, with the four ``che_branch`` partitions
+merged into its GDS. This note lists what is handed over and what the chip must provide. The function and the port
+behaviour are in the design plan and the interface specification.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``che_top``
+     - ``che_branch``
+   * - GDS
+     - ``che_top.gds``, partitions merged
+     - ``che_branch.gds``
+   * - LEF
+     - ``che_top.lef``
+     - ``che_branch.lef``
+   * - Liberty
+     - slow, typical and fast
+     - slow, typical and fast, one session per corner
+   * - netlist
+     - ``che_top.v``, partitions as instances
+     - ``che_branch.v``
+   * - SPEF
+     - slow (max RC) and fast (min RC)
+     - slow (max RC) and fast (min RC)
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+The Liberty views of ``che_branch`` are written from an SDC without driving cells, because the timing model would
+otherwise count the clock port's driver into every arc.
+
+What the chip provides
+----------------------
+
+- ``clk`` at 100 MHz on the pin in the middle of the north edge, and 25 MHz in scan shift.
+- ``rst_n`` held low for at least two rising edges of ``clk``. It may be asynchronous to ``clk``; the block synchronizes
+  its release.
+- The FFT streams within 4.0 ns of the clock edge, and a demapper that takes ``cmb_*`` 4.5 ns before the edge, both
+  counted from the mean clock arrival at the block's port registers. The register port has 5.5 ns each way.
+- Supply on the TopMetal2 straps, fed at their west and east ends. The block's share of the static drop is 3% (1.5% in
+  the partitions and 1.5% in the top).
+- ``test_mode`` and ``scan_en`` at 0 in function. In scan test both are 1, and the twelve chains shift at 25 MHz.
+
+Long buses
+----------
+
+Every long bus runs in the top's north strip and registers once in each segment it passes, so that every branch sees
+three stations in all. No bus crosses a partition, and no partition has a feedthrough. The wire by layer comes from the
+routed top at commit ``be9ddfa`` (``make bus-layers``, ``runs/008-top-to-gds.rst``); no bus uses TopMetal1, and Metal4
+appears only on the short hops into the partitions' Metal4 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - from, to
+     - stations
+     - wire (um)
+     - Metal2, 3, 4, 5
+     - feedthroughs
+   * - in, branch 0
+     - 37
+     - west port, ``u_branch0``
+     - none
+     - 12,445
+     - 7, 46, 13, 34%
+     - none
+   * - in, branch 1
+     - 37
+     - west port, ``u_branch1``
+     - ``u_in_station1_0``
+     - 38,699
+     - 4, 51, 8, 37%
+     - none
+   * - in, branch 2
+     - 37
+     - west port, ``u_branch2``
+     - ``u_in_station2_0``, ``u_in_station2_1``
+     - 77,663
+     - 3, 41, 5, 51%
+     - none
+   * - in, branch 3
+     - 37
+     - west port, ``u_branch3``
+     - ``u_in_station3_0`` to ``u_in_station3_2``
+     - 116,549
+     - 3, 37, 4, 56%
+     - none
+   * - out, branch 0
+     - 71
+     - ``u_product0``, ``u_combiner``
+     - ``u_out_station0_1`` to ``u_out_station0_3``
+     - 206,914
+     - 2, 34, 2, 61%
+     - none
+   * - out, branch 1
+     - 71
+     - ``u_product1``, ``u_combiner``
+     - ``u_out_station1_2``, ``u_out_station1_3``
+     - 134,498
+     - 2, 35, 2, 60%
+     - none
+   * - out, branch 2
+     - 71
+     - ``u_product2``, ``u_combiner``
+     - ``u_out_station2_3``
+     - 69,356
+     - 3, 39, 3, 55%
+     - none
+   * - out, branch 3
+     - 71
+     - ``u_product3``, ``u_combiner``
+     - none
+     - 3,080
+     - 29, 64, 6, 0%
+     - none
+
+Station ``u_in_station<b>_<i>`` and ``u_out_station<b>_<i>`` sit in the segment of the strip above partition ``i``, the
+output stations in the middle of their segment. The 71 bits of an out bus are the valid, the reliability term (4 bits),
+both numerator terms (23 bits each) and the denominator term (20 bits) of one branch's product.
+
+Partition port budgets
+----------------------
+
+The budgets of ``che_branch`` are derived in the design plan (Floorplan, Partition port budgets) and stand in
+``constraints/che_branch.ports.sdc`` and ``signoff/che_branch.toml``.
