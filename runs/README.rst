@@ -288,3 +288,15 @@ area over the rows.
      - 0
      - 322,800 / 67.2%
      - 24,033
+   * - 009
+     - 2026-12-23
+     - ``e1695b7``
+     - ``che_branch``
+     - whole sign-off, SIGNOFF PASS
+     - 1.365 sign-off
+     - 0
+     - 0.141 sign-off
+     - 0
+     - 0
+     - 324,498 / 55.5%
+     - 17,345

@@ -1,4 +1,4 @@
-008 First whole sign-off of the partition
+009 First whole sign-off of the partition
 =========================================
 
 Commit ``e1695b7``, 2026-12-23. A clean clone built ``make final-branch gds-branch`` on 8 threads, and ``signoff run
