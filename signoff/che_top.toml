@@ -93,3 +93,9 @@ reason = "in scan test the reset goes around the synchronizer and is held inacti
 # rules out, so every run of the top is held to the release's rule set.
 [decks]
 extra_rules = false
+
+# No register has a bit above 8, and the interface specification ignores those bits on a write.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "write data bits 15:9 reach no register; the interface specification ignores them"
