@@ -12,3 +12,7 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports scan_en]
 # Functional mode: the reset synchronizer drives every reset pin.
 set_case_analysis 0 [get_ports test_mode]
+
+# RESET BOUND
+# The raw reset reaches only the synchronizer in function, so 8.0 ns is ample.
+set reset_bound 8.0

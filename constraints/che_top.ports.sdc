@@ -42,9 +42,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # and not from 1.9 ns of clock latency.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 # rst_n is asserted asynchronously and released through the two-stage synchronizer, so its paths
-# are bounded rather than timed to the clock. 8.0 ns, a fifth of the shift period, covers the
-# route to the synchronizer and, in test mode, the bypass to every reset pin, the partitions' reset
-# trees included.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
+# are bounded rather than timed to the clock. The bound is the mode's (reset_bound): in function it
+# covers the route to the synchronizer, and in scan shift the bypass to every reset pin, the
+# partitions' reset trees included.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # Release is synchronized, so the raw reset has no hold requirement against clk.
 set_false_path -hold -from [get_ports rst_n]

@@ -12,3 +12,9 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_en]
 # Scan shift: rst_n bypasses the synchronizer, so that shifting never resets a flip-flop.
 set_case_analysis 1 [get_ports test_mode]
+
+# RESET BOUND
+# In scan shift rst_n goes around the synchronizer to every reset pin of both levels, and it
+# changes only between scan loads, so it gets 16.0 ns, 40% of the shift period. Flat timing across
+# both levels needed 8.65 ns for the partitions' reset trees, over the functional 8.0 ns.
+set reset_bound 16.0
