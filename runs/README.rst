@@ -300,3 +300,27 @@ area over the rows.
      - 0
      - 324,498 / 55.5%
      - 17,345
+   * - 010
+     - 2026-12-23
+     - ``077107d``
+     - ``che_branch``
+     - whole sign-off, SIGNOFF PASS
+     - 1.365 sign-off
+     - 0
+     - 0.141 sign-off
+     - 0
+     - 0
+     - 324,498 / 55.5%
+     - 17,345
+   * - 010
+     - 2026-12-23
+     - ``00f99fc``
+     - ``che_top``
+     - whole sign-off, SIGNOFF PASS
+     - 0.671 sign-off
+     - 0
+     - 0.077 sign-off
+     - 0
+     - 0
+     - 322,800 / 67.2%
+     - 24,033

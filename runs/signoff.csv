@@ -17,3 +17,22 @@ che_branch,setup_slack_ns,1.36513
 che_branch,synth_cells,14021
 che_branch,timed_endpoints,18616
 che_branch,wire_length_um,999862
+che_top,bench_idle_end_ns,361905
+che_top,bench_idle_start_ns,341905
+che_top,bench_latency_cycles,25
+che_top,bench_load_end_ns,340905
+che_top,bench_load_start_ns,204815
+che_top,bench_symbol_cycles,6817
+che_top,cell_area_um2,322800
+che_top,core_area_um2,480105
+che_top,die_area_um2,6.38873e+06
+che_top,excepted_endpoints,3994
+che_top,exceptions,6
+che_top,hold_slack_ns,0.076577
+che_top,max_delays_ns,24
+che_top,period_ns,10
+che_top,power_mw,101.83
+che_top,setup_slack_ns,0.670993
+che_top,synth_cells,16679
+che_top,timed_endpoints,12386
+che_top,wire_length_um,1.46272e+06
