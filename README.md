@@ -8,25 +8,28 @@ combiner and the long buses in a strip along its north edge.
 
 ![che_top after placement](doc/images/che_top_placed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size, and the partition is routed to
-GDS; the top's clock tree and routing, and whole sign-off runs of both levels, come next.
+Both levels pass a whole run of the sign-off command, `signoff` (SIGNOFF PASS for `che_branch` and `che_top` at
+commit 00f99fc, `runs/010-whole-signoff.rst`). The design is **not signed off** yet, because the project's own checks
+still list misses in `signoff/pending`: the top's clock skew figure and the idle-power ratio on extracted wires.
+The RTL is frozen at commit 0bc2f16.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns | `che_branch` routed: setup +1.345 ns, hold +0.135 ns (sign-off's slack check); `che_top` at global route, ideal clock: +0.18 ns | `runs/007` (e3997cb), `runs/005` (424ecae) |
-| setup and hold, every mode and corner, extracted | no negative slack | `che_branch` only, above; whole sign-off not run yet | `runs/007` |
-| throughput, one 8K symbol | 6,900 cycles | 6,817 cycles, all 6,817 carriers checked against the model | bench `workload`, 2d8e058 |
-| latency, west port to east port | 27 cycles, equal for every branch | 25 cycles on every branch | bench `latency`, 2d8e058 |
-| partition size | about 16,000 cells | 14,024 cells synthesized with five taps, 16,185 placed | `runs/001`, `runs/003` |
-| top size | about 19,000 cells | 16,779 cells synthesized | make check, b484378 |
-| partition utilization, start | 52% | 51.9% (977.28 x 1,466.64 um, height/width 1.50) | `runs/002` |
-| top strip utilization, start | 56% | 56%, quarters 58, 68, 66 and 61% after placement | `runs/005` |
-| channels between partitions | 30 um at most | 20 um | `flow/che_top/settings.tcl` |
-| static IR drop | 1.5% a level, 3% together | not measured yet | |
-| idle power over sustained-load power | 15% | not measured yet | |
-| DRC and LVS | clean | router's own check on `che_branch`: 0 violations; the kit's decks not run yet | `runs/007` |
+| clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns, every mode and corner | setup slack +1.365 ns (`che_branch`), +0.671 ns (`che_top`); hold +0.141 and +0.077 ns at the fast corner | sign-off, `runs/010`, 00f99fc |
+| flat timing across both levels, extracted | no negative slack | `func`: setup +0.674 ns, hold +0.076 ns; `shift`: see `runs/010` | `make check-flat-timing`, `runs/010` |
+| throughput, one 8K symbol | 6,900 cycles | 6,817 cycles, all 6,817 carriers checked against the model | bench `workload`, RTL and netlists, 00f99fc |
+| latency, west port to east port | 27 cycles, equal for every branch | 25 cycles on every branch, RTL and both netlists | bench `latency`, 00f99fc |
+| partition size | about 16,000 cells | 14,021 synthesized with five taps, 17,345 placed | `runs/001`, `runs/009` |
+| top size | about 19,000 cells | 16,679 synthesized, 24,033 placed | `runs/010` |
+| partition outline and utilization, start | 52%, about 1.5 tall to 1 wide | 51.9%, 977.28 x 1,466.64 um (1,433,318 um2), 1.50 | `runs/002` |
+| top strip utilization, start | 56% | 55.0%; die 3,976.80 x 1,606.50 um (6,388,729 um2), strip 122 um | `runs/008` |
+| channels between partitions | 30 um at most | 20 um | `make check-targets` |
+| static IR drop | 3% over both levels | 0.08% in the partition, 1.01% in the top, fed at the strap ends | sign-off, `runs/009`, `runs/010` |
+| idle power over sustained-load power | 15% | 0.9%, an estimate on wires from placement | `make check-idle-power`, `checks/record.rst` |
+| DRC and LVS | clean | clean at both levels (kit's deck; the top without the extra rules, as at a release) | sign-off, `runs/010` |
+| scan chains | every chain shifts | 12 of 12 at the top, 2 of 2 in the partition | `make check-scan-shift` |
 
 ## Checks
 
@@ -38,8 +41,11 @@ It runs sign-off's lock, design, bench and mutant checks at both levels, the par
 its floorplan and scan check and an equivalence proof of that netlist, and sign-off's early constraint checks of both
 levels. It takes about five minutes with eight threads, and CI (`.ci/run`) runs it on every landing.
 
-`make place-top` builds both levels through placement. Each stage saves its database and rebuilds only when the content
-of its inputs changes.
+`make signoff` rebuilds both levels from a clean build to GDS, runs a whole sign-off of the partition and then of the
+top, and then the project's own checks (`checks/README.rst`): scan shift through every chain, a four-state reset
+simulation, the idle-power ratio, the floorplan and clock targets, and flat timing across both levels. `make handoff`
+collects the hand-off views of both levels (`doc/integration.rst`). Each stage saves its database and rebuilds only when
+the content of its inputs changes.
 
 ## What is needed
 
@@ -65,10 +71,9 @@ of its inputs changes.
 
 ## Open
 
-- The top's clock tree, routing and GDS, and a whole sign-off run at both levels. The top's global route still
-  overflows by 1,698 tracks at the east end of the strip (`runs/005`).
-- Flat timing across both levels with extracted parasitics, the scan shift simulation, the four-state reset simulation
-  and the idle-power ratio.
-- The second entry of each bank's write queue is never reached by the bench, so three mutants there survive
+- `signoff/pending` lists the project's own checks that are not met: the top's clock skew figure, which counts the
+  partitions' clock pins that the tree clocks about 1 ns early against their internal insertion delay, and the
+  idle-power ratio, which still rests on wires estimated from placement.
+- Three mutants in the second entry of each bank's write queue survive; no legal input reaches that entry
   (`tb/README.rst`).
-- Coverage joins CI at RTL freeze.
+- The DRC runs left out the density rules, and at the top the kit's extra rules.
