@@ -71,14 +71,25 @@ at the tree (474 endpoints, mostly the SRAM inputs, which need 1.0 ns of hold at
 the outline counted, then 5 at global route and 253 on the routed design.
 
 On extracted wires the routed design first read 0.094 ns of hold and, in an earlier run, 23 pins at or over their
-slew and load limits, so ``repair_routed_timing`` repairs it once more. Its round was kept:
+slew and load limits, so the routed design is repaired once more on its extracted wires. Its round was kept:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   [INFO RCX-0910] Routed: setup slack 1.307, total 0.000, hold slack 0.094, pins at or over limits 0.
-   [INFO RCX-0911] Round 1 kept: setup slack 1.309, total 0.000, hold slack 0.133, pins at or over limits 0.
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO ANT-0002] Found 0 net violations.
+   * - routed design
+     - setup slack (ns)
+     - hold slack (ns)
+     - pins at or over limits
+   * - before the round
+     - 1.307
+     - 0.094
+     - 0
+   * - after the round, kept
+     - 1.309
+     - 0.133
+     - 0
+
+The detailed router and the antenna check then reported no violation.
 
 Fill uses ``sg13g2_fill_1`` to ``_8`` only. The final database and DEF are written before extraction. The GDS
 (``make gds-branch``) is the DEF drawn by the kit's layer map and filled with the kit's cell and SRAM layouts: 93
