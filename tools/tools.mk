@@ -23,3 +23,10 @@ reference = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(2)) $(addprefix --rem
 # FOLDER with its inputs in FOLDER/in, since eqcheck refuses links and inputs in its working folder
 prove = sed -e 's|@TOP@|$(2)|; s|@LIBS@|$(foreach lib,$(3),'\''$(lib)'\'',)|; s|,\]|]|' tools/eqcheck_job.yaml \
   > $(1)/job.yaml && cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
+
+# The machine's own tools that every flow step needs
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
