@@ -31,7 +31,8 @@ FLOW_COMMON = flow/common.tcl
   cts-top route-top final-top gds-top bus-layers strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
-all: gds-top
+.DEFAULT_GOAL := all
+all: handoff
 
 # $(call stamp,FILES,WORDS): writes a hash of the files' content and the words to the target, and
 # leaves the target untouched when it is unchanged, so that stages rebuild by content, not date.
