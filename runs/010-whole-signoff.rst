@@ -92,3 +92,20 @@ Mutants at the top caught 26 of 30 (86.7%) and 18 of 20 in control logic; covera
 at both levels. The kit's DRC deck ran without its extra rules on the top, as a release of over 10,000 cells does, and
 neither level's run checked density. The SRAMs and, at the top, the partitions are black boxes in DRC and LVS; the
 partitions passed both in their own run.
+
+The project's own checks on the routed levels at ``00f99fc`` (``make checks CHECK_BRANCH_STAGE=final
+CHECK_TOP_STAGE=final``):
+
+.. code-block:: text
+
+   scan-shift che_top: SCAN 12 of 12 chains intact, lengths 1474 1474 1474 1474 1474 1474 1474 1474 495 496 495 496 PASS
+   reset-x che_top final.v: RESET 214 cycles of cmb_valid and reg_ack checked, 0 unknown (data unknown in 0) PASS
+   clock_skew_slow che_top final: 1.284 ns between register clock pins, insertion delay 0.721 to 2.005 ns, limit 0.30 ns FAIL
+   flat-timing func: FLAT func setup 0.674 ns (TNS 0.000), hold fast 0.076 ns, hold slow 0.252 ns, 0 drivers without parasitics PASS
+   flat-timing shift: FLAT shift setup 7.354 ns (TNS 0.000), hold fast 0.076 ns, hold slow 0.252 ns, 0 drivers without parasitics PASS
+
+The top's skew figure counts the partitions' clock pins as registers. The tree clocks them about 1 ns before the
+strip's registers, because the partitions' views give 1.0 to 1.5 ns of insertion inside them. Counted with that
+latency, every register of both levels lies within 1.61 to 2.00 ns at the slow corner, 0.39 ns apart, which is still
+over the 0.30 ns that the port budgets assume; flat timing, which counts the real arrivals, passes in both modes. The
+miss stands in ``signoff/pending``.

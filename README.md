@@ -18,7 +18,7 @@ The RTL is frozen at commit 0bc2f16.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns, every mode and corner | setup slack +1.365 ns (`che_branch`), +0.671 ns (`che_top`); hold +0.141 and +0.077 ns at the fast corner | sign-off, `runs/010`, 00f99fc |
-| flat timing across both levels, extracted | no negative slack | `func`: setup +0.674 ns, hold +0.076 ns; `shift`: see `runs/010` | `make check-flat-timing`, `runs/010` |
+| flat timing across both levels, extracted | no negative slack | `func`: setup +0.674 ns, `shift`: +7.354 ns; hold +0.076 ns at the fast corner | `make check-flat-timing`, `runs/010`, 00f99fc |
 | throughput, one 8K symbol | 6,900 cycles | 6,817 cycles, all 6,817 carriers checked against the model | bench `workload`, RTL and netlists, 00f99fc |
 | latency, west port to east port | 27 cycles, equal for every branch | 25 cycles on every branch, RTL and both netlists | bench `latency`, 00f99fc |
 | partition size | about 16,000 cells | 14,021 synthesized with five taps, 17,345 placed | `runs/001`, `runs/009` |
@@ -29,7 +29,8 @@ The RTL is frozen at commit 0bc2f16.
 | static IR drop | 3% over both levels | 0.08% in the partition, 1.01% in the top, fed at the strap ends | sign-off, `runs/009`, `runs/010` |
 | idle power over sustained-load power | 15% | 0.9%, an estimate on wires from placement | `make check-idle-power`, `checks/record.rst` |
 | DRC and LVS | clean | clean at both levels (kit's deck; the top without the extra rules, as at a release) | sign-off, `runs/010` |
-| scan chains | every chain shifts | 12 of 12 at the top, 2 of 2 in the partition | `make check-scan-shift` |
+| scan chains | every chain shifts | 12 of 12 at the top, 2 of 2 in the partition | `make check-scan-shift`, 00f99fc |
+| clock skew at the top | 0.30 ns, as the port budgets assume | 0.39 ns over both levels' registers at the slow corner; 0.161 ns over the top's own (sign-off) | `runs/010` |
 
 ## Checks
 
