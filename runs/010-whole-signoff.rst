@@ -109,3 +109,10 @@ strip's registers, because the partitions' views give 1.0 to 1.5 ns of insertion
 latency, every register of both levels lies within 1.61 to 2.00 ns at the slow corner, 0.39 ns apart, which is still
 over the 0.30 ns that the port budgets assume; flat timing, which counts the real arrivals, passes in both modes. The
 miss stands in ``signoff/pending``.
+
+The idle-power ratio on the routed flat netlist with sign-off's extracted parasitics (``make check-idle-power
+CHECK_POWER_FROM=signoff``) met its limit:
+
+.. code-block:: text
+
+   idle-power: standard cells 0.819 mW idle over 89.169 mW under load, 0.9% (routed, extracted), limit 15% PASS
