@@ -40,7 +40,7 @@ The test command is
 
 It runs sign-off's lock, design, bench and mutant checks at both levels, the partition through global placement with
 its floorplan and scan check and an equivalence proof of that netlist, and sign-off's early constraint checks of both
-levels. It takes about five minutes with eight threads, and CI (`.ci/run`) runs it on every landing.
+levels. It takes about six and a half minutes with eight threads, and CI (`.ci/run`) runs it on every landing.
 
 `make signoff` rebuilds both levels from a clean build to GDS, runs a whole sign-off of the partition and then of the
 top, and then the project's own checks (`checks/README.rst`): scan shift through every chain, a four-state reset
