@@ -50,3 +50,7 @@ max = 6900
 [[goal]]
 figure = "bench_latency_cycles"
 max = 27
+
+[[goal]]
+figure = "die_area_um2"
+max = 6388800
