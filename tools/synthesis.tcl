@@ -34,7 +34,7 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend rtl_options -blackbox $module
 }
-read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_RTL)
+read_rtl -top $top -arrays bits {*}$rtl_options {*}$::env(SYNTH_RTL)
 
 # CONSTRAINTS
 foreach sdc $::env(SYNTH_SDC) {
