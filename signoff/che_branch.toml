@@ -57,10 +57,5 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the two chains are added by the layout flow after synthesis"
 
-# Registers of unpacked arrays with a base other than 0, or with two dimensions, are numbered one
-# way by the RTL reader and another by synthesis (valid[2:15] becomes valid[0:13]), so they find no
-# partner by name. The equivalence proof of the stitched partition pairs them by structure and
-# proves them (make prove-branch); what they feed rests on the random runs here.
-[[retimed]]
-registers = ["u_data_delay.*", "u_freq_interp.*"]
-reason = "array registers are numbered differently by the RTL reader and by synthesis; proved equal by the partition's equivalence proof"
+[decks]
+density = true
