@@ -61,8 +61,8 @@ $(T)/synth.v: $(T)/synth.hash | $(BRANCH_VIEWS)
 	@cat $(T)/synth_counts.rpt
 
 # LAYOUT
-# Each stage reads the database of the stage before and saves its own (.odb, .def and .v). Its
-# hash covers the hash of the stage before, its script and the level's settings.
+# Each stage reads the database of the stage before (FLOW_PREVIOUS) and saves its own (.odb, .def
+# and .v). Its hash covers the hash of the stage before, its script and the level's settings.
 $(B)/%.odb: export FLOW_LEVEL = che_branch
 $(B)/%.odb: export FLOW_BUILD = $(B)
 $(B)/%.odb: export FLOW_NETLIST = $(B)/synth.v
@@ -94,7 +94,7 @@ define layout_stage
 $(1)/$(3).hash: $(1)/$(4).hash FORCE
 	@$$(call stamp,$(1)/$(4).hash $(call stage_script,$(2),$(3)) flow/$(2)/settings.tcl $(FLOW_COMMON) $$(FLOW_SDC_$(2)),)
 $(1)/$(3).odb: $(1)/$(3).hash | $(1)/$(4).odb
-	@start=$$$$(date +%s); $$(call layout,$(call stage_script,$(2),$(3)),$(1)/logs/$(3).log) || \
+	@start=$$$$(date +%s); FLOW_PREVIOUS=$(4) $$(call layout,$(call stage_script,$(2),$(3)),$(1)/logs/$(3).log) || \
 	  { tail -20 $(1)/logs/$(3).log; exit 1; }; echo "$(2): $(3) took $$$$(( $$$$(date +%s) - start )) s"
 endef
 
@@ -282,15 +282,16 @@ figures: $(DIR_$(LEVEL))/$(STAGE).odb
 	  { tail -20 $(DIR_$(LEVEL))/logs/figures_$(STAGE).log; exit 1; }
 	@grep '^FIGURES' $(DIR_$(LEVEL))/logs/figures_$(STAGE).log
 
-# Equivalence of the stitched netlist with the RTL, in functional mode, with the synthesis stages
-# as hints.
-PROOF = $(B)/proof
-prove-branch: $(B)/scan_stitch.odb
+# Equivalence of the stitched netlist (or, with PROOF_STAGE=final, the routed one) with the RTL, in
+# functional mode, with the synthesis stages as hints.
+PROOF_STAGE ?= scan_stitch
+PROOF = $(B)/proof_$(PROOF_STAGE)
+prove-branch: $(B)/$(PROOF_STAGE).odb
 	rm -rf $(PROOF) && mkdir -p $(PROOF)/in
 	cp -r $(B)/stages $(PROOF)/in/stages
 	$(call reference,che_branch,$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW),scan_out,$(PROOF)/in/reference.v,$(BRANCH_RTL)) \
 	  > $(PROOF)/reference.log 2>&1 || { tail -20 $(PROOF)/reference.log; exit 1; }
-	$(ENV_che_branch) FLOW_PROOF_NETLIST=$(PROOF)/in/netlist.v \
+	$(ENV_che_branch) FLOW_PROOF_STAGE=$(PROOF_STAGE) FLOW_PROOF_NETLIST=$(PROOF)/in/netlist.v \
 	  $(call layout,flow/proof_netlist.tcl,$(PROOF)/netlist.log) || { tail -20 $(PROOF)/netlist.log; exit 1; }
 	( $(call prove,$(PROOF),che_branch,$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)) ) > $(PROOF)/proof.log 2>&1 || \
 	  { tail -30 $(PROOF)/proof.log; exit 1; }
@@ -304,9 +305,9 @@ early-top: $(T)/synth.v
 
 # SIGN-OFF
 # Every level from a clean build to GDS, the partition and its routed views first, then a whole
-# sign-off run of each level, one at a time, and the project's own checks on the routed netlists.
-# Every step after the build runs, even after a failure. The sign-off configurations read build/,
-# so this target keeps BUILD at its default.
+# sign-off run of each level, one at a time, the equivalence proof of the routed partition, and the
+# project's own checks on the routed netlists. Every step after the build runs, even after a
+# failure. The sign-off configurations read build/, so this target keeps BUILD at its default.
 OWN_CHECKS ?= checks
 OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final
 SIGNOFF_JOBS ?= 6
@@ -321,8 +322,9 @@ signoff:
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || \
 	  { failed=$$((failed + 1)); echo "signoff: $$level failed"; }; \
 	done; \
+	$(MAKE) --no-print-directory prove-branch PROOF_STAGE=final || { failed=$$((failed + 1)); echo "signoff: proof of the routed partition failed"; }; \
 	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) || { failed=$$((failed + 1)); echo "signoff: own checks failed"; }; \
-	echo "signoff: $$failed of 3 steps failed"; \
+	echo "signoff: $$failed of 4 steps failed"; \
 	test $$failed = 0
 
 clean-branch:

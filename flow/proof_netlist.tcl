@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_libraries
-read_db $build/scan_stitch.odb
+read_db $build/$::env(FLOW_PROOF_STAGE).odb
 
 # The RTL ties the scan outputs low and the layout drives them from the chains, so the proof
 # compares the netlist without them, in functional mode.
