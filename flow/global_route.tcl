@@ -1,6 +1,7 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage cts
+# The top's boundary diodes come between the clock tree and this stage.
+load_stage $::env(FLOW_PREVIOUS)
 
 # GLOBAL ROUTE
 set_routing
