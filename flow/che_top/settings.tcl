@@ -24,9 +24,10 @@ set scan_exclude {*u_reset_sync*}
 
 # PLACEMENT
 set place_density 0.65
-# The reset fans out from the synchronizer in the middle of the strip to both ends, 2,000 um each
-# way. Without a length limit its repair left chains of small buffers that missed recovery by 2.6 ns.
-set max_wire_length 200
+# No length limit. At 200 um, set once for the reset's fan-out, it added 5,300 repeaters by the
+# global route, most on the buses between stations, where timing needs none. The reset meets
+# recovery without it, since its port and synchronizer outputs are buffered.
+set max_wire_length 0
 set slew_margin 15
 set cap_margin 15
 
