@@ -8,8 +8,6 @@ CHECK_DIR = $(BUILD)/checks
 # the stage of each level whose netlist the checks read
 CHECK_BRANCH_STAGE ?= place
 CHECK_TOP_STAGE ?= place
-CHECK_CLOCK_STAGE_che_branch ?= $(if $(wildcard $(B)/final.odb),final,cts)
-CHECK_CLOCK_STAGE_che_top ?= $(if $(wildcard $(T)/final.odb),final,cts)
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: checks $(CHECKS)
@@ -153,9 +151,15 @@ check-idle-power-ratio:
 # FLOORPLAN AND CLOCK TARGETS
 # The partition's aspect ratio and the channels between partitions come from the floorplan check
 # of the flow. Utilization by the plan's definition is held to its start figure once the macros
-# are placed. Skew and insertion delay are read at the latest stage with a clock tree, and fail
-# where there is none yet.
-TARGET_STAGES = che_branch:macros che_top:macros che_branch:$(CHECK_CLOCK_STAGE_che_branch) che_top:$(CHECK_CLOCK_STAGE_che_top)
+# are placed. The clock spread is measured on the routed levels with their extracted parasitics,
+# the partition alone and the top flat with the partition under its instances, at each corner.
+TARGET_STAGES = che_branch:macros che_top:macros
+SPREAD_ENV = CHECK_CLOCK_TREE=1 CHECK_TOP_NETLIST=$(T)/final.v CHECK_BRANCH_NETLIST=$(B)/final.v \
+  CHECK_TOP_SPEF_SLOW=$(T)/views/che_top_slow.spef CHECK_TOP_SPEF_FAST=$(T)/views/che_top_fast.spef \
+  CHECK_BRANCH_SPEF_SLOW=$(B)/views/che_branch_slow.spef CHECK_BRANCH_SPEF_FAST=$(B)/views/che_branch_fast.spef
+SPREAD_SDC_che_branch = constraints/che_branch.func.sdc constraints/che_branch.ports.sdc
+SPREAD_SDC_che_top = constraints/che_top.func.sdc constraints/che_top.ports.sdc
+SPREAD_RUNS = che_branch:slow che_branch:fast che_top:slow che_top:fast
 check-targets:
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
@@ -177,7 +181,16 @@ check-targets:
 	  grep -E '(PASS|FAIL)$$' $$log || echo "targets $$level $$stage: no result in $$log FAIL"; \
 	  grep -q -E '^targets .*: all passed' $$log || failed=$$((failed + 1)); \
 	done; \
-	if [ $$failed = 0 ]; then echo "targets: every target met PASS"; else echo "targets: $$failed of 6 steps missed FAIL"; exit 1; fi
+	for item in $(SPREAD_RUNS); do \
+	  level=$${item%%:*}; corner=$${item#*:}; log=$(CHECK_DIR)/clock_spread_$${level}_$$corner.log; \
+	  $(SPREAD_ENV) CHECK_LEVEL=$$level CHECK_CORNERS=$$corner \
+	    CHECK_SDC="$$(if [ $$level = che_top ]; then echo $(SPREAD_SDC_che_top); else echo $(SPREAD_SDC_che_branch); fi)" \
+	    $(call layout,checks/clock_spread.tcl,$$log); \
+	  line=$$(grep -h -E '^(SPREAD|FAIL) ' $$log | tail -1); \
+	  echo "clock-spread $$level $$corner: $${line:-no result in $$log FAIL}"; \
+	  case "$$line" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	if [ $$failed = 0 ]; then echo "targets: every target met PASS"; else echo "targets: $$failed of 8 steps missed FAIL"; exit 1; fi
 
 # FLAT TIMING
 # Both routed levels as sign-off wrote them, linked flat with each level's extracted parasitics,

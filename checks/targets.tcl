@@ -69,43 +69,6 @@ if {$stage eq "macros"} {
   puts [format "utilization %s %s: %.1f%% of %.0f um2 free core" $level $stage $now $free_area]
 }
 
-# CLOCK TREE
-# Skew and insertion delay of the level's own registers, at each corner, with propagated clocks.
-# A level without a tree fails, since neither figure means anything on an ideal clock.
-set clock_buffers [llength [lmap inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {set inst} else continue
-}]]
-if {$stage eq "macros"} {
-  # nothing to time before placement
-} elseif {!$::clock_tree_built || $clock_buffers == 0} {
-  check clock_skew 0 "no clock tree at $stage ($clock_buffers clock buffers)"
-} else {
-  if {$stage in {route final}} {
-    extract_parasitics -ext_model_file $extraction_rules
-    file mkdir $build/checks
-    write_spef $build/checks/targets_$stage.spef
-    read_spef $build/checks/targets_$stage.spef
-  } elseif {$stage eq "global_route"} {
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
-  # The plan's port budgets assume 0.30 ns of skew. It gives no limit for the insertion delay,
-  # which is reported beside it.
-  set skew_limit 0.30
-  foreach corner {slow fast} {
-    with_output_to_variable latency { report_clock_latency -corner $corner -digits 3 }
-    if {![regexp {rise -> rise.*?(-?[0-9.]+)\s+(-?[0-9.]+) latency\s+(-?[0-9.]+) skew} $latency -> early late skew]} {
-      puts $latency
-      check clock_skew_$corner 0 "latency report not read"
-      continue
-    }
-    check clock_skew_$corner [expr {$skew <= $skew_limit}] [format \
-      "%.3f ns between register clock pins, insertion delay %.3f to %.3f ns, limit %.2f ns" \
-      $skew $early $late $skew_limit]
-  }
-}
-
 if {$failures} {
   puts "targets $level $stage: $failures failed"
   exit 1
