@@ -205,6 +205,19 @@ doc/images/%_placed.png:
 LEFS_che_branch = $(SRAM_LEF)
 LEFS_che_top = $(B)/views/che_branch.lef
 
+# The routed levels from their GDS, the top with the partitions merged, each placed cell drawn as
+# its outline so that SRAMs, logic and filler cells can be told apart at this size.
+LAYER_PROPERTIES = $(KIT)/libs.tech/klayout/tech/sg13g2.lyp
+IMAGES += doc/images/che_branch_routed.png doc/images/che_top_routed.png
+doc/images/che_branch_routed.png: $(B)/final.gds
+doc/images/che_top_routed.png: $(T)/final.gds
+doc/images/%_routed.png: scripts/layout_picture.py
+	@mkdir -p $(@D) $(BUILD)/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(DIR_$*)/final.gds $* \
+	  $(BUILD)/images/$*_routed.png $(IMAGE_WIDTH) --layers $(LAYER_PROPERTIES) > $(BUILD)/images/$*_routed.log 2>&1 || \
+	  { tail -20 $(BUILD)/images/$*_routed.log; exit 1; }
+	convert $(BUILD)/images/$*_routed.png -strip -colors 32 PNG8:$@
+
 # PARTITION VIEWS
 # One session for each corner, since a session with several corners writes the slow
 # clock-to-output into every view. The views come from the routed partition, whose clock latency

@@ -1,0 +1,129 @@
+import argparse
+import re
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Stacked from the bottom up. Each entry is a layer (kit name or marker), fill colour, frame
+# colour and dither pattern (0 solid, 1 hollow).
+STYLE = [
+    ("filler", 0x262a33, 0x262a33, 0),
+    ("Metal5.drawing", 0x3a3450, 0x3a3450, 0),
+    ("cell", 0x4f9fd8, 0x4f9fd8, 0),
+    ("upper_cell", 0xf2a23a, 0xf2a23a, 0),
+    ("TopMetal1.drawing", 0x4a4a88, 0x4a4a88, 0),
+    ("macro", 0x3f6a2c, 0x3f6a2c, 0),
+    ("SRAM.drawing", 0x9bd35a, 0x9bd35a, 0),
+    ("outline", 0xd8d8d8, 0xd8d8d8, 1),
+]
+
+
+def kit_layers(lyp_file):
+    layers = {}
+    for node in ElementTree.parse(lyp_file).getroot().iter("properties"):
+        name = node.findtext("name")
+        match = re.match(r"\s*(\d+)/(\d+)", node.findtext("source") or "")
+        if name and match:
+            layers[name] = (int(match.group(1)), int(match.group(2)))
+    return layers
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("gds_file")
+    parser.add_argument("top")
+    parser.add_argument("png_file")
+    parser.add_argument("width", type=int)
+    parser.add_argument("--layers", required=True, help="the kit's layer properties (.lyp)")
+    parser.add_argument("--filler", default="fill|decap", help="pattern of the filler cells' names")
+    args = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(args.gds_file)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"layout_picture: no cell {args.top} in {args.gds_file}")
+    names = kit_layers(args.layers)
+    missing = [name for name, *_ in STYLE if "." in name and name not in names]
+    if missing:
+        sys.exit(f"layout_picture: {' '.join(missing)} not in {args.layers}")
+    boundary = layout.find_layer(*names["prBoundary.boundary"])
+    if boundary is None:
+        sys.exit(f"layout_picture: no cell boundaries in {args.gds_file}")
+
+    # MARKERS
+    # At a few microns per pixel every row looks alike, because the fillers carry active area and
+    # poly as well. Each placed cell's outline goes on a marker layer instead, and the fillers go
+    # on their own. The cells of a level that holds blocks (the top's strip) get a second marker,
+    # so that they stand apart from the blocks' cells.
+    markers = {name: layout.layer(db.LayerInfo(name)) for name, *_ in STYLE if "." not in name}
+    filler = re.compile(args.filler)
+
+    def kind(cell):
+        if cell.shapes(boundary).is_empty():
+            return "other"
+        if cell.child_cells() == 0:
+            return "filler" if filler.search(cell.name) else "cell"
+        if any(kind(layout.cell(index)) in ("filler", "cell") for index in cell.each_child_cell()):
+            return "block"
+        return "macro"
+
+    kinds = {}
+    blocks = [top]
+    marked = {top.cell_index()}
+    while blocks:
+        block = blocks.pop()
+        for index in block.each_child_cell():
+            kinds.setdefault(index, kind(layout.cell(index)))
+        holds_blocks = any(kinds[index] == "block" for index in block.each_child_cell())
+        for instance in block.each_inst():
+            child = instance.cell_index
+            if kinds[child] == "cell" and holds_blocks:
+                block.shapes(markers["upper_cell"]).insert(instance.bbox())
+            elif kinds[child] in ("filler", "cell", "macro"):
+                block.shapes(markers[kinds[child]]).insert(instance.bbox())
+            if kinds[child] in ("block", "macro"):
+                block.shapes(markers["outline"]).insert(instance.bbox())
+        for index in block.each_child_cell():
+            if kinds[index] == "block" and index not in marked:
+                marked.add(index)
+                blocks.append(layout.cell(index))
+    if all(layout.cell(index).shapes(markers["cell"]).is_empty() and
+           layout.cell(index).shapes(markers["upper_cell"]).is_empty() for index in marked):
+        sys.exit(f"layout_picture: no placed cells under {args.top}")
+
+    # VIEW
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.show_layout(layout, False)
+    view.active_cellview().cell_name = args.top
+    view.clear_layers()
+    for name, fill, frame, pattern in STYLE:
+        properties = lay.LayerPropertiesNode()
+        if "." in name:
+            properties.source = "{}/{}@1".format(*names[name])
+        else:
+            properties.source = f"{name}@1"
+        properties.fill_color = fill
+        properties.frame_color = frame
+        properties.dither_pattern = pattern
+        properties.width = 1
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier_levels = top.hierarchy_levels() + 1
+    view.zoom_fit()
+
+    # IMAGE
+    die = top.dbbox()
+    height = round(args.width * die.height() / die.width())
+    view.save_image_with_options(args.png_file, args.width, height, 0, 3, 0, die, False)
+    print(f"layout_picture: {args.png_file}, {args.width} x {height} px, "
+          f"{die.width():.2f} x {die.height():.2f} um")
+
+
+if __name__ == "__main__":
+    main()
