@@ -28,7 +28,7 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 FLOW_COMMON = flow/common.tcl
 
 .PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch views-top handoff signoff synth-top place-top ci-flow prove-branch \
-  cts-top route-top final-top gds-top bus-layers strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
+  cts-top route-top repair-branch repair-top final-top gds-top bus-layers strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -123,7 +123,8 @@ $(eval $(call layout_stage,$(B),che_branch,place,scan_stitch))
 $(eval $(call layout_stage,$(B),che_branch,cts,place))
 $(eval $(call layout_stage,$(B),che_branch,global_route,cts))
 $(eval $(call layout_stage,$(B),che_branch,route,global_route))
-$(eval $(call layout_stage,$(B),che_branch,final,route))
+$(eval $(call layout_stage,$(B),che_branch,repair,route))
+$(eval $(call layout_stage,$(B),che_branch,final,repair))
 $(eval $(call layout_stage,$(T),che_top,macros,floorplan))
 $(eval $(call layout_stage,$(T),che_top,pins,macros))
 $(eval $(call layout_stage,$(T),che_top,grid,pins))
@@ -135,15 +136,18 @@ $(eval $(call layout_stage,$(T),che_top,cts,place))
 $(eval $(call layout_stage,$(T),che_top,antennas,cts))
 $(eval $(call layout_stage,$(T),che_top,global_route,antennas))
 $(eval $(call layout_stage,$(T),che_top,route,global_route))
-$(eval $(call layout_stage,$(T),che_top,final,route))
+$(eval $(call layout_stage,$(T),che_top,repair,route))
+$(eval $(call layout_stage,$(T),che_top,final,repair))
 
 place-branch: $(B)/place.odb
 cts-branch: $(B)/cts.odb
 route-branch: $(B)/route.odb
+repair-branch: $(B)/repair.odb
 final-branch: $(B)/final.odb
 place-top: $(T)/place.odb
 cts-top: $(T)/cts.odb
 route-top: $(T)/route.odb
+repair-top: $(T)/repair.odb
 final-top: $(T)/final.odb
 
 # STRIP QUARTERS

@@ -1,6 +1,6 @@
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage repair
 
 # FILL
 # Plain fill cells only: the kit's decap cells break rule M1.b.

@@ -29,10 +29,6 @@ if {$setup_slack < -$route_slack_limit} {
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -output_drc $build/reports/route_drc.rpt -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
-# On extracted wires the routed partition had 23 pins at or over their slew and load limits and
-# hold under its margin, so it is repaired once more; each round routes and extracts anew.
-repair_routed $setup_margin $hold_margin $slew_margin $cap_margin $min_signal_layer $max_signal_layer
 check_antennas -report_file $build/reports/route_antennas.rpt
 
 save_stage route
