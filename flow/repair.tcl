@@ -10,6 +10,16 @@ load_stage route
 set_routing
 extracted_wires repair_before
 set before [list [worst_slack -max] [worst_slack -min]]
+
+# Sign-off reads 12% more capacitance at the slow corner than this extraction, and the repair
+# below acts only on pins over their plain limits. Pins within the margins are therefore repaired
+# first, in one round of their own.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  -output_drc $build/reports/repair_drc.rpt -verbose 1
 repair_routed $setup_margin $hold_margin $slew_margin $cap_margin $min_signal_layer $max_signal_layer
 check_antennas -report_file $build/reports/repair_antennas.rpt
 
