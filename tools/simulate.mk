@@ -15,11 +15,11 @@ simulate_rtl = $(POPPY) sim --timescale 1ns/10ps +define+FUNCTIONAL -y rtl +libe
 
 # NETLISTS
 # The kit's cell models have no delays, so a flip-flop behind a clock gate or a clock buffer
-# would take the new value of a flip-flop on the ungated clock. checks/clock_to_q.sdf gives every
+# would take the new value of a flip-flop on the ungated clock. tests/cases/clock_to_q.sdf gives every
 # flip-flop 1 ns from clock to output, with the timing checks off.
 # $(call simulate_netlist,FILES,TOP,LOG,PLUSARGS[,THREADS])
 simulate_netlist = $(POPPY) sim --timescale 1ns/10ps +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(1) --top $(strip $(2)) \
-  -sdf $(strip $(2)).dut=checks/clock_to_q.sdf +notimingchecks --threads $(or $(5),$(CHECK_THREADS)) $(4) > $(3) 2>&1
+  -sdf $(strip $(2)).dut=tests/cases/clock_to_q.sdf +notimingchecks --threads $(or $(5),$(CHECK_THREADS)) $(4) > $(3) 2>&1
 
 # ACTIVITY
 # $(call simulate_activity,FILES,TOP,LOG,PLUSARGS,SAIF,FROM,TO): the toggles of TOP.dut between
@@ -29,3 +29,9 @@ simulate_netlist = $(POPPY) sim --timescale 1ns/10ps +define+FUNCTIONAL $(CELL_M
 ACTIVITY_THREADS = 2
 simulate_activity = $(call simulate_netlist,$(1),$(2),$(3),$(4) --activity $(5) --activity-scope $(strip $(2)).dut \
   --activity-from $(6) -timeout $(7),$(ACTIVITY_THREADS))
+
+# RANDOM START
+# $(call simulate_random_start,FILES,TOP,LOG,PLUSARGS,SEED): as simulate_netlist, with every
+# flip-flop and latch of the cell models starting from a value drawn from SEED. The option leaves
+# the SRAM models alone, so the harness must fill them.
+simulate_random_start = $(call simulate_netlist,$(1),$(2),$(3),-initreg random:$(strip $(5)) $(4))
