@@ -187,8 +187,34 @@ def main():
         shares = ", ".join(f"{layer} {100 * length[layer] / total:.0f}" for layer in LAYERS if total and length[layer] >= 0.05 * total)
         print(f"{bus:6} {start:16} {end:16} {bits:4d} {len(nets):5d} "
               + " ".join(f"{length[layer]:9.0f}" for layer in LAYERS[1:6]) + f"  {shares}")
+
+    # STATIONS AND FEEDTHROUGHS
+    # Every branch has the same number of stations on its in and out buses together. A feedthrough
+    # would be a bus net driven from a partition's pin other than at the start of its hop. Shared
+    # controls of the west port that also load partition 0 are fan-out, not feedthroughs.
+    print()
+    print(f"{'branch':6} {'in stations':>11} {'out stations':>12} {'total':>5} {'feedthroughs':>12}")
+    totals = set()
+    table = hops(design)
+    for branch in range(4):
+        in_stations = sum(1 for bus, start, end, *_ in table if bus == f"in {branch}" and end.startswith("u_in_station"))
+        out_stations = sum(1 for bus, start, end, *_ in table if bus == f"out {branch}" and end.startswith("u_out_station"))
+        through = 0
+        for bus, start, end, bits, nets in table:
+            if not bus.endswith(f" {branch}"):
+                continue
+            for net in nets:
+                inst, pin = design.driver.get(net, (None, None))
+                if inst and design.masters.get(inst) == "che_branch" and inst != start:
+                    through += 1
+        totals.add(in_stations + out_stations)
+        failures += through
+        print(f"{branch:6d} {in_stations:11d} {out_stations:12d} {in_stations + out_stations:5d} {through:12d}")
+    if len(totals) != 1:
+        failures += 1
+        print("bus_layers: the branches have different station counts")
     if failures:
-        sys.exit(f"bus_layers: {failures} hops without sinks or wires in {args.def_file}")
+        sys.exit(f"bus_layers: {failures} hops without sinks or wires, feedthroughs or unequal stations in {args.def_file}")
 
 
 if __name__ == "__main__":
