@@ -264,10 +264,15 @@ $(TOP_VIEWS) &: $(T)/final.odb flow/views.tcl
 # HAND-OFF
 # Both routed levels as chip integration takes them: GDS (the top's with the partitions merged),
 # netlist, DEF, abstract, timing views and SPEF of each corner, and the constraints of both modes
-# as timed, with their sources and the reasons for their exceptions in constraints/.
+# as timed, with their sources and the reasons for their exceptions in constraints/. Beside them
+# the partition's port budgets with their derivation, the long buses of the routed top, and flat
+# timing of both levels on the flow's extracted parasitics, in both modes.
 HANDOFF = $(BUILD)/handoff
-handoff: $(T)/final.gds $(TOP_VIEWS) $(BRANCH_VIEWS) $(SDC_VIEWS)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+handoff: $(T)/final.gds $(TOP_VIEWS) $(BRANCH_VIEWS) $(SDC_VIEWS) bus-layers
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/timing
+	$(PYTHON_EXE) scripts/port_budgets.py signoff/che_branch.toml doc/plan.rst > $(HANDOFF)/che_branch_port_budgets.rst
+	cp $(T)/reports/bus_layers.rpt $(HANDOFF)/che_top_long_buses.rpt
+	$(MAKE) --no-print-directory check-flat-timing FLAT_PARASITICS=views CHECK_DIR=$(HANDOFF)/timing
 	for level in che_branch che_top; do \
 	  dir=$(BUILD)/$$level; \
 	  cp $$dir/final.gds $(HANDOFF)/$$level.gds && cp $$dir/final.v $(HANDOFF)/$$level.v && \

@@ -193,15 +193,19 @@ check-targets:
 	if [ $$failed = 0 ]; then echo "targets: every target met PASS"; else echo "targets: $$failed of 8 steps missed FAIL"; exit 1; fi
 
 # FLAT TIMING
-# Both routed levels as sign-off wrote them, linked flat with each level's extracted parasitics,
-# in each mode at the slow and fast corners.
+# Both routed levels linked flat with each level's extracted parasitics, in each mode at the slow
+# and fast corners: as sign-off wrote them, or with FLAT_PARASITICS=views as the flow wrote them
+# for the hand-off.
 FLAT_MODES = func shift
-FLAT_ENV = CHECK_CORNERS='slow fast' CHECK_CLOCK_TREE=1 \
+FLAT_PARASITICS ?= signoff
+FLAT_ENV_signoff = CHECK_CORNERS='slow fast' CHECK_CLOCK_TREE=1 \
   CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/che_top/layout/final.v CHECK_BRANCH_NETLIST=$(SIGNOFF_OUT)/che_branch/layout/final.v \
   CHECK_TOP_SPEF_SLOW=$(SIGNOFF_OUT)/che_top/parasitics/slow_1p08V_125C.spef \
   CHECK_TOP_SPEF_FAST=$(SIGNOFF_OUT)/che_top/parasitics/fast_1p32V_m40C.spef \
   CHECK_BRANCH_SPEF_SLOW=$(SIGNOFF_OUT)/che_branch/parasitics/slow_1p08V_125C.spef \
   CHECK_BRANCH_SPEF_FAST=$(SIGNOFF_OUT)/che_branch/parasitics/fast_1p32V_m40C.spef
+FLAT_ENV_views = CHECK_CORNERS='slow fast' CHECK_CLOCK_TREE=1 $(SPREAD_ENV)
+FLAT_ENV = $(FLAT_ENV_$(FLAT_PARASITICS))
 
 check-flat-timing:
 	@mkdir -p $(CHECK_DIR)
