@@ -517,6 +517,37 @@ configuration register values in every cycle and ``in_restart`` only with a symb
 only in the cycle of ``in_symbol_start``. The bus stations delay them with the carrier, so every partition switches
 settings on the same carrier.
 
+Size
+----
+
+The specification estimates about 16,000 cells for a partition and 19,000 for the top. The locked limits give
+``cells`` = 32,000 and 38,000, twice these estimates, as a ceiling on the synthesized netlist, because synthesis
+settings alone move the count by half. We keep the estimates as the plan's figure and report the measured counts against
+both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - ceiling (locked ``cells``)
+     - synthesized, logic cells
+     - placed at the end of layout
+   * - ``che_branch``
+     - 16,000
+     - 32,000
+     - 13,459
+     - 17,497
+   * - ``che_top``
+     - 19,000
+     - 38,000
+     - 15,465
+     - 19,658
+
+The synthesized figure leaves out buffers and ties, as sign-off counts it. The placed figure counts every cell but the
+filler cells: the partition's hold cells (1,195, most on the SRAM inputs) and the top's boundary antenna diodes (1,002)
+come after synthesis. The counts are those of the build that ``runs/011-closure.rst`` records.
+
 Floorplan
 ---------
 
@@ -589,6 +620,12 @@ The clock pin is in the middle of the north edge, and the five clock gates sit n
 one gate delay at the root and not a gate at every register group. The partitions' trees are built inside the
 partitions. The top's tree balances the partitions' clock pins against its own registers with the latency that the
 partitions' timing views give, because every path between a partition and the strip has a gate at both ends.
+
+The port budgets below allow 0.30 ns of clock spread between the registers at the two ends of a crossing. We hold every
+flip-flop of both levels to it, at the slow and at the fast corner, on the flat routed design with extracted
+parasitics, where a partition's register sees the top's arrival at the partition's clock pin plus the partition's own
+tree. The figure leaves out OCV, since every budget already counts 5% derate on its cells. The SRAMs' clock pins are
+not held to it, because no port path of either level ends at an SRAM.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
