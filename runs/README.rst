@@ -324,3 +324,27 @@ area over the rows.
      - 0
      - 322,800 / 67.2%
      - 24,033
+   * - 011
+     - 2026-12-23
+     - ``c8f2d3e``
+     - ``che_branch``
+     - final database
+     - 1.565 ext.
+     - 0
+     - 0.129
+     - 0
+     - 0
+     - 325,253 / 55.6%
+     - 17,494
+   * - 011
+     - 2026-12-23
+     - ``c8f2d3e``
+     - ``che_top``
+     - final database
+     - 1.486 ext.
+     - 0
+     - 0.075
+     - 0
+     - 0
+     - 289,850 / 60.4%
+     - 19,654
