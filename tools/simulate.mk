@@ -35,3 +35,6 @@ simulate_activity = $(call simulate_netlist,$(1),$(2),$(3),$(4) --activity $(5) 
 # flip-flop and latch of the cell models starting from a value drawn from SEED. The option leaves
 # the SRAM models alone, so the harness must fill them.
 simulate_random_start = $(call simulate_netlist,$(1),$(2),$(3),-initreg random:$(strip $(5)) $(4))
+
+# The simulator's mark of a failed assertion in its log, after FILE:LINE:
+ASSERTION_FAILED = \[ProcAssertFail\]
