@@ -219,3 +219,39 @@ check-flat-timing:
 	  case "$$line" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
 	done; \
 	test $$failed = 0
+
+# WRITE-QUEUE SWEEP
+# The bench with a monitor on all twelve write queues, made by a patch, drives symbol boundaries
+# of every kind that can make a write wait. Each sweep must end with no history write waiting and
+# never two entries in a queue. Not one of the checks above: the ten sweeps take about three
+# minutes.
+QUEUE_SWEEPS = sweep_gaps_2k sweep_gaps_8k sweep_restart_2k sweep_restart_8k sweep_mode_2k sweep_mode_8k \
+  sweep_load_2k sweep_load_8k sweep_cuts_2k sweep_cuts_8k
+QUEUE_SWEEP_DIR = $(CHECK_DIR)/queue_sweep
+.PHONY: queue-sweep
+queue-sweep:
+	@mkdir -p $(QUEUE_SWEEP_DIR)
+	@patch -s -o $$(realpath $(QUEUE_SWEEP_DIR))/che_tb.sv tb/che_tb.sv tests/cases/write_queue_sweep.patch
+	@failed=0; \
+	for sweep in $(QUEUE_SWEEPS); do \
+	  log=$(QUEUE_SWEEP_DIR)/$$sweep.log; \
+	  $(call simulate_rtl,tb/models/sg13g2_slgcp_1.v model/che_model_pkg.sv $(QUEUE_SWEEP_DIR)/che_tb.sv,che_tb,$$log,\
+	    +test=$$sweep +seed=1 +watchdog_cycles=200000000); status=$$?; \
+	  line=$$(grep -h '^SWEEP ' $$log | tail -1); \
+	  case "$$status:$$line:$$(tail -1 $$log)" in \
+	    "0:"*"(0 history), peak entries "[01]":BENCH PASS") echo "$$line PASS";; \
+	    *) echo "$${line:-$$sweep: no result in $$log} (exit $$status) FAIL"; failed=$$((failed + 1));; \
+	  esac; \
+	done; \
+	test $$failed = 0
+
+# The write queue alone, driven with requests that the bank schedule never makes: both queue
+# assertions must fail, which shows that they are live.
+.PHONY: queue-overfill
+queue-overfill:
+	@mkdir -p $(CHECK_DIR)
+	@log=$(CHECK_DIR)/queue_overfill.log; \
+	  $(call simulate_rtl,tests/cases/write_queue_overfill_tb.sv,write_queue_overfill_tb,$$log,); status=$$?; \
+	  lines=$$(grep -o 'che_write_queue.sv:[0-9]*: $(ASSERTION_FAILED)' $$log | sort -u | wc -l); \
+	  if [ $$status != 0 ] && [ $$lines -ge 2 ]; then echo "queue-overfill: $$lines queue assertions failed on the bad input, as they must PASS"; \
+	  else echo "queue-overfill: exit $$status, $$lines queue assertions failed, 2 expected FAIL"; exit 1; fi

@@ -126,4 +126,8 @@ module che_write_queue (
   assert property (@(posedge clk) disable iff (!rst_n) !read_meets_write);
   assert property (@(posedge clk) disable iff (!rst_n) next_count <= 3'd2);
 
+  // one waiting entry at most, a noise write
+  assert property (@(posedge clk) disable iff (!rst_n) entry_count <= 2'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) entry_count == 2'd1 |-> entry_noise[0]);
+
 endmodule
