@@ -8,8 +8,9 @@ four branches carrier by carrier and hands the result to the demapper. The block
 SG13G2. Each branch is one instance of the hardened partition ``che_branch``, and the top level ``che_top`` holds the
 shared pilot-sign generator, the combiner, the register port and the long buses between them.
 
-The RTL is frozen at commit ``0bc2f16``, whose RTL both levels were signed off with. From then on an RTL change needs
-a reason from a report, a review or a failing test.
+The RTL is frozen at commit ``0bc2f16``. From then on an RTL change needs a reason from a report, a review or a failing
+test. The only change since is two assertions in ``che_write_queue`` (commit ``54f5d99``, finding DR-15), with which
+the synthesized partition netlist is the same byte for byte.
 
 What is seen at the ports and registers, and the outcome wherever requests meet, is in the interface specification
 (``doc/interface.rst``). This document gives the function, the arithmetic, the latency and the physical plan. The
