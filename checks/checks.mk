@@ -1,9 +1,11 @@
 # PROJECT'S OWN CHECKS
-# Scan shift, reset from unknown state, idle power, floorplan and clock targets, and flat timing.
+# Scan shift, reset from unknown state, idle power, floorplan and clock targets, flat timing, and
+# latency on the flat routed netlist.
 # Each reads what the flow has already built and ends with one line that ends in PASS or FAIL.
 include tools/simulate.mk
+include checks/gate_latency.mk
 
-CHECKS = check-scan-shift check-reset-x check-idle-power check-targets check-flat-timing
+CHECKS = check-scan-shift check-reset-x check-idle-power check-targets check-flat-timing check-gate-latency
 CHECK_DIR = $(BUILD)/checks
 # the stage of each level whose netlist the checks read
 CHECK_BRANCH_STAGE ?= place
