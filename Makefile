@@ -177,19 +177,30 @@ PYTHON_EXE ?= python3
 LAYER_MAP = $(KIT)/libs.tech/klayout/tech/sg13g2.map
 CELL_GDS = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+# Metal and active fill on the kit's filler layers follows in the top cell, for the density
+# rules. The partition fills every layer that it draws, and never TopMetal2, which the top owns.
+LAYER_NAMES = $(KIT)/libs.tech/klayout/tech/sg13g2.lyp
+FILL_THREADS ?= 4
+BRANCH_FILL_LAYERS = Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+TOP_FILL_LAYERS = $(BRANCH_FILL_LAYERS) TopMetal2
 gds-branch: $(B)/final.gds
-$(B)/final.gds: $(B)/final.odb scripts/def_to_gds.py
-	$(PYTHON_EXE) scripts/def_to_gds.py $(B)/final.def $@ che_branch $(LAYER_MAP) \
+$(B)/final.gds: $(B)/final.odb scripts/def_to_gds.py scripts/metal_fill.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $(B)/final.def $(B)/streamed.gds che_branch $(LAYER_MAP) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --cells $(CELL_GDS) $(SRAM_GDS) > $(B)/logs/gds.log 2>&1 || \
 	  { tail -20 $(B)/logs/gds.log; exit 1; }
-	@tail -1 $(B)/logs/gds.log
-# The top takes the routed partition's GDS for its four instances.
+	$(PYTHON_EXE) scripts/metal_fill.py $(B)/streamed.gds $@ --layer-names $(LAYER_NAMES) --layers $(BRANCH_FILL_LAYERS) \
+	  --threads $(FILL_THREADS) > $(B)/logs/fill.log 2>&1 || { tail -20 $(B)/logs/fill.log; exit 1; }
+	@tail -1 $(B)/logs/gds.log; tail -1 $(B)/logs/fill.log
+# The top takes the routed partition's filled GDS for its four instances, and keeps its own fill
+# off them.
 gds-top: $(T)/final.gds
-$(T)/final.gds: $(T)/final.odb $(B)/final.gds scripts/def_to_gds.py
-	$(PYTHON_EXE) scripts/def_to_gds.py $(T)/final.def $@ che_top $(LAYER_MAP) \
+$(T)/final.gds: $(T)/final.odb $(B)/final.gds scripts/def_to_gds.py scripts/metal_fill.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $(T)/final.def $(T)/streamed.gds che_top $(LAYER_MAP) \
 	  --lef $(TECH_LEF) $(CELL_LEF) $(B)/views/che_branch.lef --cells $(CELL_GDS) $(B)/final.gds > $(T)/logs/gds.log 2>&1 || \
 	  { tail -20 $(T)/logs/gds.log; exit 1; }
-	@tail -1 $(T)/logs/gds.log
+	$(PYTHON_EXE) scripts/metal_fill.py $(T)/streamed.gds $@ --layer-names $(LAYER_NAMES) --layers $(TOP_FILL_LAYERS) \
+	  --block che_branch --threads $(FILL_THREADS) > $(T)/logs/fill.log 2>&1 || { tail -20 $(T)/logs/fill.log; exit 1; }
+	@tail -1 $(T)/logs/gds.log; tail -1 $(T)/logs/fill.log
 
 # PICTURES
 # A small picture of each placed level, drawn from its DEF and cut down to 32 colours.
@@ -331,7 +342,7 @@ early-top: $(T)/synth.v
 # project's own checks on the routed netlists. Every step after the build runs, even after a
 # failure. The sign-off configurations read build/, so this target keeps BUILD at its default.
 OWN_CHECKS ?= checks
-OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final
+OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final CHECK_POWER_FROM=signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 signoff:

@@ -57,5 +57,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and the two chains are added by the layout flow after synthesis"
 
+# The kit's density rules are global rules of a die. The partition draws no TopMetal2, which the
+# top owns, so its TM2.c reads 0% and its drc could never pass, and the top then checks the
+# partition's inside as if it were a new block, SRAMs included. The top's run checks every
+# density rule on the merged GDS, the partitions' fill included.
 [decks]
-density = true
+density = false
