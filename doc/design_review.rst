@@ -118,3 +118,63 @@ Second review
      - A four-phase handshake: request, address and data held until the acknowledge, the acknowledge held until the
        request falls, exactly one access per request.
      - ``registers``, including requests held across a symbol start
+
+Review of the first sign-off
+----------------------------
+
+Both levels had passed a whole sign-off run (run 010) when what had landed was read again against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - The top's skew counted each partition's clock pin as a register, so a partition clocked 1 ns early on purpose
+       read as 1.284 ns of skew, and the partition's own 0.251 ns held its SRAM pins and the OCV derates. Neither is
+       the spread that the port budgets assume.
+     - medium
+     - The spread is measured over every flip-flop of both levels on the flat routed design, a partition's register
+       at the top's arrival on its clock pin plus its own tree, at each corner, without derates (0.30 ns).
+     - ``make check-targets`` (``checks/clock_spread.tcl``), runs 011 and 012; fails on
+       ``tests/cases/late_clock_leaf.sdc``
+   * - DR-14
+     - The locked ``cells`` figures, twice the specification's estimates, were listed as a miss although no check
+       failed against them.
+     - low
+     - The plan states them as a ceiling on the synthesized netlist and keeps the estimates beside the measured
+       counts. The pending row is gone.
+     - sign-off ``size``, run 012
+   * - DR-15
+     - The claim that no legal input fills a write queue's second entry rested on one monitor run outside the bench.
+     - medium
+     - Two assertions in ``che_write_queue`` run in every RTL run, a monitor in the gate-level check watches the same
+       flip-flops in netlists, and the boundary sweep is kept as a patch of the bench. No legal input was found. The
+       three mutants in the second entry stay listed.
+     - every bench run; ``make queue-overfill``, ``make queue-sweep``, ``make check-gate-latency``
+   * - DR-16
+     - No run checked the kit's density rules on the filled GDS of either level.
+     - medium
+     - The GDS of each level gets fill on the kit's filler layers. Sign-off checks density on the merged top, whose
+       partitions bring their own fill. The partition alone passes every density rule but TopMetal2's, which it may
+       not draw.
+     - sign-off ``drc`` of the top, run 012
+   * - DR-17
+     - ``u_freq_interp`` and ``u_data_delay`` were listed under ``[[retimed]]`` because of register names, which left
+       the largest unit of the partition to random runs in sign-off's ``rtl`` check.
+     - medium
+     - Synthesis names array bits as the RTL reader does, and the entry is gone. The routed partition netlist is also
+       proved equal to the RTL in ``make signoff``.
+     - sign-off ``rtl``, ``make prove-branch PROOF_STAGE=final``, runs 011 and 012
+   * - DR-18
+     - The top grew from 19,637 placed cells to 24,033, and the strip to 62.5 to 69.6% by quarter, without a
+       breakdown.
+     - medium
+     - 5,465 of the added cells were repeaters of a 200 um length limit set for one net. The limit is gone, and the
+       top ends at 19,658 cells and 59 to 63% by quarter. The count also found that the global route dropped the
+       boundary antenna diodes, which the flow now keeps.
+     - run 011

@@ -36,7 +36,19 @@ Hand-off views
      - ``func`` and ``shift``
 
 The Liberty views of ``che_branch`` are written from an SDC without driving cells, because the timing model would
-otherwise count the clock port's driver into every arc.
+otherwise count the clock port's driver into every arc. Each level's GDS holds metal and active fill on the kit's
+filler layers, and the top's fill keeps off the partitions, which bring their own.
+
+Beside the views, the hand-off holds three reports:
+
+- ``che_branch_port_budgets.rst``, the partition's port budgets with their derivation, written by
+  ``scripts/port_budgets.py``, which fails where the plan and the sign-off configuration differ
+- ``che_top_long_buses.rpt``, the long buses of the routed top (below)
+- ``timing/flat_timing_func.log`` and ``timing/flat_timing_shift.log``, flat timing of both routed levels with the
+  flow's extracted parasitics of the slow and fast corners: setup at the slow corner, hold at both
+
+The SPEF files come from the flow's own extraction with the kit's nominal rules, scaled by 1.12 (slow) and 0.88 (fast)
+in capacitance. Sign-off extracts its own, and the flat timing check of ``make signoff`` uses those.
 
 What the chip provides
 ----------------------
@@ -55,8 +67,9 @@ Long buses
 
 Every long bus runs in the top's north strip and registers once in each segment it passes, so that every branch sees
 three stations in all. No bus crosses a partition, and no partition has a feedthrough. The wire by layer comes from the
-routed top at commit ``be9ddfa`` (``make bus-layers``, ``runs/008-top-to-gds.rst``); no bus uses TopMetal1, and Metal4
-appears only on the short hops into the partitions' Metal4 pins.
+routed top at commit ``b2fa5db`` (``make bus-layers``, run 012), which also counts the stations and the feedthroughs of
+each branch and fails on unequal counts or any feedthrough. No bus uses TopMetal1, and Metal4 carries most of the
+short hops into the partitions' Metal4 pins. ``make handoff`` copies the report as ``che_top_long_buses.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -72,57 +85,57 @@ appears only on the short hops into the partitions' Metal4 pins.
      - 37
      - west port, ``u_branch0``
      - none
-     - 12,445
-     - 7, 46, 13, 34%
+     - 14,674
+     - 4, 34, 15, 48%
      - none
    * - in, branch 1
      - 37
      - west port, ``u_branch1``
      - ``u_in_station1_0``
-     - 38,699
-     - 4, 51, 8, 37%
+     - 39,424
+     - 3, 32, 10, 55%
      - none
    * - in, branch 2
      - 37
      - west port, ``u_branch2``
      - ``u_in_station2_0``, ``u_in_station2_1``
-     - 77,663
-     - 3, 41, 5, 51%
+     - 77,903
+     - 2, 31, 6, 61%
      - none
    * - in, branch 3
      - 37
      - west port, ``u_branch3``
      - ``u_in_station3_0`` to ``u_in_station3_2``
-     - 116,549
-     - 3, 37, 4, 56%
+     - 117,216
+     - 1, 35, 5, 59%
      - none
    * - out, branch 0
      - 71
      - ``u_product0``, ``u_combiner``
      - ``u_out_station0_1`` to ``u_out_station0_3``
-     - 206,914
-     - 2, 34, 2, 61%
+     - 207,974
+     - 1, 35, 2, 62%
      - none
    * - out, branch 1
      - 71
      - ``u_product1``, ``u_combiner``
      - ``u_out_station1_2``, ``u_out_station1_3``
-     - 134,498
-     - 2, 35, 2, 60%
+     - 134,823
+     - 1, 35, 2, 62%
      - none
    * - out, branch 2
      - 71
      - ``u_product2``, ``u_combiner``
      - ``u_out_station2_3``
-     - 69,356
-     - 3, 39, 3, 55%
+     - 73,614
+     - 2, 43, 3, 52%
      - none
    * - out, branch 3
      - 71
      - ``u_product3``, ``u_combiner``
      - none
-     - 3,080
-     - 29, 64, 6, 0%
+     - 3,446
+     - 24, 58, 8, 9%
      - none
 
 Station ``u_in_station<b>_<i>`` and ``u_out_station<b>_<i>`` sit in the segment of the strip above partition ``i``, the
