@@ -179,6 +179,7 @@ CELL_GDS = $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 # Metal and active fill on the kit's filler layers follows in the top cell, for the density
 # rules. The partition fills every layer that it draws, and never TopMetal2, which the top owns.
+# Fill keeps off the SRAMs and the partitions on every layer that they draw.
 LAYER_NAMES = $(KIT)/libs.tech/klayout/tech/sg13g2.lyp
 FILL_THREADS ?= 4
 BRANCH_FILL_LAYERS = Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
@@ -189,7 +190,7 @@ $(B)/final.gds: $(B)/final.odb scripts/def_to_gds.py scripts/metal_fill.py
 	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --cells $(CELL_GDS) $(SRAM_GDS) > $(B)/logs/gds.log 2>&1 || \
 	  { tail -20 $(B)/logs/gds.log; exit 1; }
 	$(PYTHON_EXE) scripts/metal_fill.py $(B)/streamed.gds $@ --layer-names $(LAYER_NAMES) --layers $(BRANCH_FILL_LAYERS) \
-	  --threads $(FILL_THREADS) > $(B)/logs/fill.log 2>&1 || { tail -20 $(B)/logs/fill.log; exit 1; }
+	  --block $(SRAM) --threads $(FILL_THREADS) > $(B)/logs/fill.log 2>&1 || { tail -20 $(B)/logs/fill.log; exit 1; }
 	@tail -1 $(B)/logs/gds.log; tail -1 $(B)/logs/fill.log
 # The top takes the routed partition's filled GDS for its four instances, and keeps its own fill
 # off them.

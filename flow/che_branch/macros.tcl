@@ -30,7 +30,9 @@ proc on_row {y} {
 }
 set c_y $core_y
 set b_y [on_row [expr {$c_y + $sram_height + 2 * $macro_halo + $channel_height}]]
-set a_y [expr {$b_y + $sram_height}]
+# A and B sit back to back one row apart. Abutted, their Metal2 shapes at the shared edge stand
+# 0.05 um apart, below the kit's 0.21 um (M2.b), which sign-off cannot see inside the black boxes.
+set a_y [expr {$b_y + $sram_height + $row_height}]
 
 place_macro -macro_name $bank_c -location [list $core_x $c_y] -orientation MX
 place_macro -macro_name $bank_b -location [list $core_x $b_y] -orientation R0
@@ -55,6 +57,7 @@ foreach name $banks {
 }
 
 # LEGALITY
+set row_gap [expr {[ord::microns_to_dbu $row_height] - 1}]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set boxes {}
 foreach name $banks {
@@ -65,8 +68,8 @@ foreach name $banks {
   }
   foreach other $boxes {
     lassign $other ox0 oy0 ox1 oy1 oname
-    if {[$box xMin] < $ox1 && $ox0 < [$box xMax] && [$box yMin] < $oy1 && $oy0 < [$box yMax]} {
-      fail "$name overlaps $oname"
+    if {[$box xMin] < $ox1 && $ox0 < [$box xMax] && [$box yMin] < $oy1 + $row_gap && $oy0 < [$box yMax] + $row_gap} {
+      fail "$name lies within one row of $oname"
     }
   }
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
