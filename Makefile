@@ -350,7 +350,7 @@ signoff:
 	test "$(BUILD)" = build
 	rm -rf $(B) $(T)
 	$(MAKE) gds-branch views-branch
-	$(MAKE) gds-top
+	$(MAKE) gds-top views-top
 	@failed=0; \
 	for level in che_branch che_top; do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || \
