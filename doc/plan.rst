@@ -538,16 +538,16 @@ both.
      - 16,000
      - 32,000
      - 13,459
-     - 17,497
+     - 17,521
    * - ``che_top``
      - 19,000
      - 38,000
-     - 15,465
-     - 19,658
+     - 15,444
+     - 19,893
 
 The synthesized figure leaves out buffers and ties, as sign-off counts it. The placed figure counts every cell but the
-filler cells: the partition's hold cells (1,195, most on the SRAM inputs) and the top's boundary antenna diodes (1,002)
-come after synthesis. The counts are those of the build that ``runs/011-closure.rst`` records.
+filler cells: the partition's hold cells (about 1,200, most on the SRAM inputs) and the top's boundary antenna diodes
+(about 1,000) come after synthesis. The counts are sign-off's in ``runs/012-whole-signoff.rst``.
 
 Floorplan
 ---------

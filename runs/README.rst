@@ -348,3 +348,27 @@ area over the rows.
      - 0
      - 289,850 / 60.4%
      - 19,654
+   * - 012
+     - 2026-12-23
+     - ``3984748``
+     - ``che_branch``
+     - whole sign-off, SIGNOFF PASS
+     - 1.647 sign-off
+     - 0
+     - 0.134 sign-off
+     - 0
+     - 0
+     - 325,540
+     - 17,521
+   * - 012
+     - 2026-12-23
+     - ``3984748``
+     - ``che_top``
+     - whole sign-off, SIGNOFF PASS
+     - 1.169 sign-off
+     - 0
+     - 0.058 sign-off
+     - 0
+     - 0
+     - 289,320
+     - 19,893

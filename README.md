@@ -6,31 +6,35 @@ each), which extracts the scattered pilots, filters them in time and frequency, 
 estimate and a weight to every carrier. The top level `che_top` holds the pilot-sign generator, the register port, the
 combiner and the long buses in a strip along its north edge.
 
-![che_top after placement](doc/images/che_top_placed.png)
+![che_top routed, with the four partitions merged: SRAMs in green, partition cells in blue, the strip's cells in orange](doc/images/che_top_routed.png)
 
-Both levels pass a whole run of the sign-off command, `signoff` (SIGNOFF PASS for `che_branch` and `che_top` at
-commit 00f99fc, `runs/010-whole-signoff.rst`). The design is **not signed off** yet, because the project's own checks
-still list a miss in `signoff/pending`: the top's clock skew figure.
-The RTL is frozen at commit 0bc2f16.
+Both levels pass a whole run of the sign-off command, `signoff`: SIGNOFF PASS for `che_branch` and `che_top` at commit
+3984748 (`runs/012-whole-signoff.rst`), with fill and the density rules checked on the merged top. Every one of the
+project's own checks has passed on that database, but the clock spread check failed in the same run of `make signoff`
+only because the target did not yet build the top's views, and passed when run after them. `signoff run --release`
+has not been run, so there is no release 1.0 yet, and the design is **not signed off** until one `make signoff`
+passes every step. The RTL is frozen at commit 0bc2f16; since then only two assertions were added to the write queue.
 
 ## Targets and results
 
-| target | limit | measured | run, commit |
+All figures are from run 012 at commit 3984748 unless the last column says otherwise.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns, every mode and corner | setup slack +1.365 ns (`che_branch`), +0.671 ns (`che_top`); hold +0.141 and +0.077 ns at the fast corner | sign-off, `runs/010`, 00f99fc |
-| flat timing across both levels, extracted | no negative slack | `func`: setup +0.674 ns, `shift`: +7.354 ns; hold +0.076 ns at the fast corner | `make check-flat-timing`, `runs/010`, 00f99fc |
-| throughput, one 8K symbol | 6,900 cycles | 6,817 cycles, all 6,817 carriers checked against the model | bench `workload`, RTL and netlists, 00f99fc |
-| latency, west port to east port | 27 cycles, equal for every branch | 25 cycles on every branch, RTL and both netlists | bench `latency`, 00f99fc |
-| partition size | about 16,000 cells | 14,021 synthesized with five taps, 17,345 placed | `runs/001`, `runs/009` |
-| top size | about 19,000 cells | 16,679 synthesized, 24,033 placed | `runs/010` |
-| partition outline and utilization, start | 52%, about 1.5 tall to 1 wide | 51.9%, 977.28 x 1,466.64 um (1,433,318 um2), 1.50 | `runs/002` |
-| top strip utilization, start | 56% | 55.0%; die 3,976.80 x 1,606.50 um (6,388,729 um2), strip 122 um | `runs/008` |
+| clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns, every mode and corner | setup slack +1.647 ns (`che_branch`), +1.169 ns (`che_top`); hold +0.134 and +0.058 ns at the fast corner | sign-off |
+| flat timing across both levels, extracted | no negative slack | `func` setup +1.175 ns, `shift` +7.884 ns; hold +0.044 ns fast, +0.108 ns slow | `make check-flat-timing` |
+| clock spread over both levels' flip-flops | 0.30 ns, as the port budgets assume | 0.206 ns slow, 0.119 ns fast (top with partitions); 0.097 and 0.056 ns in the partition | `make check-targets`, after `make views-top` |
+| throughput, one 8K symbol | 6,900 cycles | 6,817 cycles, every carrier checked against the model | bench `workload`, RTL and netlists |
+| latency, west port to east port | 27 cycles, equal for every branch | 25 cycles on every branch, RTL, both netlists and the flat routed netlist | bench `latency`, `make check-gate-latency` |
+| partition size | about 16,000 cells (ceiling 32,000) | 13,459 logic cells synthesized, 17,521 placed | sign-off |
+| top size | about 19,000 cells (ceiling 38,000) | 15,444 logic cells synthesized, 19,893 placed | sign-off |
+| partition outline | 1,433,400 um2, 52% at start, about 1.5 tall to 1 wide | 977.28 x 1,466.64 um, 52.2%, 1.50 | sign-off goals, `make check-targets` |
+| top outline and strip | 6,388,800 um2, 56% at start | 3,976.80 x 1,606.50 um, 54.8%; strip 59 to 63% by quarter at the end | sign-off goals, `runs/011` |
 | channels between partitions | 30 um at most | 20 um | `make check-targets` |
-| static IR drop | 3% over both levels | 0.08% in the partition, 1.01% in the top, fed at the strap ends | sign-off, `runs/009`, `runs/010` |
-| idle power over sustained-load power | 15% | 0.9% (0.819 mW idle over 89.169 mW under load), routed flat netlist with sign-off's parasitics | `make check-idle-power CHECK_POWER_FROM=signoff`, `runs/010`, 00f99fc |
-| DRC and LVS | clean | clean at both levels (kit's deck; the top without the extra rules, as at a release) | sign-off, `runs/010` |
-| scan chains | every chain shifts | 12 of 12 at the top, 2 of 2 in the partition | `make check-scan-shift`, 00f99fc |
-| clock skew at the top | 0.30 ns, as the port budgets assume | 0.39 ns over both levels' registers at the slow corner; 0.161 ns over the top's own (sign-off) | `runs/010` |
+| static IR drop | 3% over both levels | 0.069% in the partition, 0.94% in the top, fed at the strap ends | sign-off |
+| idle power over sustained-load power | 15% | 1.0% (0.848 mW idle over 87.177 mW under load), routed flat netlist with sign-off's parasitics | `make check-idle-power` |
+| DRC and LVS | clean | clean at both levels; density on the merged top; the top without the kit's extra rules, as at a release | sign-off |
+| scan chains | every chain shifts | 12 of 12 at the top, 2 of 2 in the partition | `make check-scan-shift` |
 
 ## Checks
 
@@ -42,11 +46,13 @@ It runs sign-off's lock, design, bench and mutant checks at both levels, the par
 its floorplan and scan check and an equivalence proof of that netlist, and sign-off's early constraint checks of both
 levels. It takes about six and a half minutes with eight threads, and CI (`.ci/run`) runs it on every landing.
 
-`make signoff` rebuilds both levels from a clean build to GDS, runs a whole sign-off of the partition and then of the
-top, and then the project's own checks (`checks/README.rst`): scan shift through every chain, a four-state reset
-simulation, the idle-power ratio, the floorplan and clock targets, and flat timing across both levels. `make handoff`
-collects the hand-off views of both levels (`doc/integration.rst`). Each stage saves its database and rebuilds only when
-the content of its inputs changes.
+`make signoff` rebuilds both levels from a clean build to filled GDS, runs a whole sign-off of the partition and then
+of the top, proves the routed partition netlist equal to the RTL, and runs the project's own checks
+(`checks/README.rst`): scan shift through every chain, a four-state reset simulation, the idle-power ratio, the
+floorplan and clock spread targets, flat timing across both levels, and the bench's latency, workload and gaps runs
+on the flat routed netlist. `make handoff` collects the hand-off views of both levels with the port budgets, the
+long-bus table and flat timing (`doc/integration.rst`). Each stage saves its database and rebuilds only when the
+content of its inputs changes; `flow/repair.tcl` repairs the last violations on the routed database.
 
 ## What is needed
 
@@ -68,14 +74,15 @@ the content of its inputs changes.
 | `designs/` | design descriptions of both levels |
 | `doc/` | the plan (`plan.rst`), the interface specification, the review table |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | floorplan checks, strip report, coefficient generator |
+| `scripts/` | floorplan checks, strip and bus reports, fill, pictures, coefficient generator |
+| `checks/` | the project's own checks |
+| `tests/cases/` | test inputs that the project writes (bad inputs of the checks, the write-queue sweep) |
 
 ## Open
 
-- `signoff/pending` lists the top's clock skew figure, which counts the partitions' clock pins that the tree clocks
-  about 1 ns early against their internal insertion delay; over both levels' registers the spread is 0.39 ns at the
-  slow corner, against the 0.30 ns that the port budgets assume. It also lists the locked planned cell counts, which are
-  twice the specification's.
-- Three mutants in the second entry of each bank's write queue survive; no legal input reaches that entry
-  (`tb/README.rst`).
-- The DRC runs left out the density rules, and at the top the kit's extra rules.
+- No single run of `make signoff` has yet passed every step (run 012: the clock spread check lacked the top's views),
+  and `signoff run --release` has not been run at either level.
+- Three mutants in the second entry of each bank's write queue survive. Assertions in every RTL run and a monitor in
+  the gate-level check show that no tested input reaches that entry (`tb/README.rst`).
+- Density is checked on the merged top only, since the partition draws no TopMetal2. The kit's extra DRC rules were
+  left out at the top.
