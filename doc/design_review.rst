@@ -140,7 +140,7 @@ Both levels had passed a whole sign-off run (run 010) when what had landed was r
      - medium
      - The spread is measured over every flip-flop of both levels on the flat routed design, a partition's register
        at the top's arrival on its clock pin plus its own tree, at each corner, without derates (0.30 ns).
-     - ``make check-targets`` (``checks/clock_spread.tcl``), runs 011 and 012; fails on
+     - ``make check-targets`` (``checks/clock_spread.tcl``), runs 011 to 013; fails on
        ``tests/cases/late_clock_leaf.sdc``
    * - DR-14
      - The locked ``cells`` figures, twice the specification's estimates, were listed as a miss although no check
@@ -148,7 +148,7 @@ Both levels had passed a whole sign-off run (run 010) when what had landed was r
      - low
      - The plan states them as a ceiling on the synthesized netlist and keeps the estimates beside the measured
        counts. The pending row is gone.
-     - sign-off ``size``, run 012
+     - sign-off ``size``, runs 012 and 013
    * - DR-15
      - The claim that no legal input fills a write queue's second entry rested on one monitor run outside the bench.
      - medium
@@ -162,14 +162,14 @@ Both levels had passed a whole sign-off run (run 010) when what had landed was r
      - The GDS of each level gets fill on the kit's filler layers. Sign-off checks density on the merged top, whose
        partitions bring their own fill. The partition alone passes every density rule but TopMetal2's, which it may
        not draw.
-     - sign-off ``drc`` of the top, run 012
+     - sign-off ``drc`` of the top, runs 012 and 013
    * - DR-17
      - ``u_freq_interp`` and ``u_data_delay`` were listed under ``[[retimed]]`` because of register names, which left
        the largest unit of the partition to random runs in sign-off's ``rtl`` check.
      - medium
      - Synthesis names array bits as the RTL reader does, and the entry is gone. The routed partition netlist is also
        proved equal to the RTL in ``make signoff``.
-     - sign-off ``rtl``, ``make prove-branch PROOF_STAGE=final``, runs 011 and 012
+     - sign-off ``rtl``, ``make prove-branch PROOF_STAGE=final``, runs 011 to 013
    * - DR-18
      - The top grew from 19,637 placed cells to 24,033, and the strip to 62.5 to 69.6% by quarter, without a
        breakdown.

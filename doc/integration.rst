@@ -50,6 +50,29 @@ Beside the views, the hand-off holds three reports:
 The SPEF files come from the flow's own extraction with the kit's nominal rules, scaled by 1.12 (slow) and 0.88 (fast)
 in capacitance. Sign-off extracts its own, and the flat timing check of ``make signoff`` uses those.
 
+Flat timing of release 1.0 (``make handoff`` at commit ``cfbd730``, run 013), on the flow's parasitics:
+
+.. code-block:: text
+
+   FLAT func setup 1.070 ns (TNS 0.000), hold fast 0.046 ns, hold slow 0.106 ns, 0 drivers without parasitics PASS
+   FLAT shift setup 7.780 ns (TNS 0.000), hold fast 0.046 ns, hold slow 0.106 ns, 0 drivers without parasitics PASS
+
+   Startpoint: u_reset_sync.second_stage$_DFF_PN0_
+   Endpoint: u_branch1/u_noise_tracker.power[9]$_DFF_PN0_
+   Corner: slow
+     -0.310   10.955   library recovery time
+               1.070   slack (MET)
+
+   Startpoint: reg_addr[4] (input port clocked by clk)
+   Endpoint: u_register_port.address[4]$_DFF_PP0_
+   Corner: fast
+     -0.091    0.745   library hold time
+               0.046   slack (MET)
+
+The worst setup path is the release of the synchronized reset into the far partitions, and the worst hold path is a
+register-port input at its minimum input delay of 0 ns. On sign-off's parasitics the same check gives 1.175 ns of
+setup and 0.044 ns of hold (``runs/013-release.rst``).
+
 What the chip provides
 ----------------------
 
@@ -66,10 +89,11 @@ Long buses
 ----------
 
 Every long bus runs in the top's north strip and registers once in each segment it passes, so that every branch sees
-three stations in all. No bus crosses a partition, and no partition has a feedthrough. The wire by layer comes from the
-routed top at commit ``b2fa5db`` (``make bus-layers``, run 012), which also counts the stations and the feedthroughs of
-each branch and fails on unequal counts or any feedthrough. No bus uses TopMetal1, and Metal4 carries most of the
-short hops into the partitions' Metal4 pins. ``make handoff`` copies the report as ``che_top_long_buses.rpt``.
+three stations in all. No bus crosses a partition, and no partition has a feedthrough. The wire by layer comes from
+the routed top of release 1.0 at commit ``cfbd730`` (``make bus-layers``, run 013), which also counts the stations and
+the feedthroughs of each branch and fails on unequal counts or any feedthrough. No bus uses TopMetal1, and Metal4
+carries most of the short hops into the partitions' Metal4 pins. ``make handoff`` copies the report as
+``che_top_long_buses.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -85,57 +109,57 @@ short hops into the partitions' Metal4 pins. ``make handoff`` copies the report 
      - 37
      - west port, ``u_branch0``
      - none
-     - 14,674
-     - 4, 34, 15, 48%
+     - 13,971
+     - 5, 25, 14, 56%
      - none
    * - in, branch 1
      - 37
      - west port, ``u_branch1``
      - ``u_in_station1_0``
-     - 39,424
-     - 3, 32, 10, 55%
+     - 41,011
+     - 3, 24, 9, 64%
      - none
    * - in, branch 2
      - 37
      - west port, ``u_branch2``
      - ``u_in_station2_0``, ``u_in_station2_1``
-     - 77,903
-     - 2, 31, 6, 61%
+     - 79,791
+     - 2, 26, 6, 66%
      - none
    * - in, branch 3
      - 37
      - west port, ``u_branch3``
      - ``u_in_station3_0`` to ``u_in_station3_2``
-     - 117,216
-     - 1, 35, 5, 59%
+     - 119,146
+     - 2, 34, 5, 59%
      - none
    * - out, branch 0
      - 71
      - ``u_product0``, ``u_combiner``
      - ``u_out_station0_1`` to ``u_out_station0_3``
-     - 207,974
-     - 1, 35, 2, 62%
+     - 206,858
+     - 1, 31, 2, 66%
      - none
    * - out, branch 1
      - 71
      - ``u_product1``, ``u_combiner``
      - ``u_out_station1_2``, ``u_out_station1_3``
-     - 134,823
-     - 1, 35, 2, 62%
+     - 134,523
+     - 1, 25, 2, 72%
      - none
    * - out, branch 2
      - 71
      - ``u_product2``, ``u_combiner``
      - ``u_out_station2_3``
-     - 73,614
-     - 2, 43, 3, 52%
+     - 68,058
+     - 2, 42, 3, 53%
      - none
    * - out, branch 3
      - 71
      - ``u_product3``, ``u_combiner``
      - none
-     - 3,446
-     - 24, 58, 8, 9%
+     - 3,029
+     - 26, 67, 6, 1%
      - none
 
 Station ``u_in_station<b>_<i>`` and ``u_out_station<b>_<i>`` sit in the segment of the strip above partition ``i``, the

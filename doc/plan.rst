@@ -547,7 +547,8 @@ both.
 
 The synthesized figure leaves out buffers and ties, as sign-off counts it. The placed figure counts every cell but the
 filler cells: the partition's hold cells (about 1,200, most on the SRAM inputs) and the top's boundary antenna diodes
-(about 1,000) come after synthesis. The counts are sign-off's in ``runs/012-whole-signoff.rst``.
+(about 1,000) come after synthesis. The counts are sign-off's in ``runs/012-whole-signoff.rst`` and
+``runs/013-release.rst``.
 
 Floorplan
 ---------

@@ -372,3 +372,27 @@ area over the rows.
      - 0
      - 289,320
      - 19,893
+   * - 013
+     - 2026-12-23
+     - ``cfbd730``
+     - ``che_branch``
+     - release 1.0, SIGNOFF PASS
+     - 1.647 sign-off
+     - 0
+     - 0.134 sign-off
+     - 0
+     - 0
+     - 325,540
+     - 17,521
+   * - 013
+     - 2026-12-23
+     - ``cfbd730``
+     - ``che_top``
+     - release 1.0, SIGNOFF PASS
+     - 1.169 sign-off
+     - 0
+     - 0.058 sign-off
+     - 0
+     - 0
+     - 289,320
+     - 19,893

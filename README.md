@@ -8,22 +8,21 @@ combiner and the long buses in a strip along its north edge.
 
 ![che_top routed, with the four partitions merged: SRAMs in green, partition cells in blue, the strip's cells in orange](doc/images/che_top_routed.png)
 
-Both levels pass a whole run of the sign-off command, `signoff`: SIGNOFF PASS for `che_branch` and `che_top` at commit
-3984748 (`runs/012-whole-signoff.rst`), with fill and the density rules checked on the merged top. Every one of the
-project's own checks has passed on that database, but the clock spread check failed in the same run of `make signoff`
-only because the target did not yet build the top's views, and passed when run after them. `signoff run --release`
-has not been run, so there is no release 1.0 yet, and the design is **not signed off** until one `make signoff`
-passes every step. The RTL is frozen at commit 0bc2f16; since then only two assertions were added to the write queue.
+Release 1.0 is commit cfbd730 (tag `v1.0`). From a clean checkout, `make signoff` passed every step, and the sign-off
+command, `signoff`, then gave SIGNOFF PASS in its release run of `che_branch` and of `che_top`, with fill and the
+density rules checked on the merged top (`runs/013-release.rst`). The design is signed off. The RTL is frozen at
+commit 0bc2f16; since then only two assertions were added to the write queue.
 
 ## Targets and results
 
-All figures are from run 012 at commit 3984748 unless the last column says otherwise.
+All figures are from run 013, release 1.0 at commit cfbd730, unless the last column says otherwise. They equal those
+of run 012 at commit 3984748, the same design.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns, every mode and corner | setup slack +1.647 ns (`che_branch`), +1.169 ns (`che_top`); hold +0.134 and +0.058 ns at the fast corner | sign-off |
 | flat timing across both levels, extracted | no negative slack | `func` setup +1.175 ns, `shift` +7.884 ns; hold +0.044 ns fast, +0.108 ns slow | `make check-flat-timing` |
-| clock spread over both levels' flip-flops | 0.30 ns, as the port budgets assume | 0.206 ns slow, 0.119 ns fast (top with partitions); 0.097 and 0.056 ns in the partition | `make check-targets`, after `make views-top` |
+| clock spread over both levels' flip-flops | 0.30 ns, as the port budgets assume | 0.206 ns slow, 0.119 ns fast (top with partitions); 0.097 and 0.056 ns in the partition | `make check-targets` |
 | throughput, one 8K symbol | 6,900 cycles | 6,817 cycles, every carrier checked against the model | bench `workload`, RTL and netlists |
 | latency, west port to east port | 27 cycles, equal for every branch | 25 cycles on every branch, RTL, both netlists and the flat routed netlist | bench `latency`, `make check-gate-latency` |
 | partition size | about 16,000 cells (ceiling 32,000) | 13,459 logic cells synthesized, 17,521 placed | sign-off |
@@ -80,9 +79,11 @@ content of its inputs changes; `flow/repair.tcl` repairs the last violations on 
 
 ## Open
 
-- No single run of `make signoff` has yet passed every step (run 012: the clock spread check lacked the top's views),
-  and `signoff run --release` has not been run at either level.
+Nothing is listed as open in `signoff/pending`. What the release leaves unchecked:
+
 - Three mutants in the second entry of each bank's write queue survive. Assertions in every RTL run and a monitor in
   the gate-level check show that no tested input reaches that entry (`tb/README.rst`).
-- Density is checked on the merged top only, since the partition draws no TopMetal2. The kit's extra DRC rules were
-  left out at the top.
+- Density is checked on the merged top only, since the partition draws no TopMetal2. The kit's extra DRC rules ran on
+  the partition in `make signoff`, and are left out at the top and in both release runs, as at every release of over
+  10,000 cells.
+- The gate-level runs are without cell delays, so timing rests on static timing alone.
