@@ -189,6 +189,11 @@ Registers
      - read
      - 1:0 phase of the last symbol start; 2 its mode
      - 0x0000
+   * - 0x06
+     - ``BRANCH_ENABLE`` (release 1.1)
+     - read, write
+     - 3:0 enable of branch 0 to 3
+     - 0x000F
 
 Bits not listed read as 0 and ignore writes. An address not listed reads as 0, ignores writes and is acknowledged like
 any other.
@@ -216,11 +221,35 @@ carrier of a symbol start, never in mid-symbol. A write whose ``reg_ack`` rises 
 A flag event and a read of ``STATUS`` at the same edge: the read returns the value before the edge, and the flag is set
 after it.
 
+Branch enable (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``BRANCH_ENABLE`` takes a branch out of the combination, for an antenna that is switched off or known to be faulty,
+without a restart. It takes effect at a symbol start under the rule above: a write whose ``reg_ack`` rises at or before
+the edge that samples ``fft_symbol_start`` applies to that symbol, and a later one to the next. Every cycle from a
+symbol start up to the next one uses the enable sampled for that symbol start, and cycles before the first symbol start
+after reset use 0xF. Symbol starts may follow each other by one cycle, and each symbol's enable still meets exactly
+that symbol's carriers.
+
+- A branch disabled for a symbol adds nothing to any combined carrier of that symbol. Its reliability, numerator and
+  denominator terms are zero, as in the first three symbols after a restart, and the other branches' terms are
+  unchanged to the bit.
+- The disabled branch's partition runs on. While its stream keeps delivering full bursts, its pilot history and noise
+  estimate keep updating, so its carriers are combined from the first symbol for which it is enabled again.
+- A disabled branch whose stream stops (valid low at a symbol start) restarts under the rules of the table of bursts.
+  Once it is enabled with bursts again it contributes from its fourth symbol, like any restarted branch, and its
+  ``OUTSIDE`` and ``EARLY_END`` flags are set as for an enabled branch.
+- ``DISAGREE`` judges the enabled branches only. It is set for a cycle in which some but not all of the branches
+  enabled for that cycle's symbol have a carrier of a burst. A silent disabled branch therefore never sets it.
+- ``cmb_valid`` and the latency do not change. ``cmb_valid`` is high when any branch, enabled or not, has a carrier
+  of a burst in the cycle. With every branch disabled, each such carrier comes out with ``cmb_valid`` high and
+  ``cmb_data`` 0, and ``DISAGREE`` is never set.
+
 Reset
 -----
 
 ``rst_n`` low clears the block at once: ``cmb_valid`` and ``reg_ack`` fall, every carrier in flight is lost, the
-registers return to their reset values, pending commands are dropped, the phase counter returns to 0 and every branch
+registers return to their reset values (``BRANCH_ENABLE`` to 0xF), pending commands are dropped, the phase counter returns to 0 and every branch
 restarts at its next symbol start. ``rst_n`` must stay low for at least two rising edges of ``clk``.
 
 The block ignores every input while ``rst_n`` is low and at the first two rising edges after it rises. The first input
