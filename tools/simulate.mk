@@ -9,8 +9,9 @@ CELL_MODELS = $(CELL_VERILOG)/sg13g2_stdcell.v $(CELL_VERILOG)/sg13g2_udp.v
 SRAM_MODELS = $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # RTL
-# $(call simulate_rtl,FILES,TOP,LOG,PLUSARGS): four states, with the RTL found by module name in rtl/
-simulate_rtl = $(POPPY) sim --timescale 1ns/10ps +define+FUNCTIONAL -y rtl +libext+.sv $(CELL_MODELS) $(SRAM_MODELS) \
+# $(call simulate_rtl,FILES,TOP,LOG,PLUSARGS): four states, with the RTL found by module name in
+# $(CHECK_SOURCES)/rtl
+simulate_rtl = $(POPPY) sim --timescale 1ns/10ps +define+FUNCTIONAL -y $(CHECK_SOURCES)/rtl +libext+.sv $(CELL_MODELS) $(SRAM_MODELS) \
   $(1) --top $(strip $(2)) --threads $(CHECK_THREADS) $(4) > $(3) 2>&1
 
 # NETLISTS
