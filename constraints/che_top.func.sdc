@@ -16,3 +16,7 @@ set_case_analysis 0 [get_ports test_mode]
 # RESET BOUND
 # The raw reset reaches only the synchronizer in function, so 8.0 ns is ample.
 set reset_bound 8.0
+
+# RESET HOLD
+# Release passes the two-stage synchronizer, so the raw reset has no hold requirement against clk.
+set_false_path -hold -from [get_ports rst_n]

@@ -46,5 +46,3 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 # covers the route to the synchronizer, and in scan shift the bypass to every reset pin, the
 # partitions' reset trees included.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
-# Release is synchronized, so the raw reset has no hold requirement against clk.
-set_false_path -hold -from [get_ports rst_n]

@@ -18,3 +18,9 @@ set_case_analysis 1 [get_ports test_mode]
 # changes only between scan loads, so it gets 16.0 ns, 40% of the shift period. Flat timing across
 # both levels needed 8.65 ns for the partitions' reset trees, over the functional 8.0 ns.
 set reset_bound 16.0
+
+# RESET HOLD
+# rst_n bypasses the synchronizer here, but it is static while shifting, held high, so its paths
+# to the reset pins have no hold requirement. The scan shift check holds rst_n high through every
+# load.
+set_false_path -hold -from [get_ports rst_n]
