@@ -150,6 +150,79 @@ route-top: $(T)/route.odb
 repair-top: $(T)/repair.odb
 final-top: $(T)/final.odb
 
+# RELEASE 1.1 ECO
+# The branch enable is an ECO on release 1.0's routed top. Its RTL, model and bench change is a
+# patch that is applied to a copy of the sources in $(E)/src, and the patched top is synthesized
+# and laid out in $(E) against the partition's existing views. The ECO's rules read those views
+# and 1.0's routed top by content alone, so the patched copy never reaches the partition's flow.
+E = $(BUILD)/che_top_eco
+ECO_PATCH = eco/branch_enable.patch
+ECO_SRC = $(E)/src
+ECO_SOURCES = $(RTL) $(wildcard model/*.sv tb/*.sv tb/*.f tb/models/*.v designs/*.json)
+# the RTL of the copy: every file of rtl/ and those that the patch adds
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(sort $(RTL) $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' $(ECO_PATCH))))
+ECO_START = $(T)/repair.odb
+.PHONY: eco-source synth-eco eco-top gds-eco views-eco
+
+eco-source: $(E)/source.hash
+$(E)/source.hash: FORCE
+	@$(call stamp,$(ECO_SOURCES) $(ECO_PATCH),)
+	@if [ ! -e $(E)/source.applied ] || ! cmp -s $@ $(E)/source.applied; then \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb designs $(ECO_SRC)/ && \
+	  patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH) && cp $@ $(E)/source.applied || \
+	  { echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }; \
+	  echo "eco-source: $(ECO_PATCH) applied to $(ECO_SRC)"; fi
+
+synth-eco: $(E)/synth.v
+$(E)/synth.hash: $(E)/source.hash FORCE
+	@$(call need,$(BRANCH_VIEWS))
+	@$(call stamp,$(E)/source.hash $(TOP_SDC) tools/synthesis.tcl $(CELL_LIB_SLOW) $(BRANCH_VIEWS),)
+$(E)/synth.v: $(E)/synth.hash
+	$(call synth_environment,che_top,$(E),$(B)/views/che_branch_slow.lib,$(B)/views/che_branch.lef,,che_branch,$(ECO_RTL),$(TOP_SDC)) \
+	  $(SYNTHESIZE) > $(E)/logs/synth.log 2>&1 || { tail -20 $(E)/logs/synth.log; exit 1; }
+	@cat $(E)/synth_counts.rpt
+
+# The ECO stage edits 1.0's routed and repaired top, before its filler cells, and the fill and
+# GDS follow as for 1.0.
+ENV_che_top_eco = FLOW_LEVEL=che_top FLOW_BUILD=$(E) FLOW_NETLIST=$(E)/synth.v FLOW_SDC='$(TOP_SDC)' \
+  FLOW_MACRO_LEFS=$(B)/views/che_branch.lef FLOW_MACRO_LIBS_SLOW=$(B)/views/che_branch_slow.lib \
+  FLOW_MACRO_LIBS_FAST=$(B)/views/che_branch_fast.lib
+DIR_che_top_eco = $(E)
+eco-top: $(E)/final.odb
+$(E)/eco.hash: $(E)/synth.hash FORCE
+	@$(call need,$(ECO_START) $(T)/reports/scan_chains.rpt)
+	@$(call stamp,$(E)/synth.v $(ECO_START) $(T)/reports/scan_chains.rpt flow/che_top_eco/eco.tcl flow/che_top/settings.tcl \
+	  $(FLOW_COMMON) $(TOP_SDC),)
+$(E)/eco.odb: $(E)/eco.hash
+	@start=$$(date +%s); $(ENV_che_top_eco) FLOW_START=$(ECO_START) FLOW_START_BUILD=$(T) FLOW_ECO_NETLIST=$(E)/synth.v \
+	  $(call layout,flow/che_top_eco/eco.tcl,$(E)/logs/eco.log) || { tail -20 $(E)/logs/eco.log; exit 1; }; \
+	  echo "che_top_eco: eco took $$(( $$(date +%s) - start )) s"
+	@grep '^eco:' $(E)/logs/eco.log
+$(E)/final.hash: $(E)/eco.hash FORCE
+	@$(call stamp,$(E)/eco.hash flow/che_top_eco/final.tcl flow/che_top/settings.tcl $(FLOW_COMMON) $(TOP_SDC),)
+$(E)/final.odb: $(E)/final.hash | $(E)/eco.odb
+	@start=$$(date +%s); $(ENV_che_top_eco) $(call layout,flow/che_top_eco/final.tcl,$(E)/logs/final.log) || \
+	  { tail -20 $(E)/logs/final.log; exit 1; }; echo "che_top_eco: final took $$(( $$(date +%s) - start )) s"
+
+gds-eco: $(E)/final.gds
+$(E)/final.gds: $(E)/final.odb scripts/def_to_gds.py scripts/metal_fill.py
+	@$(call need,$(B)/final.gds)
+	$(PYTHON_EXE) scripts/def_to_gds.py $(E)/final.def $(E)/streamed.gds che_top $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(B)/views/che_branch.lef --cells $(CELL_GDS) $(B)/final.gds > $(E)/logs/gds.log 2>&1 || \
+	  { tail -20 $(E)/logs/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/metal_fill.py $(E)/streamed.gds $@ --layer-names $(LAYER_NAMES) --layers $(TOP_FILL_LAYERS) \
+	  --block che_branch --threads $(FILL_THREADS) > $(E)/logs/fill.log 2>&1 || { tail -20 $(E)/logs/fill.log; exit 1; }
+	@tail -1 $(E)/logs/gds.log; tail -1 $(E)/logs/fill.log
+
+ECO_VIEWS = $(E)/views/che_top.lef $(E)/views/che_top_slow.lib $(E)/views/che_top_fast.lib $(E)/views/che_top_typ.lib
+views-eco: $(ECO_VIEWS)
+$(ECO_VIEWS) &: $(E)/final.odb flow/views.tcl
+	@mkdir -p $(E)/views
+	for corner in slow fast typ; do \
+	  $(ENV_che_top_eco) FLOW_MACRO_LIBS_TYP=$(B)/views/che_branch_typ.lib FLOW_VIEW_CORNER=$$corner FLOW_VIEW_STAGE=final \
+	  $(call layout,flow/views.tcl,$(E)/logs/views_$$corner.log) || { tail -20 $(E)/logs/views_$$corner.log; exit 1; }; \
+	done
+
 # STRIP QUARTERS
 # Utilization and global-route overflow of each quarter of the top's strip, with a map.
 strip-top: $(T)/place.odb
@@ -338,28 +411,65 @@ early-top: $(T)/synth.v
 	signoff run signoff/che_top.toml --early $(T)/synth.v
 
 # SIGN-OFF
-# Every level from a clean build to GDS, the partition and its routed views first, then a whole
-# sign-off run of each level, one at a time, the equivalence proof of the routed partition, and the
-# project's own checks on the routed netlists. Every step after the build runs, even after a
-# failure. The sign-off configurations read build/, so this target keeps BUILD at its default.
+# Every level from a clean build to GDS, the partition and its routed views first, release 1.0's
+# top, and the release 1.1 ECO on that top. Then a whole sign-off run of each, one at a time, the
+# equivalence proof of the routed partition, and the project's own checks on both routed tops:
+# those of each top once its sign-off has written the parasitics that they read, beside the next
+# run, and the tightened antenna deck on both tops' GDS beside the first runs. Every step after
+# the build runs, even after a failure. The sign-off configurations read build/, so this target
+# keeps BUILD at its default.
 OWN_CHECKS ?= checks
 OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final CHECK_POWER_FROM=signoff
+ECO_CHECK_ARGS = CHECK_TOP=che_top_eco CHECK_SOURCES=$(ECO_SRC) CHECK_FLOORPLAN_TOP=che_top CHECK_DIR=$(BUILD)/checks/che_top_eco
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS = che_branch che_top che_top_eco
+SIGNOFF_STEPS = 9
 signoff:
 	test "$(BUILD)" = build
-	rm -rf $(B) $(T)
+	rm -rf $(B) $(T) $(E) $(BUILD)/checks
 	$(MAKE) gds-branch views-branch
 	$(MAKE) gds-top views-top
-	@failed=0; \
-	for level in che_branch che_top; do \
+	$(MAKE) gds-eco views-eco
+	@mkdir -p $(BUILD)/checks; failed=0; \
+	{ $(MAKE) --no-print-directory check-antenna-strict > $(BUILD)/checks/antenna_che_top.out 2>&1; echo $$? > $(BUILD)/checks/antenna_che_top.status; \
+	  $(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(E)/final.gds ANTENNA_NAME=che_top_eco ANTENNA_TOP=che_top \
+	    > $(BUILD)/checks/antenna_che_top_eco.out 2>&1; echo $$? > $(BUILD)/checks/antenna_che_top_eco.status; } & \
+	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || \
-	  { failed=$$((failed + 1)); echo "signoff: $$level failed"; }; \
+	    { failed=$$((failed + 1)); echo "signoff: $$level failed"; }; \
+	  if [ $$level = che_top ]; then \
+	    { $(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) > $(BUILD)/checks/che_top.out 2>&1; \
+	      echo $$? > $(BUILD)/checks/che_top.status; } & \
+	  fi; \
 	done; \
 	$(MAKE) --no-print-directory prove-branch PROOF_STAGE=final || { failed=$$((failed + 1)); echo "signoff: proof of the routed partition failed"; }; \
-	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) || { failed=$$((failed + 1)); echo "signoff: own checks failed"; }; \
-	echo "signoff: $$failed of 4 steps failed"; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) $(ECO_CHECK_ARGS) || { failed=$$((failed + 1)); echo "signoff: own checks of che_top_eco failed"; }; \
+	$(MAKE) --no-print-directory check-eco-targets || { failed=$$((failed + 1)); echo "signoff: ECO targets missed"; }; \
+	wait; \
+	for step in che_top antenna_che_top antenna_che_top_eco; do \
+	  cat $(BUILD)/checks/$$step.out; \
+	  test "$$(cat $(BUILD)/checks/$$step.status 2>/dev/null)" = 0 || { failed=$$((failed + 1)); echo "signoff: $$step checks failed"; }; \
+	done; \
+	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; \
 	test $$failed = 0
+
+# ECO TARGETS
+# Start cells moved or removed, the partition's files against those that release 1.0's runs read,
+# and the cells added against synthesis of the change, from the sign-off reports.
+.PHONY: check-eco-targets check-eco-targets-bad
+check-eco-targets:
+	@$(call need,$(BUILD)/signoff/che_top_eco/report.json $(BUILD)/signoff/che_branch/report.json \
+	  $(BUILD)/signoff/che_top/report.json $(E)/synth_counts.rpt $(T)/synth_counts.rpt)
+	@$(PYTHON_EXE) checks/eco_targets.py $(BUILD)/signoff/che_top_eco/report.json $(BUILD)/signoff/che_branch/report.json \
+	  $(BUILD)/signoff/che_top/report.json $(E)/synth_counts.rpt $(T)/synth_counts.rpt
+# A report with a moved start cell and a partition file of another hash must fail.
+check-eco-targets-bad:
+	@$(PYTHON_EXE) checks/eco_targets.py tests/cases/eco_report_moved.json $(BUILD)/signoff/che_branch/report.json \
+	  $(BUILD)/signoff/che_top/report.json $(E)/synth_counts.rpt $(T)/synth_counts.rpt > $(BUILD)/checks/eco_targets_bad.log; \
+	  status=$$?; grep '^miss' $(BUILD)/checks/eco_targets_bad.log; \
+	  if [ $$status = 1 ] && [ $$(grep -c '^miss' $(BUILD)/checks/eco_targets_bad.log) = 2 ]; then \
+	    echo "eco-targets-bad: both planted misses found PASS"; else echo "eco-targets-bad: exit $$status FAIL"; exit 1; fi
 
 clean-branch:
 	rm -rf $(B)

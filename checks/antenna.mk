@@ -7,6 +7,8 @@
 # the limits without a diode (Ant.b, Ant.d).
 ANTENNA_GDS ?= $(BUILD)/che_top/final.gds
 ANTENNA_NAME ?= che_top
+# the GDS's top cell, which release 1.1's top keeps as che_top
+ANTENNA_TOP ?= $(ANTENNA_NAME)
 ANTENNA_DIR = $(BUILD)/checks/antenna_$(ANTENNA_NAME)
 ANTENNA_DECKS = $(KIT)/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= $(CHECK_THREADS)
@@ -36,7 +38,7 @@ check-antenna-strict:
 # printed beside the count.
 	@start=$$(date +%s); \
 	  timeout -k 60 $(ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $(ANTENNA_DIR)/antenna_strict.drc \
-	    -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_NAME) -rd report=$(abspath $(ANTENNA_DIR))/markers.lyrdb \
+	    -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA_DIR))/markers.lyrdb \
 	    -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/klayout.log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  prefix="antenna-strict $(ANTENNA_NAME):"; \

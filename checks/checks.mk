@@ -4,6 +4,7 @@
 # Each reads what the flow has already built and ends with one line that ends in PASS or FAIL.
 include tools/simulate.mk
 include checks/gate_latency.mk
+include checks/antenna.mk
 
 CHECKS = check-scan-shift check-reset-x check-idle-power check-targets check-flat-timing check-gate-latency
 CHECK_DIR = $(BUILD)/checks
@@ -11,6 +12,15 @@ CHECK_DIR = $(BUILD)/checks
 CHECK_BRANCH_STAGE ?= place
 CHECK_TOP_STAGE ?= place
 SIGNOFF_OUT = $(BUILD)/signoff
+# The top that the checks read, by its build folder and sign-off run (che_top, or che_top_eco
+# for release 1.1), with the sources of its RTL, model and bench.
+CHECK_TOP ?= che_top
+CHECK_SOURCES ?= .
+CT = $(BUILD)/$(CHECK_TOP)
+BENCH_SOURCES = $(CHECK_SOURCES)/model/che_model_pkg.sv $(CHECK_SOURCES)/tb/che_tb.sv
+# The floorplan targets are read from the top that was floorplanned. Release 1.1 keeps 1.0's
+# floorplan, as sign-off's frozen check shows.
+CHECK_FLOORPLAN_TOP ?= $(CHECK_TOP)
 
 .PHONY: checks $(CHECKS)
 $(CHECKS): THREADS = $(CHECK_THREADS)
@@ -41,14 +51,14 @@ verdict = line=$$(grep -h -E '$(3)' $(2) | tail -1); \
 SCAN_LENGTHS_che_branch = $$(awk '/^chain/ {printf "+length%d=%d ", $$2, $$5}' $(B)/reports/scan_chains.rpt)
 SCAN_LENGTHS_che_top = $$(awk '/^chain/ {n = $$3; gsub(/[^0-9]/, "", n); \
   if (FILENAME ~ /che_branch/) for (b = 0; b < 4; b++) printf "+length%d=%d ", 2 * b + n, $$5; \
-  else printf "+length%d=%d ", n, $$5}' $(B)/reports/scan_chains.rpt $(T)/reports/scan_chains.rpt)
+  else printf "+length%d=%d ", n, $$5}' $(B)/reports/scan_chains.rpt $(CT)/reports/scan_chains.rpt)
 SCAN_NETLISTS_che_branch = $(B)/$(CHECK_BRANCH_STAGE).v
-SCAN_NETLISTS_che_top = $(T)/$(CHECK_TOP_STAGE).v $(B)/$(CHECK_BRANCH_STAGE).v
+SCAN_NETLISTS_che_top = $(CT)/$(CHECK_TOP_STAGE).v $(B)/$(CHECK_BRANCH_STAGE).v
 
 check-scan-shift: check-scan-shift-che_branch check-scan-shift-che_top
 check-scan-shift-%:
 	@mkdir -p $(CHECK_DIR)
-	@$(call need,$(SCAN_NETLISTS_$*) $(B)/reports/scan_chains.rpt $(T)/reports/scan_chains.rpt)
+	@$(call need,$(SCAN_NETLISTS_$*) $(B)/reports/scan_chains.rpt $(CT)/reports/scan_chains.rpt)
 	@$(call simulate_netlist,checks/scan_shift_$(subst che_,,$*)_tb.sv $(SCAN_NETLISTS_$*),\
 	  scan_shift_$(subst che_,,$*)_tb,$(CHECK_DIR)/scan_shift_$*.log,$(SCAN_LENGTHS_$*)); status=$$?; \
 	  $(call verdict,scan-shift $*,$(CHECK_DIR)/scan_shift_$*.log,^SCAN ,$$status)
@@ -60,8 +70,8 @@ check-scan-shift-%:
 RESET_RUNS = che_branch-rtl che_branch-synth che_branch-stage che_top-rtl che_top-synth che_top-stage
 RESET_NETLISTS_che_branch-synth = $(B)/synth.v
 RESET_NETLISTS_che_branch-stage = $(B)/$(CHECK_BRANCH_STAGE).v
-RESET_NETLISTS_che_top-synth = $(T)/synth.v $(B)/synth.v
-RESET_NETLISTS_che_top-stage = $(T)/$(CHECK_TOP_STAGE).v $(B)/$(CHECK_BRANCH_STAGE).v
+RESET_NETLISTS_che_top-synth = $(CT)/synth.v $(B)/synth.v
+RESET_NETLISTS_che_top-stage = $(CT)/$(CHECK_TOP_STAGE).v $(B)/$(CHECK_BRANCH_STAGE).v
 reset_bench = checks/reset_x_$(subst che_,,$(firstword $(subst -, ,$(1))))_tb
 
 check-reset-x: $(addprefix check-reset-x-,$(RESET_RUNS))
@@ -85,13 +95,13 @@ CHECK_POWER_FROM ?= place
 POWER_DIR = $(CHECK_DIR)/power
 POWER_LIMIT_PCT = 15
 ifeq ($(CHECK_POWER_FROM),signoff)
-POWER_NETLISTS = $(SIGNOFF_OUT)/che_top/layout/final.v $(SIGNOFF_OUT)/che_branch/layout/final.v
-POWER_SPEF_che_top = $(SIGNOFF_OUT)/che_top/parasitics/typ_1p20V_25C.spef
+POWER_NETLISTS = $(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v $(SIGNOFF_OUT)/che_branch/layout/final.v
+POWER_SPEF_che_top = $(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/typ_1p20V_25C.spef
 POWER_SPEF_che_branch = $(SIGNOFF_OUT)/che_branch/parasitics/typ_1p20V_25C.spef
 POWER_CLOCK_TREE = 1
 POWER_KIND = routed, extracted
 else
-POWER_NETLISTS = $(T)/$(CHECK_TOP_STAGE).v $(B)/$(CHECK_BRANCH_STAGE).v
+POWER_NETLISTS = $(CT)/$(CHECK_TOP_STAGE).v $(B)/$(CHECK_BRANCH_STAGE).v
 POWER_SPEF_che_top = $(POWER_DIR)/che_top_typ.spef
 POWER_SPEF_che_branch = $(POWER_DIR)/che_branch_typ.spef
 POWER_CLOCK_TREE = 0
@@ -111,13 +121,13 @@ figure = $$(awk -v name="$(2)" '$$1 == "FIGURE" && $$2 == name {print $$3}' $(1)
 check-idle-power:
 	@mkdir -p $(POWER_DIR)
 	@$(call need,$(POWER_NETLISTS))
-	@$(call simulate_rtl,model/che_model_pkg.sv tb/che_tb.sv,che_tb,$(POWER_DIR)/windows.log,+test=workload +seed=1) || \
+	@$(call simulate_rtl,$(BENCH_SOURCES),che_tb,$(POWER_DIR)/windows.log,+test=workload +seed=1) || \
 	  { echo "idle-power: the workload run on RTL failed FAIL"; exit 1; }
 ifneq ($(CHECK_POWER_FROM),signoff)
 	@$(ENV_che_branch) FLOW_MACRO_LIBS_TYP=$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib CHECK_STAGE=$(CHECK_BRANCH_STAGE) \
 	  CHECK_SPEF=$(POWER_DIR)/che_branch.spef $(call layout,checks/estimate_wires.tcl,$(POWER_DIR)/wires_che_branch.log) || \
 	  { tail -5 $(POWER_DIR)/wires_che_branch.log; echo "idle-power: wire estimate of che_branch failed FAIL"; exit 1; }
-	@$(ENV_che_top) FLOW_MACRO_LIBS_TYP=$(B)/views/che_branch_typ.lib CHECK_STAGE=$(CHECK_TOP_STAGE) \
+	@$(ENV_$(CHECK_TOP)) FLOW_MACRO_LIBS_TYP=$(B)/views/che_branch_typ.lib CHECK_STAGE=$(CHECK_TOP_STAGE) \
 	  CHECK_SPEF=$(POWER_DIR)/che_top.spef $(call layout,checks/estimate_wires.tcl,$(POWER_DIR)/wires_che_top.log) || \
 	  { tail -5 $(POWER_DIR)/wires_che_top.log; echo "idle-power: wire estimate of che_top failed FAIL"; exit 1; }
 endif
@@ -126,10 +136,10 @@ endif
 	  test -n "$$from" -a -n "$$to" || { echo "idle-power: no $$window window in $(POWER_DIR)/windows.log FAIL"; exit 1; }; \
 	  echo "$$from $$to" > $(POWER_DIR)/$$window.window; \
 	done
-	@$(call simulate_activity,model/che_model_pkg.sv tb/che_tb.sv $(POWER_NETLISTS),che_tb,$(POWER_DIR)/load.log,\
+	@$(call simulate_activity,$(BENCH_SOURCES) $(POWER_NETLISTS),che_tb,$(POWER_DIR)/load.log,\
 	  +test=workload +seed=1,$(POWER_DIR)/load.saif,$$(awk '{print $$1 "000"}' $(POWER_DIR)/load.window),\
 	  $$(awk '{print $$2 "000"}' $(POWER_DIR)/load.window)) & \
-	$(call simulate_activity,model/che_model_pkg.sv tb/che_tb.sv $(POWER_NETLISTS),che_tb,$(POWER_DIR)/idle.log,\
+	$(call simulate_activity,$(BENCH_SOURCES) $(POWER_NETLISTS),che_tb,$(POWER_DIR)/idle.log,\
 	  +test=workload +seed=1,$(POWER_DIR)/idle.saif,$$(awk '{print $$1 "000"}' $(POWER_DIR)/idle.window),\
 	  $$(awk '{print $$2 "000"}' $(POWER_DIR)/idle.window)) & \
 	wait
@@ -155,9 +165,9 @@ check-idle-power-ratio:
 # of the flow. Utilization by the plan's definition is held to its start figure once the macros
 # are placed. The clock spread is measured on the routed levels with their extracted parasitics,
 # the partition alone and the top flat with the partition under its instances, at each corner.
-TARGET_STAGES = che_branch:macros che_top:macros
-SPREAD_ENV = CHECK_CLOCK_TREE=1 CHECK_TOP_NETLIST=$(T)/final.v CHECK_BRANCH_NETLIST=$(B)/final.v \
-  CHECK_TOP_SPEF_SLOW=$(T)/views/che_top_slow.spef CHECK_TOP_SPEF_FAST=$(T)/views/che_top_fast.spef \
+TARGET_STAGES = che_branch:macros $(CHECK_FLOORPLAN_TOP):macros
+SPREAD_ENV = CHECK_CLOCK_TREE=1 CHECK_TOP_NETLIST=$(CT)/final.v CHECK_BRANCH_NETLIST=$(B)/final.v \
+  CHECK_TOP_SPEF_SLOW=$(CT)/views/che_top_slow.spef CHECK_TOP_SPEF_FAST=$(CT)/views/che_top_fast.spef \
   CHECK_BRANCH_SPEF_SLOW=$(B)/views/che_branch_slow.spef CHECK_BRANCH_SPEF_FAST=$(B)/views/che_branch_fast.spef
 SPREAD_SDC_che_branch = constraints/che_branch.func.sdc constraints/che_branch.ports.sdc
 SPREAD_SDC_che_top = constraints/che_top.func.sdc constraints/che_top.ports.sdc
@@ -165,11 +175,11 @@ SPREAD_RUNS = che_branch:slow che_branch:fast che_top:slow che_top:fast
 check-targets:
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
-	for item in che_branch:aspect che_top:channels; do \
-	  level=$${item%%:*}; name=$${item#*:}; stage=$$(if [ $$level = che_top ]; then echo $(CHECK_TOP_STAGE); else echo $(CHECK_BRANCH_STAGE); fi); \
+	for item in che_branch:aspect $(CHECK_TOP):channels; do \
+	  level=$${item%%:*}; name=$${item#*:}; stage=$$(if [ $$level = che_branch ]; then echo $(CHECK_BRANCH_STAGE); else echo $(CHECK_TOP_STAGE); fi); \
 	  log=$(CHECK_DIR)/floorplan_$$level.log; \
 	  if [ ! -e $(BUILD)/$$level/$$stage.odb ]; then echo "$$name $$level: missing $(BUILD)/$$level/$$stage.odb FAIL"; failed=$$((failed + 1)); continue; fi; \
-	  if [ $$level = che_top ]; then export $(ENV_che_top); else export $(ENV_che_branch); fi; \
+	  case $$level in che_branch) export $(ENV_che_branch);; che_top) export $(ENV_che_top);; *) export $(ENV_che_top_eco);; esac; \
 	  FLOW_CHECK_STAGE=$$stage $(call layout,scripts/check_floorplan.tcl,$$log); \
 	  line=$$(sed -n "s/^\(PASS\|FAIL\) $$name: \(.*\)/$$name $$level $$stage: \2 \1/p" $$log); \
 	  echo "$${line:-$$name $$level: no result in $$log FAIL}"; \
@@ -178,7 +188,7 @@ check-targets:
 	for item in $(TARGET_STAGES); do \
 	  level=$${item%%:*}; stage=$${item#*:}; log=$(CHECK_DIR)/targets_$${level}_$$stage.log; \
 	  if [ ! -e $(BUILD)/$$level/$$stage.odb ]; then echo "targets $$level: missing $(BUILD)/$$level/$$stage.odb FAIL"; failed=$$((failed + 1)); continue; fi; \
-	  if [ $$level = che_top ]; then export $(ENV_che_top); else export $(ENV_che_branch); fi; \
+	  case $$level in che_branch) export $(ENV_che_branch);; che_top) export $(ENV_che_top);; *) export $(ENV_che_top_eco);; esac; \
 	  CHECK_STAGE=$$stage $(call layout,checks/targets.tcl,$$log); \
 	  grep -E '(PASS|FAIL)$$' $$log || echo "targets $$level $$stage: no result in $$log FAIL"; \
 	  grep -q -E '^targets .*: all passed' $$log || failed=$$((failed + 1)); \
@@ -201,9 +211,9 @@ check-targets:
 FLAT_MODES = func shift
 FLAT_PARASITICS ?= signoff
 FLAT_ENV_signoff = CHECK_CORNERS='slow fast' CHECK_CLOCK_TREE=1 \
-  CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/che_top/layout/final.v CHECK_BRANCH_NETLIST=$(SIGNOFF_OUT)/che_branch/layout/final.v \
-  CHECK_TOP_SPEF_SLOW=$(SIGNOFF_OUT)/che_top/parasitics/slow_1p08V_125C.spef \
-  CHECK_TOP_SPEF_FAST=$(SIGNOFF_OUT)/che_top/parasitics/fast_1p32V_m40C.spef \
+  CHECK_TOP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v CHECK_BRANCH_NETLIST=$(SIGNOFF_OUT)/che_branch/layout/final.v \
+  CHECK_TOP_SPEF_SLOW=$(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/slow_1p08V_125C.spef \
+  CHECK_TOP_SPEF_FAST=$(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/fast_1p32V_m40C.spef \
   CHECK_BRANCH_SPEF_SLOW=$(SIGNOFF_OUT)/che_branch/parasitics/slow_1p08V_125C.spef \
   CHECK_BRANCH_SPEF_FAST=$(SIGNOFF_OUT)/che_branch/parasitics/fast_1p32V_m40C.spef
 FLAT_ENV_views = CHECK_CORNERS='slow fast' CHECK_CLOCK_TREE=1 $(SPREAD_ENV)
