@@ -178,3 +178,45 @@ Both levels had passed a whole sign-off run (run 010) when what had landed was r
        top ends at 19,658 cells and 59 to 63% by quarter. The count also found that the global route dropped the
        boundary antenna diodes, which the flow now keeps.
      - run 011
+
+Release 1.1 review
+------------------
+
+The plan of the release 1.1 ECO (section Release 1.1 of ``doc/plan.rst``) was reviewed once, with the requirements,
+the whole plan and the released design, across normal operation, limits and mode changes, and budgets and sign-off
+mechanics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - The patch changes ``che_register_port.sv``, which the partition's synthesis hash covers, so building the top
+       from the patched RTL would lay the partition out again, and in the shared build folder the patched netlist
+       would replace release 1.0's ``files.synth``.
+     - high
+     - The patch is applied to a copy in ``build/che_top_eco/src``, which is synthesized and laid out in
+       ``build/che_top_eco`` against the partition's existing views. The ECO's rules read those views and 1.0's top
+       by content and never hash the copy's partition RTL. The partition files that the ECO's run reads are checked
+       against release 1.0's runs by hash.
+     - ``make signoff`` from a clean checkout, ``make check-eco-targets``, run 014
+   * - ECO-2
+     - With release 1.0's design file, sign-off's ``rtl`` check would compare the ECO netlist with 1.0's RTL (a read
+       of 0x06 gives 0x000F against 0), and the bench, coverage and mutants would never exercise the enable.
+     - medium
+     - The patch adds ``designs/che_top_eco.json``, which names the copy's RTL, model and bench, and
+       ``signoff/che_top_eco.toml`` names it.
+     - sign-off ``design``, ``bench``, ``coverage``, ``mutants`` and ``rtl`` of ``che_top_eco``, in CI and run 014
+   * - ECO-3
+     - Antenna 2 off with its valid held low and ``BRANCH_ENABLE`` at 0xB: the branch restarts at every symbol start,
+       ``DISAGREE`` is set on every carrier, and once enabled again the branch contributes only from its fourth symbol.
+     - medium
+     - ``DISAGREE`` judges the branches enabled for the symbol. The promise of no restart holds while the disabled
+       branch keeps full bursts, and a branch whose stream stops restarts under the existing rules.
+     - bench ``enable``: a disabled branch with valid low and then enabled again, ``DISAGREE`` over enabled branches,
+       every branch disabled

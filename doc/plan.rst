@@ -12,6 +12,10 @@ The RTL is frozen at commit ``0bc2f16``. From then on an RTL change needs a reas
 test. The only change since is two assertions in ``che_write_queue`` (commit ``54f5d99``, finding DR-15), with which
 the synthesized partition netlist is the same byte for byte.
 
+Release 1.1 adds the ``BRANCH_ENABLE`` register as an ECO on release 1.0's routed top (section Release 1.1). Its RTL,
+model and bench change is the patch ``eco/branch_enable.patch``, which make applies to a copy, so the frozen RTL and
+release 1.0's database stay as they are.
+
 What is seen at the ports and registers, and the outcome wherever requests meet, is in the interface specification
 (``doc/interface.rst``). This document gives the function, the arithmetic, the latency and the physical plan. The
 review findings and the cases that each one added are in ``doc/design_review.rst``.
@@ -657,3 +661,76 @@ derate.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 0.0 to 4.0
      - unregistered between the top's pins and the partition's, a tenth of the 40 ns shift period on each side
+
+Release 1.1: branch enable
+--------------------------
+
+``BRANCH_ENABLE`` (0x06) lets the control processor take a branch out of the combination without a restart. Its
+rules are in the interface specification. The change is in the top alone, and ``che_branch`` keeps release 1.0's
+RTL, netlists, layout and views.
+
+Logic
+~~~~~
+
+The register sits in ``u_register_port`` on ``clk``, beside ``CONFIG``. A new module, ``che_enable_line``, takes
+its value at each symbol start, as the partitions take ``CONFIG``, and delays it in step with the carriers on the
+gated clock. A carrier in the west port at cycle t leaves the partition of branch b at t + 17 + b (b in-bus stations)
+and meets the combiner at t + 22. The enable of cycle t is held from t + 1 and shifts one stage a cycle, so stage 15 +
+b feeds the product stage of branch b and stage 20 the combiner: 21 stages of 4 bits, 88 flip-flops with the held
+enable, and 92 with the register.
+
+- A disabled branch's product stage loads the weight shift 15 into ``first_shift``, which already means "no
+  contribution", so its reliability, numerator and denominator terms are 0 and nothing else changes.
+- The combiner sets ``DISAGREE`` when an enabled branch has a carrier and another enabled branch has none.
+  ``cmb_valid`` stays the OR of all four valids.
+
+Because every symbol start samples the enable again and every stage moves each cycle, symbol starts one cycle apart
+each get their own enable. The line runs on the top's gated clock, which closes 32 cycles after the last input, later
+than the 22 cycles that the last enable needs.
+
+ECO
+~~~
+
+The patched copy is synthesized with release 1.0's script against the partition's existing views, and
+``flow/che_top_eco/eco.tcl`` makes the change on 1.0's routed and repaired top, the stage before its filler cells.
+The script adds the 92 registers under the names that synthesis of the patched RTL gives them, and fails unless they
+are exactly the registers that synthesis added. Every other new cell and net is named ``eco_``. The gates are mapped
+by hand at the points above, with the old D input of each changed register kept as one input of its new gate, so that
+no start cell is removed.
+
+- New cells start at the mean of their neighbours, which spreads each bit of the line evenly between the register
+  port, the product stages and the combiner, and are legalized with every start cell locked. A new net over 400 um
+  gets a buffer at its middle.
+- The new flip-flops are scan flip-flops on the end of the top chain whose last flip-flop lies nearest, in order of
+  nearest neighbour, and that chain's output buffer then reads the last of them.
+- They get clock leaves of their own, in groups of up to 8 within 150 um, each a copy of the cells between a nearby
+  start leaf and the first net above it with the same edge, fed from that net. Joined to start leaves they made
+  those leaves later, cut the hold slack of scan paths into the register port and broke the clock slew limit.
+- The router rebuilds only the nets that the change touched, in one incremental session, and then routes them in
+  detail. Ends of the change under the flow's hold margin get a delay cell.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - check
+   * - start cells moved or removed
+     - 0
+     - sign-off ``frozen`` (placement, pins, pin order, outline), ``make check-eco-targets``
+   * - partition files that the ECO's run reads
+     - the very files that release 1.0's runs read, by hash
+     - ``make check-eco-targets``
+   * - cells added
+     - 1.5 times the cells that synthesis adds for the change (patched top against release 1.0's top)
+     - ``make check-eco-targets``
+   * - nets rerouted, cells resized
+     - reported
+     - sign-off ``frozen``
+   * - every own check of release 1.0
+     - as for release 1.0
+     - ``make signoff`` runs them on both tops
+
