@@ -27,6 +27,12 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 
 FLOW_COMMON = flow/common.tcl
 
+# RELEASE
+# The hand-off and the long-bus report take release 1.1's ECO top; RELEASE=1.0 takes 1.0's top.
+RELEASE ?= 1.1
+HANDOFF_TOP = $(if $(filter 1.0,$(RELEASE)),che_top,che_top_eco)
+HT = $(BUILD)/$(HANDOFF_TOP)
+
 .PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch views-top handoff signoff synth-top place-top ci-flow prove-branch \
   cts-top route-top repair-branch repair-top final-top gds-top bus-layers strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
@@ -239,10 +245,10 @@ strip-top: $(T)/place.odb
 
 # BUS LAYERS
 # Wire of each hop of every long bus by layer, from the routed DEF of the top.
-bus-layers: $(T)/final.odb scripts/bus_layers.py
-	$(PYTHON_EXE) scripts/bus_layers.py $(T)/final.def > $(T)/reports/bus_layers.rpt || \
-	  { cat $(T)/reports/bus_layers.rpt; exit 1; }
-	@cat $(T)/reports/bus_layers.rpt
+bus-layers: $(HT)/final.odb scripts/bus_layers.py
+	$(PYTHON_EXE) scripts/bus_layers.py $(HT)/final.def > $(HT)/reports/bus_layers.rpt || \
+	  { cat $(HT)/reports/bus_layers.rpt; exit 1; }
+	@cat $(HT)/reports/bus_layers.rpt
 
 # GDS
 # The routed DEF streamed with the kit's cell and SRAM layouts.
@@ -325,7 +331,7 @@ $(BRANCH_VIEWS) &: $(B)/views.hash | $(B)/$(BRANCH_VIEWS_FROM).odb
 
 # CONSTRAINTS OF EACH MODE
 # Written from each routed level for the hand-off, as the timer holds them after the tree.
-SDC_VIEWS = $(foreach mode,func shift,$(B)/views/che_branch_$(mode).sdc $(T)/views/che_top_$(mode).sdc)
+SDC_VIEWS = $(foreach mode,func shift,$(B)/views/che_branch_$(mode).sdc $(HT)/views/che_top_$(mode).sdc)
 $(B)/views/che_branch_%.sdc: $(B)/final.odb constraints/che_branch.%.sdc constraints/che_branch.ports.sdc flow/write_constraints.tcl
 	@mkdir -p $(@D)
 	$(ENV_che_branch) FLOW_SDC='constraints/che_branch.$*.sdc constraints/che_branch.ports.sdc' FLOW_SDC_MODE=$* \
@@ -334,6 +340,10 @@ $(T)/views/che_top_%.sdc: $(T)/final.odb constraints/che_top.%.sdc constraints/c
 	@mkdir -p $(@D)
 	$(ENV_che_top) FLOW_SDC='constraints/che_top.$*.sdc constraints/che_top.ports.sdc' FLOW_SDC_MODE=$* \
 	  $(call layout,flow/write_constraints.tcl,$(T)/logs/constraints_$*.log) || { tail -20 $(T)/logs/constraints_$*.log; exit 1; }
+$(E)/views/che_top_%.sdc: $(E)/final.odb constraints/che_top.%.sdc constraints/che_top.ports.sdc flow/write_constraints.tcl
+	@mkdir -p $(@D)
+	$(ENV_che_top_eco) FLOW_SDC='constraints/che_top.$*.sdc constraints/che_top.ports.sdc' FLOW_SDC_MODE=$* \
+	  $(call layout,flow/write_constraints.tcl,$(E)/logs/constraints_$*.log) || { tail -20 $(E)/logs/constraints_$*.log; exit 1; }
 
 # TOP VIEWS
 # The routed top as one hard block, written as the partition's are.
@@ -352,14 +362,16 @@ $(TOP_VIEWS) &: $(T)/final.odb flow/views.tcl
 # as timed, with their sources and the reasons for their exceptions in constraints/. Beside them
 # the partition's port budgets with their derivation, the long buses of the routed top, and flat
 # timing of both levels on the flow's extracted parasitics, in both modes.
+HANDOFF_TOP_VIEWS = $(if $(filter 1.0,$(RELEASE)),$(TOP_VIEWS),$(ECO_VIEWS))
 HANDOFF = $(BUILD)/handoff
-handoff: $(T)/final.gds $(TOP_VIEWS) $(BRANCH_VIEWS) $(SDC_VIEWS) bus-layers
+handoff: $(HT)/final.gds $(HANDOFF_TOP_VIEWS) $(BRANCH_VIEWS) $(SDC_VIEWS) bus-layers
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/timing
+	echo "release $(RELEASE)" > $(HANDOFF)/release
 	$(PYTHON_EXE) scripts/port_budgets.py signoff/che_branch.toml doc/plan.rst > $(HANDOFF)/che_branch_port_budgets.rst
-	cp $(T)/reports/bus_layers.rpt $(HANDOFF)/che_top_long_buses.rpt
-	$(MAKE) --no-print-directory check-flat-timing FLAT_PARASITICS=views CHECK_DIR=$(HANDOFF)/timing
+	cp $(HT)/reports/bus_layers.rpt $(HANDOFF)/che_top_long_buses.rpt
+	$(MAKE) --no-print-directory check-flat-timing FLAT_PARASITICS=views CHECK_TOP=$(HANDOFF_TOP) CHECK_DIR=$(HANDOFF)/timing
 	for level in che_branch che_top; do \
-	  dir=$(BUILD)/$$level; \
+	  dir=$$(if [ $$level = che_top ]; then echo $(HT); else echo $(B); fi); \
 	  cp $$dir/final.gds $(HANDOFF)/$$level.gds && cp $$dir/final.v $(HANDOFF)/$$level.v && \
 	  cp $$dir/final.def $(HANDOFF)/$$level.def && \
 	  cp $$dir/views/$$level.lef $$dir/views/$${level}_*.lib $$dir/views/$${level}_*.spef $(HANDOFF)/ && \
