@@ -227,8 +227,8 @@ Branch enable (release 1.1)
 ``BRANCH_ENABLE`` takes a branch out of the combination, for an antenna that is switched off or known to be faulty,
 without a restart. It takes effect at a symbol start under the rule above: a write whose ``reg_ack`` rises at or before
 the edge that samples ``fft_symbol_start`` applies to that symbol, and a later one to the next. Every cycle from a
-symbol start up to the next one uses the enable sampled for that symbol start, and cycles before the first symbol start
-after reset use 0xF. Symbol starts may follow each other by one cycle, and each symbol's enable still meets exactly
+symbol start up to the next one uses the enable sampled for that symbol start. Cycles before the first symbol start
+after reset carry no carrier of a burst, so no enable applies to them. Symbol starts may follow each other by one cycle, and each symbol's enable still meets exactly
 that symbol's carriers.
 
 - A branch disabled for a symbol adds nothing to any combined carrier of that symbol. Its reliability, numerator and
