@@ -195,7 +195,7 @@ ENV_che_top_eco = FLOW_LEVEL=che_top FLOW_BUILD=$(E) FLOW_NETLIST=$(E)/synth.v F
   FLOW_MACRO_LIBS_FAST=$(B)/views/che_branch_fast.lib
 DIR_che_top_eco = $(E)
 eco-top: $(E)/final.odb
-$(E)/eco.hash: $(E)/synth.hash FORCE
+$(E)/eco.hash: $(E)/synth.v FORCE
 	@$(call need,$(ECO_START) $(T)/reports/scan_chains.rpt)
 	@$(call stamp,$(E)/synth.v $(ECO_START) $(T)/reports/scan_chains.rpt flow/che_top_eco/eco.tcl flow/che_top/settings.tcl \
 	  $(FLOW_COMMON) $(TOP_SDC),)

@@ -473,7 +473,7 @@ index e549f05..69c28a6 100644
      .numerator_i    (sum_numerator_i),
      .numerator_q    (sum_numerator_q),
 diff --git a/tb/README.rst b/tb/README.rst
-index 72b42f5..76cbe73 100644
+index 72b42f5..6f7e462 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -61,8 +61,15 @@ Runs
@@ -502,8 +502,15 @@ index 72b42f5..76cbe73 100644
    1 to 20 in both simulators.
  - ``make queue-sweep`` patches a copy of the bench (``tests/cases/write_queue_sweep.patch``) with a monitor on all
    twelve queues and sweeps the symbol boundaries below, in both modes and at every pilot phase. Each boundary follows
-@@ -109,3 +116,63 @@ Limits of the checks
+@@ -107,5 +114,70 @@ Limits of the checks
+ - A history write that also wrote the noise field would not be seen. The field counts as valid only after the noise
+   update of the same pilot has overwritten it.
  - A partition clock gate that stays open changes no port, so only the idle-power measurement sees it.
++- Sign-off's draw of mutants for the release 1.1 copy keeps, beside the write-queue survivors, two more that no test
++  was written for. ``u_product3.numerator_i`` without its reset is still cleared during reset, because the clock gates
++  open while ``rst_n`` is low and the register loads 0 while ``first_valid`` is held at 0, so no port shows it after a
++  reset of two edges (reasoned, not proved). ``scan_en`` stuck at 1 on the clock gate of ``u_branch1`` holds that gate
++  open, which changes no port, as above.
  - Verilator starts the SRAM contents at zero, so words that no symbol has written are caught reaching an output only
    in the four-state simulator and in gate-level runs from random states.
 +- ``BRANCH_ENABLE`` reaches ``cmb_data`` only through a branch with m >= 3. One-carrier bursts restart every branch,
@@ -513,8 +520,8 @@ index 72b42f5..76cbe73 100644
 +- The register port takes a write every fourth edge at most. Among symbol starts one cycle apart the enable
 +  therefore changes at every fourth symbol, and the run changes it at every symbol only with starts four cycles
 +  apart.
-+- The enable of the cycles before the first symbol start after reset (0xF) has no outcome at the ports, because
-+  every carrier in them is outside a burst.
++- The model's enable for the cycles before the first symbol start after reset (0xF) has no outcome at the ports,
++  because every carrier in them is outside a burst.
 +
 +Breaks of the branch enable
 +---------------------------
