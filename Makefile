@@ -313,6 +313,18 @@ doc/images/%_routed.png: scripts/layout_picture.py
 	  { tail -20 $(BUILD)/images/$*_routed.log; exit 1; }
 	convert $(BUILD)/images/$*_routed.png -strip -colors 32 PNG8:$@
 
+# The release 1.1 top from its GDS, with the cells that the ECO added to its start drawn in red.
+IMAGES += doc/images/che_top_eco_added.png
+doc/images/che_top_eco_added.png: $(E)/final.gds $(E)/final.odb scripts/layout_picture.py
+	@$(call need,$(T)/repair.def)
+	@mkdir -p $(@D) $(BUILD)/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(E)/final.gds che_top \
+	  $(BUILD)/images/che_top_eco_added.png $(IMAGE_WIDTH) --layers $(LAYER_PROPERTIES) \
+	  --added $(E)/final.def $(T)/repair.def --lef $(CELL_LEF) > $(BUILD)/images/che_top_eco_added.log 2>&1 || \
+	  { tail -20 $(BUILD)/images/che_top_eco_added.log; exit 1; }
+	@tail -2 $(BUILD)/images/che_top_eco_added.log
+	convert $(BUILD)/images/che_top_eco_added.png -strip -colors 32 PNG8:$@
+
 # PARTITION VIEWS
 # One session for each corner, since a session with several corners writes the slow
 # clock-to-output into every view. The views come from the routed partition, whose clock latency

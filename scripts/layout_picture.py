@@ -17,7 +17,55 @@ STYLE = [
     ("macro", 0x3f6a2c, 0x3f6a2c, 0),
     ("SRAM.drawing", 0x9bd35a, 0x9bd35a, 0),
     ("outline", 0xd8d8d8, 0xd8d8d8, 1),
+    ("highlight", 0xff2020, 0xff2020, 0),
 ]
+
+
+def components(def_file):
+    """Name, master, x, y and orientation of each placed component, and the DEF's units."""
+    units = None
+    found = []
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\b(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    for line in open(def_file):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        match = component.match(line)
+        if match:
+            found.append(match.groups())
+    if units is None or not found:
+        sys.exit(f"layout_picture: no units or no placed components in {def_file}")
+    return units, found
+
+
+def added_boxes(def_file, base_def_file, lef_files, filler, least):
+    """Footprints of the components that the DEF holds and the base DEF does not, filler cells
+    left out, in microns, each grown to at least least microns square so that it shows at a few
+    microns per pixel."""
+    sizes = {}
+    for lef_file in lef_files:
+        macro = None
+        for line in open(lef_file):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    _, base = components(base_def_file)
+    base_names = {name for name, *_ in base}
+    units, found = components(def_file)
+    boxes = []
+    for name, master, x, y, orientation in found:
+        if name in base_names or filler.search(master):
+            continue
+        if master not in sizes:
+            sys.exit(f"layout_picture: no size of {master} (component {name}) in the LEF files")
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x0, y0 = int(x) / units, int(y) / units
+        grow_x, grow_y = max(0.0, least - width) / 2, max(0.0, least - height) / 2
+        boxes.append(db.DBox(x0 - grow_x, y0 - grow_y, x0 + width + grow_x, y0 + height + grow_y))
+    return boxes
 
 
 def kit_layers(lyp_file):
@@ -38,6 +86,9 @@ def main():
     parser.add_argument("width", type=int)
     parser.add_argument("--layers", required=True, help="the kit's layer properties (.lyp)")
     parser.add_argument("--filler", default="fill|decap", help="pattern of the filler cells' names")
+    parser.add_argument("--added", nargs=2, metavar=("DEF", "BASE_DEF"),
+                        help="draw in red the cells that DEF holds and BASE_DEF does not")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the sizes of the added cells")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -94,6 +145,15 @@ def main():
            layout.cell(index).shapes(markers["upper_cell"]).is_empty() for index in marked):
         sys.exit(f"layout_picture: no placed cells under {args.top}")
 
+    die = top.dbbox()
+    if args.added:
+        boxes = added_boxes(*args.added, args.lef, filler, 3.0 * top.dbbox().width() / args.width)
+        if not boxes:
+            sys.exit(f"layout_picture: {args.added[0]} adds no cell to {args.added[1]}")
+        for box in boxes:
+            top.shapes(markers["highlight"]).insert(box)
+        print(f"layout_picture: {len(boxes)} added cells drawn in red, each at least 3 px square")
+
     # VIEW
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -118,7 +178,6 @@ def main():
     view.zoom_fit()
 
     # IMAGE
-    die = top.dbbox()
     height = round(args.width * die.height() / die.width())
     view.save_image_with_options(args.png_file, args.width, height, 0, 3, 0, die, False)
     print(f"layout_picture: {args.png_file}, {args.width} x {height} px, "
