@@ -13,6 +13,10 @@ def plan_rows(path, heading):
     if start < 0:
         sys.exit(f"port_budgets: no section '{heading}' in {path}")
     table = text[text.index(".. list-table::", start):]
+    # The table ends at the first line after a blank one that is not indented.
+    end = re.search(r"\n\n(?=\S)", table)
+    if end:
+        table = table[:end.start()]
     rows = []
     for block in re.split(r"\n   \* - ", table)[2:]:
         block = block.split("\n\n")[0]
