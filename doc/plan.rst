@@ -709,6 +709,11 @@ no start cell is removed.
 - The router rebuilds only the nets that the change touched, in one incremental session, and then routes them in
   detail. Ends of the change under the flow's hold margin get a delay cell.
 
+In run 014 the change took 199 cells, all in the north strip (added cells in red, each drawn at least 3 pixels
+square), and moved, removed or resized no start cell:
+
+.. image:: images/che_top_eco_added.png
+
 Targets of the ECO
 ~~~~~~~~~~~~~~~~~~
 

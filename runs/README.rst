@@ -7,7 +7,7 @@ decided something have a record in this folder, named by their number. Slack mar
 extracted wires. Worst hold is at the fast corner, and before the tree it comes before any hold repair. Overflow is
 the global router's total in tracks, and the DRC count is the detailed router's own violations. Sign-off's KLayout
 decks ran on the routed partition only (run 007, no marker). Cells leave out fill, and utilization is standard-cell
-area over the rows.
+area over the rows. From run 014 the area is sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -396,3 +396,39 @@ area over the rows.
      - 0
      - 289,320
      - 19,893
+   * - 014
+     - 2026-12-24
+     - ``b7ce9a4``
+     - ``che_branch``
+     - release 1.1, SIGNOFF PASS
+     - 1.647 sign-off
+     - 0
+     - 0.134 sign-off
+     - 0
+     - 0
+     - 325,541
+     - 17,521
+   * - 014
+     - 2026-12-24
+     - ``b7ce9a4``
+     - ``che_top``, release 1.0 rebuilt
+     - whole sign-off, SIGNOFF PASS
+     - 1.169 sign-off
+     - 0
+     - 0.058 sign-off
+     - 0
+     - 0
+     - 289,315
+     - 19,893
+   * - 014
+     - 2026-12-24
+     - ``b7ce9a4``
+     - ``che_top_eco``
+     - release 1.1 (ECO), SIGNOFF PASS
+     - 1.021 sign-off
+     - 0
+     - 0.071 sign-off
+     - 0
+     - 0
+     - 296,391
+     - 20,092
