@@ -5,10 +5,17 @@ Yankton-CHE is handed to chip integration as one hard block, ``che_top``, with t
 merged into its GDS. This note lists what is handed over and what the chip must provide. The function and the port
 behaviour are in the design plan and the interface specification.
 
+The hand-off is of release 1.1, which adds the ``BRANCH_ENABLE`` register to release 1.0 as an ECO on 1.0's routed
+top. The top cell keeps the name ``che_top``, its outline, pins and pin order, and every cell of 1.0 in its place; the
+partitions are release 1.0's, file for file. Release 1.1's top is built in ``build/che_top_eco`` and judged by
+``signoff/che_top_eco.toml``. ``make handoff RELEASE=1.0`` builds release 1.0's hand-off instead, from
+``build/che_top``; the file ``release`` in the hand-off names the release that it holds.
+
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``, with the top's views from release
+1.1's ECO top unless ``RELEASE=1.0`` is given.
 
 .. list-table::
    :header-rows: 1
@@ -50,28 +57,30 @@ Beside the views, the hand-off holds three reports:
 The SPEF files come from the flow's own extraction with the kit's nominal rules, scaled by 1.12 (slow) and 0.88 (fast)
 in capacitance. Sign-off extracts its own, and the flat timing check of ``make signoff`` uses those.
 
-Flat timing of release 1.0 (``make handoff`` at commit ``cfbd730``, run 013), on the flow's parasitics:
+Flat timing of release 1.1 (``make handoff`` on the build of run 014, commit ``b7ce9a4``), on the flow's parasitics:
 
 .. code-block:: text
 
-   FLAT func setup 1.070 ns (TNS 0.000), hold fast 0.046 ns, hold slow 0.106 ns, 0 drivers without parasitics PASS
-   FLAT shift setup 7.780 ns (TNS 0.000), hold fast 0.046 ns, hold slow 0.106 ns, 0 drivers without parasitics PASS
+   FLAT func setup 0.796 ns (TNS 0.000), hold fast 0.047 ns, hold slow 0.107 ns, 0 drivers without parasitics PASS
+   FLAT shift setup 7.640 ns (TNS 0.000), hold fast 0.047 ns, hold slow 0.107 ns, 0 drivers without parasitics PASS
 
-   Startpoint: u_reset_sync.second_stage$_DFF_PN0_
-   Endpoint: u_branch1/u_noise_tracker.power[9]$_DFF_PN0_
+   Startpoint: u_enable_line.line[68]$_DFF_PP0_
+   Endpoint: scan_out[11] (output port clocked by clk)
    Corner: slow
-     -0.310   10.955   library recovery time
-               1.070   slack (MET)
+     -4.000    7.259   output external delay
+               0.796   slack (MET)
 
    Startpoint: reg_addr[4] (input port clocked by clk)
    Endpoint: u_register_port.address[4]$_DFF_PP0_
    Corner: fast
      -0.091    0.745   library hold time
-               0.046   slack (MET)
+               0.047   slack (MET)
 
-The worst setup path is the release of the synchronized reset into the far partitions, and the worst hold path is a
-register-port input at its minimum input delay of 0 ns. On sign-off's parasitics the same check gives 1.175 ns of
-setup and 0.044 ns of hold (``runs/013-release.rst``).
+The worst setup path is the new end of scan chain 11 at ``scan_out[11]``, timed in ``func`` with the 4.0 ns output
+delay that every output has. The reset release into the far partitions, the worst
+path of release 1.0 (1.070 ns there), follows at 0.926 ns. The worst hold path is a register-port input at its minimum
+input delay of 0 ns, as in release 1.0. On sign-off's parasitics the same check gives 0.775 ns of setup and 0.049 ns
+of hold (``runs/014-release-1.1.rst``; release 1.0: 1.175 and 0.044 ns, ``runs/013-release.rst``).
 
 What the chip provides
 ----------------------
@@ -90,8 +99,10 @@ Long buses
 
 Every long bus runs in the top's north strip and registers once in each segment it passes, so that every branch sees
 three stations in all. No bus crosses a partition, and no partition has a feedthrough. The wire by layer comes from
-the routed top of release 1.0 at commit ``cfbd730`` (``make bus-layers``, run 013), which also counts the stations and
-the feedthroughs of each branch and fails on unequal counts or any feedthrough. No bus uses TopMetal1, and Metal4
+the routed top of release 1.1 (``make bus-layers`` in ``make handoff``, on the build of run 014), which also counts
+the stations and the feedthroughs of each branch and fails on unequal counts or any feedthrough. The ECO added no
+station and no feedthrough. It rerouted the bus nets that its cells touch, which added at most 529 um to a bus (branch
+0's in bus, 3.8%) against release 1.0; the short out bus of branch 3 grew most in share, by 198 um or 6.5%. No bus uses TopMetal1, and Metal4
 carries most of the short hops into the partitions' Metal4 pins. ``make handoff`` copies the report as
 ``che_top_long_buses.rpt``.
 
@@ -109,57 +120,57 @@ carries most of the short hops into the partitions' Metal4 pins. ``make handoff`
      - 37
      - west port, ``u_branch0``
      - none
-     - 13,971
-     - 5, 25, 14, 56%
+     - 14,500
+     - 6, 24, 14, 57%
      - none
    * - in, branch 1
      - 37
      - west port, ``u_branch1``
      - ``u_in_station1_0``
-     - 41,011
+     - 41,540
      - 3, 24, 9, 64%
      - none
    * - in, branch 2
      - 37
      - west port, ``u_branch2``
      - ``u_in_station2_0``, ``u_in_station2_1``
-     - 79,791
-     - 2, 26, 6, 66%
+     - 80,325
+     - 2, 26, 6, 67%
      - none
    * - in, branch 3
      - 37
      - west port, ``u_branch3``
      - ``u_in_station3_0`` to ``u_in_station3_2``
-     - 119,146
+     - 119,675
      - 2, 34, 5, 59%
      - none
    * - out, branch 0
      - 71
      - ``u_product0``, ``u_combiner``
      - ``u_out_station0_1`` to ``u_out_station0_3``
-     - 206,858
+     - 207,123
      - 1, 31, 2, 66%
      - none
    * - out, branch 1
      - 71
      - ``u_product1``, ``u_combiner``
      - ``u_out_station1_2``, ``u_out_station1_3``
-     - 134,523
+     - 134,758
      - 1, 25, 2, 72%
      - none
    * - out, branch 2
      - 71
      - ``u_product2``, ``u_combiner``
      - ``u_out_station2_3``
-     - 68,058
+     - 68,086
      - 2, 42, 3, 53%
      - none
    * - out, branch 3
      - 71
      - ``u_product3``, ``u_combiner``
      - none
-     - 3,029
-     - 26, 67, 6, 1%
+     - 3,227
+     - 25, 64, 5, 6%
      - none
 
 Station ``u_in_station<b>_<i>`` and ``u_out_station<b>_<i>`` sit in the segment of the strip above partition ``i``, the
