@@ -211,6 +211,22 @@ Each release compared every figure with ``runs/signoff.csv`` as this run wrote i
 partition's release took 13 minutes and the ECO top's 52, most of it ``drc`` with the density rules on the merged
 top. Release 1.0's top was not released again; its release stands in run 013.
 
+Hand-off
+--------
+
+``make handoff`` on the same build wrote release 1.1's views (the file ``release`` reads ``release 1.1``), and
+``make handoff RELEASE=1.0`` then wrote release 1.0's, whose flat timing on the flow's parasitics equals run 013's.
+The first try of ``make handoff`` stopped in ``scripts/port_budgets.py``, which read the plan's release 1.1 targets
+table as port budgets; the script now ends the budget table at its last row (commit ``bbf3493``), and the report
+is unchanged.
+
+.. code-block:: text
+
+   1.1: FLAT func setup 0.796 ns (TNS 0.000), hold fast 0.047 ns, hold slow 0.107 ns, 0 drivers without parasitics PASS
+   1.1: FLAT shift setup 7.640 ns (TNS 0.000), hold fast 0.047 ns, hold slow 0.107 ns, 0 drivers without parasitics PASS
+   1.0: FLAT func setup 1.070 ns (TNS 0.000), hold fast 0.046 ns, hold slow 0.106 ns, 0 drivers without parasitics PASS
+   1.0: FLAT shift setup 7.780 ns (TNS 0.000), hold fast 0.046 ns, hold slow 0.106 ns, 0 drivers without parasitics PASS
+
 Tried and taken back
 --------------------
 
