@@ -17,8 +17,8 @@ combiner and the long buses in a strip along its north edge.
 
 Both releases are signed off. From a clean checkout at commit `b7ce9a4`, `make signoff` passed all nine of its steps,
 with SIGNOFF PASS at `che_branch`, at `che_top` (release 1.0, rebuilt from its frozen RTL and scripts) and at
-`che_top_eco` (release 1.1), and every own check passed on both tops. Later commits change documents and the run
-records only.
+`che_top_eco` (release 1.1), and every own check passed on both tops. Later commits change documents, the run
+records and the script that writes the hand-off's port-budget report.
 
 Release 1.1 leaves the partition, the RTL in `rtl/` and 1.0's scripts as they are. Its RTL, model and bench change is
 the patch `eco/branch_enable.patch`, which make applies to a copy in `build/che_top_eco/src`; the ECO stage
