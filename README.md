@@ -62,7 +62,7 @@ The test command is
 It runs sign-off's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and on release 1.1's
 patched copy, so that the patch must apply and its bench pass, then the partition through global placement with its
 floorplan and scan check and an equivalence proof of that netlist, and sign-off's early constraint checks of both
-levels. It takes about ten and a half minutes with eight threads, and CI (`.ci/run`) runs it on every landing.
+levels. It took 19 minutes with eight threads on a clean clone at the last landing, and CI (`.ci/run`) runs it on every landing.
 
 `make signoff` rebuilds the partition, release 1.0's top and release 1.1's ECO top from a clean build to filled GDS,
 with the partition laid out once, and runs a whole sign-off of `che_branch`, `che_top` and `che_top_eco`, one at a
