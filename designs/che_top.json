@@ -22,6 +22,7 @@
     "rtl/che_product.sv",
     "rtl/che_combiner.sv",
     "rtl/che_output_port.sv",
+    "rtl/che_enable_line.sv",
     "rtl/che_top.sv"
   ],
   "inc": [],
@@ -57,7 +58,8 @@
       "+test=outside +seed=8",
       "+test=registers +seed=9",
       "+test=reset +seed=10",
-      "+test=noise +seed=11"
+      "+test=noise +seed=11",
+      "+test=enable +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

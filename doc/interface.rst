@@ -190,7 +190,7 @@ Registers
      - 1:0 phase of the last symbol start; 2 its mode
      - 0x0000
    * - 0x06
-     - ``BRANCH_ENABLE`` (release 1.1)
+     - ``BRANCH_ENABLE``
      - read, write
      - 3:0 enable of branch 0 to 3
      - 0x000F
@@ -221,8 +221,8 @@ carrier of a symbol start, never in mid-symbol. A write whose ``reg_ack`` rises 
 A flag event and a read of ``STATUS`` at the same edge: the read returns the value before the edge, and the flag is set
 after it.
 
-Branch enable (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Branch enable
+~~~~~~~~~~~~~
 
 ``BRANCH_ENABLE`` takes a branch out of the combination, for an antenna that is switched off or known to be faulty,
 without a restart. It takes effect at a symbol start under the rule above: a write whose ``reg_ack`` rises at or before

@@ -15,8 +15,10 @@ package che_model_pkg;
   localparam logic [7:0] ADDR_COMMAND = 8'h03;
   localparam logic [7:0] ADDR_STATUS = 8'h04;
   localparam logic [7:0] ADDR_SYMBOL = 8'h05;
+  localparam logic [7:0] ADDR_BRANCH_ENABLE = 8'h06;
   localparam logic [15:0] ID_VALUE = 16'hC4E1;
   localparam logic [5:0] CONFIG_RESET = 6'h23;
+  localparam logic [3:0] BRANCH_ENABLE_RESET = 4'hF;
 
   // STATUS BITS
   localparam int STATUS_OUTSIDE = 0;
@@ -399,9 +401,14 @@ package che_model_pkg;
     logic [1:0] phase_reg;
     logic [1:0] command;
     logic [1:0] command_taken;
+    logic [3:0] branch_enable;
     logic [2:0] symbol_reg;
     logic [2:0] symbol_next;
     bit symbol_update;
+
+    // branch enable sampled at the last symbol start, and by input cycle
+    logic [3:0] symbol_enable;
+    logic [3:0] enable_ring [RING];
 
     // status, and the flags that later edges set
     bit [8:0] status_value;
@@ -425,6 +432,7 @@ package che_model_pkg;
     int out_serial;
     int out_carrier;
     bit [3:0] out_branches;
+    logic [3:0] out_enable;
 
     function new();
       for (int k = 0; k < CARRIERS_8K; k++) begin
@@ -449,10 +457,15 @@ package che_model_pkg;
       phase_reg = 0;
       command = 0;
       command_taken = 0;
+      branch_enable = BRANCH_ENABLE_RESET;
+      symbol_enable = BRANCH_ENABLE_RESET;
       symbol_reg = 0;
       symbol_update = 0;
       status_value = 0;
-      for (int i = 0; i < RING; i++) status_due[i] = 0;
+      for (int i = 0; i < RING; i++) begin
+        status_due[i] = 0;
+        enable_ring[i] = BRANCH_ENABLE_RESET;
+      end
       request_sampled = 0;
       write_sampled = 0;
       address_sampled = 0;
@@ -463,6 +476,7 @@ package che_model_pkg;
       out_serial = -1;
       out_carrier = -1;
       out_branches = 0;
+      out_enable = BRANCH_ENABLE_RESET;
     endfunction
 
     // Phase that a symbol start at the next edge takes, unless a write acknowledged at that edge changes it.
@@ -492,6 +506,7 @@ package che_model_pkg;
         ADDR_COMMAND: rdata = {14'd0, command};
         ADDR_STATUS: rdata = {7'd0, status_value};
         ADDR_SYMBOL: rdata = {13'd0, symbol_reg};
+        ADDR_BRANCH_ENABLE: rdata = {12'd0, branch_enable};
         default: rdata = 0;
       endcase
     endfunction
@@ -502,6 +517,7 @@ package che_model_pkg;
         ADDR_PILOT_PHASE: phase_reg = data[1:0];
         ADDR_COMMAND: command = command | data[1:0];
         ADDR_STATUS: status_value = status_value & ~data[8:0];
+        ADDR_BRANCH_ENABLE: branch_enable = data[3:0];
         default: ;
       endcase
     endfunction
@@ -511,6 +527,7 @@ package che_model_pkg;
       che_outputs_t out;
       bit [3:0] taken;
       int count;
+      int enabled;
       int slot;
       edge_number++;
       out = '0;
@@ -566,6 +583,7 @@ package che_model_pkg;
         symbol_serial++;
         symbol_start_edge = edge_number;
         last_phase = symbol_phase;
+        symbol_enable = branch_enable;
         for (int b = 0; b < 4; b++) begin
           if (branch[b].symbol_start(restart, in.mode, int'(symbol_phase), config_reg[0], int'(config_reg[2:1]),
                                      int'(config_reg[5:3]), in.valid[b], edge_number, symbol_serial))
@@ -588,8 +606,16 @@ package che_model_pkg;
           status_event(STATUS_EARLY_END + b, 1);
         end
       end
-      count = taken[0] + taken[1] + taken[2] + taken[3];
-      if (count > 0 && count < 4) status_event(STATUS_DISAGREE, LATENCY);
+      enable_ring[edge_number % RING] = symbol_enable;
+
+      // DISAGREE over the branches enabled for this cycle's symbol
+      count = 0;
+      enabled = 0;
+      for (int b = 0; b < 4; b++) begin
+        count += taken[b] && symbol_enable[b];
+        enabled += symbol_enable[b];
+      end
+      if (count > 0 && count < enabled) status_event(STATUS_DISAGREE, LATENCY);
 
       // combined carrier of the cycle LATENCY edges back
       out_serial = -1;
@@ -601,6 +627,7 @@ package che_model_pkg;
         int sum_e = 0;
         int reliability = 0;
         slot = (edge_number - LATENCY) % RING;
+        out_enable = enable_ring[slot];
         for (int b = 0; b < 4; b++) begin
           if (branch[b].ring_valid[slot]) begin
             logic [47:0] word = branch[b].ring_word[slot];
@@ -613,7 +640,7 @@ package che_model_pkg;
             out_branches[b] = 1;
             out_serial = branch[b].ring_serial[slot];
             out_carrier = branch[b].ring_carrier[slot];
-            if (shift != 15) begin
+            if (shift != 15 && out_enable[b]) begin
               sum_a += floor_shift(h_i * y_i + h_q * y_q, shift);
               sum_b += floor_shift(h_i * y_q - h_q * y_i, shift);
               sum_e += floor_shift(h_i * h_i + h_q * h_q, shift);

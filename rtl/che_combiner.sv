@@ -4,6 +4,7 @@ module che_combiner (
   input  logic               rst_n,
 
   input  logic [3:0]         product_valid,
+  input  logic [3:0]         enable,          // branches enabled for the carrier's symbol
   input  logic [3:0][3:0]    reliability,
   input  logic [3:0][22:0]   numerator_i,
   input  logic [3:0][22:0]   numerator_q,
@@ -11,7 +12,7 @@ module che_combiner (
 
   output logic               combined_valid,
   output logic [55:0]        combined_data,   // numerator I 55:38, Q 37:20, denominator 19:6, reliability 5:0
-  output logic               disagree         // some but not all branches valid
+  output logic               disagree         // some but not all enabled branches valid
 );
 
   // FOUR-WAY SUM
@@ -48,7 +49,7 @@ module che_combiner (
     end else begin
       combined_valid <= |product_valid;
       combined_data <= {sum_i[24:7], sum_q[24:7], scaled_power, sum_reliability};
-      disagree <= |product_valid & ~&product_valid;
+      disagree <= |(product_valid & enable) & ~&(product_valid | ~enable);
     end
   end
 

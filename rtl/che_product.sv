@@ -6,6 +6,7 @@ module che_product (
   // partition output bus
   input  logic               branch_valid,
   input  logic [47:0]        branch_data,     // data I 47:36, Q 35:24, estimate I 23:14, Q 13:4, shift 3:0
+  input  logic               enable,          // branch enabled for the carrier's symbol
 
   // contribution to the combiner
   output logic               product_valid,
@@ -79,7 +80,7 @@ module che_product (
       square_i <= estimate_i * estimate_i;
       square_q <= estimate_q * estimate_q;
       first_valid <= branch_valid;
-      first_shift <= branch_data[3:0];
+      first_shift <= enable ? branch_data[3:0] : ZERO_WEIGHT;
     end
   end
 

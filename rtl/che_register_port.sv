@@ -23,6 +23,9 @@ module che_register_port (
   input  logic [3:0]  early_end,
   input  logic        disagree,
 
+  // branch enable, taken at each symbol start
+  output logic [3:0]  branch_enable,
+
   // settings of the symbol, for the in buses
   output logic        bus_mode,
   output logic        bus_restart,
@@ -38,9 +41,11 @@ module che_register_port (
   localparam logic [7:0] ADDRESS_COMMAND = 8'h03;
   localparam logic [7:0] ADDRESS_STATUS = 8'h04;
   localparam logic [7:0] ADDRESS_SYMBOL = 8'h05;
+  localparam logic [7:0] ADDRESS_BRANCH_ENABLE = 8'h06;
 
   localparam logic [15:0] ID_VALUE = 16'hc4e1;
   localparam logic [5:0] CONFIG_RESET = 6'h23;
+  localparam logic [3:0] BRANCH_ENABLE_RESET = 4'hf;
 
   // PORT REGISTERS
   logic        request;
@@ -83,19 +88,25 @@ module che_register_port (
   logic       phase_write;
   logic       command_write;
   logic       status_write;
+  logic       enable_write;
 
   assign config_write = write_access & (address == ADDRESS_CONFIG);
   assign phase_write = write_access & (address == ADDRESS_PILOT_PHASE);
   assign command_write = write_access & (address == ADDRESS_COMMAND);
   assign status_write = write_access & (address == ADDRESS_STATUS);
+  assign enable_write = write_access & (address == ADDRESS_BRANCH_ENABLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_bits <= CONFIG_RESET;
       pilot_phase <= '0;
+      branch_enable <= BRANCH_ENABLE_RESET;
     end else begin
       if (config_write) begin
         config_bits <= write_data[5:0];
+      end
+      if (enable_write) begin
+        branch_enable <= write_data[3:0];
       end
       if (phase_write) begin
         pilot_phase <= write_data[1:0];
@@ -153,6 +164,7 @@ module che_register_port (
       ADDRESS_COMMAND:     read_value = {14'd0, pending};
       ADDRESS_STATUS:      read_value = {7'd0, status};
       ADDRESS_SYMBOL:      read_value = {13'd0, symbol_mode, symbol_phase};
+      ADDRESS_BRANCH_ENABLE: read_value = {12'd0, branch_enable};
       default:             read_value = '0;
     endcase
   end

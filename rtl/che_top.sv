@@ -131,6 +131,7 @@ module che_top (
   logic       bus_time_filter;
   logic [1:0] bus_echo_delay;
   logic [2:0] bus_noise_shift;
+  logic [3:0] branch_enable;
 
   che_register_port u_register_port (
     .clk             (clk),
@@ -149,12 +150,26 @@ module che_top (
     .outside         (outside),
     .early_end       (early_end),
     .disagree        (disagree),
+    .branch_enable   (branch_enable),
     .bus_mode        (bus_mode),
     .bus_restart     (bus_restart),
     .bus_phase       (bus_phase),
     .bus_time_filter (bus_time_filter),
     .bus_echo_delay  (bus_echo_delay),
     .bus_noise_shift (bus_noise_shift)
+  );
+
+  // BRANCH ENABLE
+  logic [3:0] product_enable;
+  logic [3:0] combine_enable;
+
+  che_enable_line u_enable_line (
+    .clk            (top_clk),
+    .rst_n          (sync_rst_n),
+    .symbol_start   (port_symbol_start),
+    .branch_enable  (branch_enable),
+    .product_enable (product_enable),
+    .combine_enable (combine_enable)
   );
 
   // BURST MONITORS
@@ -372,6 +387,7 @@ module che_top (
     .rst_n         (sync_rst_n),
     .branch_valid  (branch_valid[0]),
     .branch_data   (branch_data[0]),
+    .enable        (product_enable[0]),
     .product_valid (product_bus[0][70]),
     .reliability   (product_bus[0][69:66]),
     .numerator_i   (product_bus[0][65:43]),
@@ -384,6 +400,7 @@ module che_top (
     .rst_n         (sync_rst_n),
     .branch_valid  (branch_valid[1]),
     .branch_data   (branch_data[1]),
+    .enable        (product_enable[1]),
     .product_valid (product_bus[1][70]),
     .reliability   (product_bus[1][69:66]),
     .numerator_i   (product_bus[1][65:43]),
@@ -396,6 +413,7 @@ module che_top (
     .rst_n         (sync_rst_n),
     .branch_valid  (branch_valid[2]),
     .branch_data   (branch_data[2]),
+    .enable        (product_enable[2]),
     .product_valid (product_bus[2][70]),
     .reliability   (product_bus[2][69:66]),
     .numerator_i   (product_bus[2][65:43]),
@@ -408,6 +426,7 @@ module che_top (
     .rst_n         (sync_rst_n),
     .branch_valid  (branch_valid[3]),
     .branch_data   (branch_data[3]),
+    .enable        (product_enable[3]),
     .product_valid (product_bus[3][70]),
     .reliability   (product_bus[3][69:66]),
     .numerator_i   (product_bus[3][65:43]),
@@ -491,6 +510,7 @@ module che_top (
     .clk            (top_clk),
     .rst_n          (sync_rst_n),
     .product_valid  (sum_valid),
+    .enable         (combine_enable),
     .reliability    (sum_reliability),
     .numerator_i    (sum_numerator_i),
     .numerator_q    (sum_numerator_q),

@@ -206,12 +206,13 @@ module che_tb;
     if (!checking) return;
     checks++;
     if (cmb_valid !== expected.cmb_valid)
-      mismatch("cmb_valid", $sformatf("expected %b got %b (symbol %0d carrier %0d branches %b)", expected.cmb_valid,
-               cmb_valid, model.out_serial, model.out_carrier, model.out_branches));
+      mismatch("cmb_valid", $sformatf("expected %b got %b (symbol %0d carrier %0d branches %b enable %b)",
+               expected.cmb_valid, cmb_valid, model.out_serial, model.out_carrier, model.out_branches,
+               model.out_enable));
     else if (cmb_data !== expected.cmb_data)
-      mismatch("cmb_data", $sformatf("expected %s got %s (symbol %0d carrier %0d branches %b)",
+      mismatch("cmb_data", $sformatf("expected %s got %s (symbol %0d carrier %0d branches %b enable %b)",
                fields(expected.cmb_data), fields(cmb_data), model.out_serial, model.out_carrier,
-               model.out_branches));
+               model.out_branches, model.out_enable));
     if (reg_ack !== expected.reg_ack)
       mismatch("reg_ack", $sformatf("expected %b got %b", expected.reg_ack, reg_ack));
     if (reg_rdata !== expected.reg_rdata)
@@ -240,6 +241,7 @@ module che_tb;
   access_t current;
   int      processor_state;            // 0 idle, 1 request, 2 hold, 3 wait for reg_ack low
   int      hold_left;
+  bit      write_acked [int];          // edges at which reg_ack rose for a write
 
   function automatic void bus_junk();
     if (!junk) return;
@@ -258,6 +260,7 @@ module che_tb;
     case (processor_state)
       1: begin
         if (reg_ack === 1'b1) begin
+          if (current.write) write_acked[edge_count] = 1'b1;
           if (current.hold == 0) begin
             drop_request();
           end else begin
@@ -918,6 +921,174 @@ module che_tb;
     if (saturated == 0) mismatch("saturation", "no combined carrier reached the denominator limit");
   endtask
 
+  // ENABLE RUN
+  function automatic bit agrees(logic [3:0] valid, logic [3:0] enable);
+    return ((valid & enable) == 4'b0000) || ((valid & enable) == enable);
+  endfunction
+
+  // Valids for a one-carrier symbol that agree with its own enable and, where possible, not with the
+  // neighbouring symbol's, so that an enable taken one cycle early or late sets DISAGREE.
+  function automatic logic [3:0] one_carrier_valids(logic [3:0] enable, logic [3:0] neighbour);
+    logic [3:0] candidates [$];
+    for (int v = 1; v < 16; v++)
+      if (agrees(4'(v), enable) && !agrees(4'(v), neighbour)) candidates.push_back(4'(v));
+    if (candidates.size() == 0)
+      for (int v = 1; v < 16; v++)
+        if (agrees(4'(v), enable)) candidates.push_back(4'(v));
+    return candidates[$urandom % candidates.size()];
+  endfunction
+
+  function automatic lanes_t valid_lanes(logic [3:0] valid, int length);
+    lanes_t stop;
+    for (int b = 0; b < 4; b++) stop[b] = valid[b] ? length : 0;
+    return stop;
+  endfunction
+
+  // The model follows whatever edge a write lands on, so the planned enable of each symbol is checked
+  // against it to catch a write that missed its edge.
+  function automatic void expect_symbol_enable(logic [3:0] value);
+    if (model.symbol_enable !== value)
+      mismatch("enable_edge", $sformatf("symbol %0d took enable %h in the model, %h planned", model.symbol_serial,
+               model.symbol_enable, value));
+  endfunction
+
+  function automatic void expect_write_edge(int planned);
+    if (!write_acked.exists(planned))
+      mismatch("enable_edge", $sformatf("no write acknowledged at edge %0d", planned));
+  endfunction
+
+  function automatic void expect_disagree(string stage, bit value);
+    if (model.status_value[STATUS_DISAGREE] != value)
+      mismatch("disagree", $sformatf("model has DISAGREE at %b after %s", !value, stage));
+  endfunction
+
+  task automatic status_read_clear(string stage, bit disagree);
+    idle(30);
+    expect_disagree(stage, disagree);
+    read_register(ADDR_STATUS);
+    write_register(ADDR_STATUS, 16'h01FF);
+    wait_registers();
+  endtask
+
+  task automatic run_enable();
+    int start_edge;
+    logic [3:0] burst_enable [12] = '{4'h3, 4'hC, 4'h0, 4'h5, 4'hA, 4'h6, 4'h0, 4'h9, 4'hE, 4'h1, 4'h7, 4'hF};
+    logic [3:0] spaced_enable [16];
+    set_channel(0, 6.0, 30.0, 90.0, 200.0);
+    junk = 1'b1;
+
+    // reset value and read-back
+    read_register(ADDR_BRANCH_ENABLE);
+    write_register(ADDR_BRANCH_ENABLE, 16'hFFF0);
+    read_register(ADDR_BRANCH_ENABLE);
+    write_register(ADDR_BRANCH_ENABLE, 16'hA5A5, 1);
+    read_register(ADDR_BRANCH_ENABLE, 2);
+    for (int i = 0; i < 4; i++) begin
+      write_register(ADDR_BRANCH_ENABLE, 16'($urandom));
+      read_register(ADDR_BRANCH_ENABLE);
+    end
+    write_register(ADDR_BRANCH_ENABLE, 16'hFFFB);
+    read_register(ADDR_BRANCH_ENABLE);
+    wait_registers();
+
+    // branch 2 disabled and silent for two symbols, then enabled with bursts
+    $display("enable: branch 2 silent from edge %0d", edge_count + 1);
+    read_register(ADDR_BRANCH_ENABLE, 0, edge_count + 300);
+    symbol(0, CARRIERS_2K, lanes(0), '{CARRIERS_2K, CARRIERS_2K, 0, CARRIERS_2K});
+    write_register(ADDR_BRANCH_ENABLE, 16'h000F, 0, edge_count + 900);
+    symbol(0, CARRIERS_2K, lanes(0), '{CARRIERS_2K, CARRIERS_2K, 0, CARRIERS_2K});
+    expect_symbol_enable(4'hB);
+    read_register(ADDR_STATUS, 0, edge_count + 100);
+    write_register(ADDR_BRANCH_ENABLE, 16'h000E, 0, edge_count + 900);
+    full(0);
+    expect_disagree("the silent symbols", 1'b0);
+
+    // Branches 0, 1 and 3 reach m = 3 at the fourth symbol and branch 2 at the sixth, so every branch
+    // is disabled once between two symbols that it adds to. The writes are acknowledged at the edge that
+    // samples the fifth symbol start, one edge before the sixth and one edge after the seventh.
+    $display("enable: branches disabled in turn from edge %0d", edge_count + 1);
+    start_edge = edge_count + 1;
+    write_register(ADDR_BRANCH_ENABLE, 16'h000D, 0, start_edge + CARRIERS_2K - 1);
+    read_register(ADDR_BRANCH_ENABLE);
+    full(0);
+    expect_symbol_enable(4'hE);
+    start_edge = edge_count + 1;
+    write_register(ADDR_BRANCH_ENABLE, 16'h0007, 0, start_edge + CARRIERS_2K - 2);
+    full(0);
+    expect_write_edge(start_edge);
+    expect_write_edge(edge_count);
+    expect_symbol_enable(4'hD);
+    full(0);
+    expect_symbol_enable(4'h7);
+
+    // The seventh symbol follows 60 idle cycles, long enough for the clock gates to close.
+    write_register(ADDR_BRANCH_ENABLE, 16'h000B, 0, edge_count + 30);
+    start_edge = edge_count + 61;
+    write_register(ADDR_BRANCH_ENABLE, 16'h000F, 0, start_edge);
+    idle_until(start_edge);
+    full(0);
+    expect_write_edge(start_edge + 1);
+    expect_symbol_enable(4'hB);
+    write_register(ADDR_BRANCH_ENABLE, 16'h0000, 0, edge_count + 900);
+    full(0);
+    expect_symbol_enable(4'hF);
+
+    // every branch disabled for 40 carriers at m >= 3
+    $display("enable: every branch disabled from edge %0d", edge_count + 1);
+    start_edge = edge_count + 1 + 40;
+    write_register(ADDR_BRANCH_ENABLE, 16'(burst_enable[0]), 0, start_edge - 1);
+    for (int j = 1; j < 12; j++) write_register(ADDR_BRANCH_ENABLE, 16'(burst_enable[j]));
+    symbol(0, 40, lanes(0), lanes(CARRIERS_2K));
+    expect_symbol_enable(4'h0);
+
+    // One-carrier bursts follow at once, the enable written back to back. It changes every fourth
+    // symbol, between two symbol starts one cycle apart.
+    $display("enable: one-carrier bursts from edge %0d", edge_count + 1);
+    for (int n = 0; n < 48; n++) begin
+      int j = n / 4;
+      logic [3:0] neighbour = burst_enable[j];
+      logic [3:0] valid;
+      if (n % 4 == 0) neighbour = (j > 0) ? burst_enable[j - 1] : 4'h0;
+      if (n % 4 == 3 && j < 11) neighbour = burst_enable[j + 1];
+      valid = one_carrier_valids(burst_enable[j], neighbour);
+      symbol(0, 1, lanes(0), valid_lanes(valid, 1));
+      expect_symbol_enable(burst_enable[j]);
+    end
+    status_read_clear("the one-carrier bursts", 1'b0);
+
+    // one-carrier bursts four cycles apart, a new enable for every symbol
+    for (int j = 0; j < 16; j++) begin
+      do spaced_enable[j] = 4'($urandom);
+      while (j > 0 && spaced_enable[j] == spaced_enable[j - 1]);
+    end
+    start_edge = edge_count + 10;
+    $display("enable: spaced one-carrier bursts from edge %0d", start_edge);
+    write_register(ADDR_BRANCH_ENABLE, 16'(spaced_enable[0]), 0, start_edge - 1);
+    for (int j = 1; j < 16; j++) write_register(ADDR_BRANCH_ENABLE, 16'(spaced_enable[j]));
+    idle_until(start_edge);
+    for (int j = 0; j < 16; j++) begin
+      logic [3:0] valid = one_carrier_valids(spaced_enable[j], spaced_enable[(j > 0) ? j - 1 : 0]);
+      symbol(0, 4, lanes(0), valid_lanes(valid, 1));
+      expect_symbol_enable(spaced_enable[j]);
+    end
+    status_read_clear("the spaced one-carrier bursts", 1'b0);
+
+    // Reset in mid-symbol with branches 1 and 3 disabled. Branch 3 then ends early in the next symbol,
+    // which sets DISAGREE under the reset value 0xF but would not under 0x5.
+    $display("enable: reset from edge %0d", edge_count + 1);
+    write_register(ADDR_BRANCH_ENABLE, 16'h0005);
+    wait_registers();
+    symbol(0, 300, lanes(0), lanes(CARRIERS_2K));
+    reset_block(2);
+    read_register(ADDR_BRANCH_ENABLE, 0, edge_count + 3);
+    carriers(300, 40, 4'b1111);
+    wait_registers();
+    symbol(0, 20, lanes(0), '{20, 20, 20, 10});
+    expect_symbol_enable(4'hF);
+    status_read_clear("the symbol after reset", 1'b1);
+    read_register(ADDR_BRANCH_ENABLE);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -950,6 +1121,7 @@ module che_tb;
       "registers": run_registers();
       "reset": run_reset();
       "noise": run_noise();
+      "enable": run_enable();
       default: mismatch("test", $sformatf("unknown test %s", test));
     endcase
     wait_registers();
