@@ -1,12 +1,13 @@
 # PROJECT'S OWN CHECKS
-# Scan shift, reset from unknown state, idle power, floorplan and clock targets, flat timing, and
-# latency on the flat routed netlist.
+# Scan shift, reset from unknown state, idle power, floorplan and clock targets, flat timing,
+# latency on the flat routed netlist, and the spare cells, with bad inputs for the last three.
 # Each reads what the flow has already built and ends with one line that ends in PASS or FAIL.
 include tools/simulate.mk
 include checks/gate_latency.mk
 include checks/antenna.mk
 
-CHECKS = check-scan-shift check-reset-x check-idle-power check-targets check-flat-timing check-gate-latency
+CHECKS = check-scan-shift check-reset-x check-idle-power check-targets check-flat-timing check-gate-latency \
+  check-spares check-spares-bad check-clock-spread-bad check-floorplan-bad
 CHECK_DIR = $(BUILD)/checks
 # the stage of each level whose netlist the checks read
 CHECK_BRANCH_STAGE ?= place
@@ -38,11 +39,19 @@ checks:
 need = for file in $(1); do test -e $$file || { echo "missing $$file FAIL"; exit 1; }; done
 
 # $(call verdict,NAME,LOG,PATTERN,STATUS): the log's last line that matches PATTERN, after NAME;
-# fails unless it ends in PASS and the run's exit status is 0
+# fails unless it ends in PASS, the run's exit status is 0 and the log reports no failed assertion
+# or $error
 verdict = line=$$(grep -h -E '$(3)' $(2) | tail -1); \
   test -n "$$line" || line="no result in $(2) FAIL"; \
-  test "$(4)" = 0 || case "$$line" in *PASS) line="$${line%PASS}FAIL (exit $(4))";; esac; \
+  errors=$$(grep -c -E '$(SIMULATOR_ERROR)' $(2)); \
+  test "$(4):$$errors" = 0:0 || case "$$line" in *PASS) line="$${line%PASS}FAIL (exit $(4), $$errors error lines)";; esac; \
   echo "$(1): $$line"; case "$$line" in *PASS) ;; *) exit 1;; esac
+
+# $(call bench_verdict,NAME,LOG,STATUS): a run of che_tb passes with exit status 0, no failed
+# assertion or $error in its log and BENCH PASS as its last line
+bench_verdict = last=$$(tail -1 $(2)); errors=$$(grep -c -E '$(SIMULATOR_ERROR)' $(2)); \
+  if [ "$(3):$$errors:$$last" = "0:0:BENCH PASS" ]; then echo "$(1): BENCH PASS, exit 0, no error lines PASS"; \
+  else echo "$(1): last line '$$last', exit $(3), $$errors error lines FAIL"; exit 1; fi
 
 # SCAN SHIFT
 # Every chain shifts a pattern in mode shift and gives it back after exactly the length that the
@@ -117,12 +126,11 @@ POWER_WINDOW_idle = $(POWER_DIR)/idle.window
 # $(call figure,LOG,NAME): a FIGURE line's value
 figure = $$(awk -v name="$(2)" '$$1 == "FIGURE" && $$2 == name {print $$3}' $(1))
 
-.PHONY: check-idle-power-ratio
+.PHONY: check-idle-power-windows check-idle-power-ratio
 check-idle-power:
 	@mkdir -p $(POWER_DIR)
 	@$(call need,$(POWER_NETLISTS))
-	@$(call simulate_rtl,$(BENCH_SOURCES),che_tb,$(POWER_DIR)/windows.log,+test=workload +seed=1) || \
-	  { echo "idle-power: the workload run on RTL failed FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory check-idle-power-windows
 ifneq ($(CHECK_POWER_FROM),signoff)
 	@$(ENV_che_branch) FLOW_MACRO_LIBS_TYP=$(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib CHECK_STAGE=$(CHECK_BRANCH_STAGE) \
 	  CHECK_SPEF=$(POWER_DIR)/che_branch.spef $(call layout,checks/estimate_wires.tcl,$(POWER_DIR)/wires_che_branch.log) || \
@@ -144,6 +152,12 @@ endif
 	  $$(awk '{print $$2 "000"}' $(POWER_DIR)/idle.window)) & \
 	wait
 	@$(MAKE) --no-print-directory check-idle-power-ratio
+
+# The workload run on RTL that gives the windows
+check-idle-power-windows:
+	@mkdir -p $(POWER_DIR)
+	@$(call simulate_rtl,$(BENCH_SOURCES),che_tb,$(POWER_DIR)/windows.log,+test=workload +seed=1); status=$$?; \
+	  $(call bench_verdict,idle-power windows,$(POWER_DIR)/windows.log,$$status)
 
 # The power of each window from its activity, and their ratio.
 check-idle-power-ratio:
@@ -204,6 +218,76 @@ check-targets:
 	done; \
 	if [ $$failed = 0 ]; then echo "targets: every target met PASS"; else echo "targets: $$failed of 8 steps missed FAIL"; exit 1; fi
 
+# BAD INPUTS OF THE CLOCK SPREAD AND SCAN COUNT
+# The clock spread leaves out spare flip-flops, whose clock pins are tied, and the floorplan check
+# leaves them out of its chain count. A register that is not a spare must still fail both: one with
+# no clock (tests/cases/unclocked_register.sdc), and one scan flip-flop taken off its chain in a
+# copy of the partition's stitched database. The copy also holds an unused spare flip-flop, and the
+# copy with the spare alone must pass the chain count.
+.PHONY: check-clock-spread-bad check-floorplan-bad
+check-clock-spread-bad:
+	@mkdir -p $(CHECK_DIR)
+	@log=$(CHECK_DIR)/clock_spread_unclocked.log; \
+	  $(SPREAD_ENV) CHECK_LEVEL=che_branch CHECK_CORNERS=slow \
+	    CHECK_SDC="$(SPREAD_SDC_che_branch) tests/cases/unclocked_register.sdc" $(call layout,checks/clock_spread.tcl,$$log); \
+	  status=$$?; line=$$(grep -h -E '^(SPREAD|FAIL) ' $$log | tail -1); echo "$${line:-no result in $$log}"; \
+	  case "$$status:$$line" in \
+	    "1:FAIL clock spread slow: 1 unclocked register "*) echo "clock-spread-bad: the unclocked register fails the check PASS";; \
+	    *) echo "clock-spread-bad: exit $$status, one unclocked register expected FAIL"; exit 1;; \
+	  esac
+
+FLOORPLAN_BAD_STAGE ?= scan_stitch
+FLOORPLAN_BAD_DIR = $(CHECK_DIR)/floorplan_bad
+check-floorplan-bad:
+	@mkdir -p $(FLOORPLAN_BAD_DIR)
+	@$(call need,$(B)/$(FLOORPLAN_BAD_STAGE).odb)
+	@for off in 0 1; do \
+	  database=$(FLOORPLAN_BAD_DIR)/off_chain_$$off.odb; log=$(FLOORPLAN_BAD_DIR)/check_$$off.log; \
+	  $(ENV_che_branch) CHECK_SOURCE_DB=$(B)/$(FLOORPLAN_BAD_STAGE).odb CHECK_OFF_CHAIN=$$off CHECK_BAD_DB=$$database \
+	    $(call layout,tests/cases/scan_flop_off_chain.tcl,$(FLOORPLAN_BAD_DIR)/make_$$off.log) || \
+	    { tail -5 $(FLOORPLAN_BAD_DIR)/make_$$off.log; echo "floorplan-bad: the bad database was not made FAIL"; exit 1; }; \
+	  grep -h '^OFF CHAIN' $(FLOORPLAN_BAD_DIR)/make_$$off.log; \
+	  $(ENV_che_branch) FLOW_CHECK_STAGE=$(FLOORPLAN_BAD_STAGE) FLOW_CHECK_DB=$$database \
+	    $(call layout,scripts/check_floorplan.tcl,$$log); status=$$?; \
+	  line=$$(grep -h -E '^(PASS|FAIL) scan_chains' $$log); echo "$${line:-no scan_chains result in $$log}"; \
+	  case "$$off:$$status:$$line" in \
+	    0:*:"PASS scan_chains"*", 1 unused spares left out") ;; \
+	    1:1:"FAIL scan_chains"*", 1 unused spares left out") ;; \
+	    *) echo "floorplan-bad: exit $$status with $$off flip-flop off its chain FAIL"; exit 1;; \
+	  esac; \
+	done; \
+	echo "floorplan-bad: the unused spare is left out and the flip-flop off its chain fails the count PASS"
+
+# SPARE CELLS
+# Each level's clusters in its DEF, held to the cluster count of its flow settings, the mix, the
+# 250 um reach from every site, tied inputs, open outputs and no clock or scan net. The bad DEF
+# holds two clusters with twelve planted faults, and every one must be found.
+SPARE_DEF_che_branch = $(B)/$(CHECK_BRANCH_STAGE).def
+SPARE_DEF_che_top = $(CT)/$(CHECK_TOP_STAGE).def
+SPARE_LEFS_che_branch = $(CELL_LEF) $(SRAM_LEF)
+SPARE_LEFS_che_top = $(CELL_LEF) $(B)/views/che_branch.lef
+SPARE_BAD_FINDINGS = 12
+.PHONY: check-spares-bad
+check-spares: check-spares-che_branch check-spares-che_top
+check-spares-%:
+	@mkdir -p $(CHECK_DIR)
+	@$(call need,$(SPARE_DEF_$*) $(SPARE_LEFS_$*))
+	@log=$(CHECK_DIR)/spare_cells_$*.log; \
+	  $(PYTHON_EXE) checks/spare_cells.py $(SPARE_DEF_$*) --lef $(SPARE_LEFS_$*) > $$log; status=$$?; \
+	  grep -h -E '^(spares|sites|miss)' $$log; \
+	  $(call verdict,spare-cells $* $(notdir $(basename $(SPARE_DEF_$*))),$$log,^SPARES ,$$status)
+check-spares-bad:
+	@mkdir -p $(CHECK_DIR)
+	@log=$(CHECK_DIR)/spare_cells_bad.log; \
+	  $(PYTHON_EXE) checks/spare_cells.py tests/cases/spare_cells_bad.def --lef $(CELL_LEF) > $$log; status=$$?; \
+	  grep -h '^miss' $$log; count=$$(grep -c '^miss' $$log); missing=0; \
+	  for finding in 'no spare_0_mux2' 'spare_0_buf4 X: drives' 'spare_0_nand2_0 A: on net n_and' 'farther than 250 um'; do \
+	    grep -q "^miss: .*$$finding" $$log || missing=$$((missing + 1)); \
+	  done; \
+	  if [ $$status = 1 ] && [ $$count = $(SPARE_BAD_FINDINGS) ] && [ $$missing = 0 ]; then \
+	    echo "spare-cells-bad: all $(SPARE_BAD_FINDINGS) planted faults found PASS"; \
+	  else echo "spare-cells-bad: exit $$status, $$count findings, $(SPARE_BAD_FINDINGS) expected FAIL"; exit 1; fi
+
 # FLAT TIMING
 # Both routed levels linked flat with each level's extracted parasitics, in each mode at the slow
 # and fast corners: as sign-off wrote them, or with FLAT_PARASITICS=views as the flow wrote them
@@ -249,10 +333,10 @@ queue-sweep:
 	  log=$(QUEUE_SWEEP_DIR)/$$sweep.log; \
 	  $(call simulate_rtl,tb/models/sg13g2_slgcp_1.v model/che_model_pkg.sv $(QUEUE_SWEEP_DIR)/che_tb.sv,che_tb,$$log,\
 	    +test=$$sweep +seed=1 +watchdog_cycles=200000000); status=$$?; \
-	  line=$$(grep -h '^SWEEP ' $$log | tail -1); \
-	  case "$$status:$$line:$$(tail -1 $$log)" in \
-	    "0:"*"(0 history), peak entries "[01]":BENCH PASS") echo "$$line PASS";; \
-	    *) echo "$${line:-$$sweep: no result in $$log} (exit $$status) FAIL"; failed=$$((failed + 1));; \
+	  line=$$(grep -h '^SWEEP ' $$log | tail -1); errors=$$(grep -c -E '$(SIMULATOR_ERROR)' $$log); \
+	  case "$$status:$$errors:$$line:$$(tail -1 $$log)" in \
+	    "0:0:"*"(0 history), peak entries "[01]":BENCH PASS") echo "$$line PASS";; \
+	    *) echo "$${line:-$$sweep: no result in $$log} (exit $$status, $$errors error lines) FAIL"; failed=$$((failed + 1));; \
 	  esac; \
 	done; \
 	test $$failed = 0
@@ -267,3 +351,22 @@ queue-overfill:
 	  lines=$$(grep -o 'che_write_queue.sv:[0-9]*: $(ASSERTION_FAILED)' $$log | sort -u | wc -l); \
 	  if [ $$status != 0 ] && [ $$lines -ge 2 ]; then echo "queue-overfill: $$lines queue assertions failed on the bad input, as they must PASS"; \
 	  else echo "queue-overfill: exit $$status, $$lines queue assertions failed, 2 expected FAIL"; exit 1; fi
+
+# ASSERTIONS IN A BENCH RUN
+# A copy of the RTL whose bank 2 is read at every read of its pilot buffer. Sign-off's mutants run
+# without assertions and keep this one, since every carrier still matches the model and the bench
+# ends with BENCH PASS, but the queue assertion that a waiting entry is a noise write fails. The
+# idle-power check's windows run must therefore fail on the copy.
+ASSERTION_BAD_PATCH = tests/cases/pilot_buffer_bank2_read.patch
+ASSERTION_BAD_DIR = $(CHECK_DIR)/assertion_bad
+.PHONY: check-assertion-bad
+check-assertion-bad:
+	@rm -rf $(ASSERTION_BAD_DIR) && mkdir -p $(ASSERTION_BAD_DIR)/src && cp -r rtl model tb $(ASSERTION_BAD_DIR)/src/
+	@patch -s -p1 -d $(ASSERTION_BAD_DIR)/src < $(ASSERTION_BAD_PATCH) || \
+	  { echo "assertion-bad: $(ASSERTION_BAD_PATCH) does not apply FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory check-idle-power-windows CHECK_SOURCES=$(ASSERTION_BAD_DIR)/src POWER_DIR=$(ASSERTION_BAD_DIR); \
+	  status=$$?; log=$(ASSERTION_BAD_DIR)/windows.log; last=$$(tail -1 $$log); \
+	  fired=$$(grep -c 'che_write_queue.sv:[0-9]*: $(ASSERTION_FAILED)' $$log); \
+	  if [ $$status != 0 ] && [ "$$fired" -gt 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "assertion-bad: BENCH PASS on the copy, and the run failed on $$fired failed queue assertions, as it must PASS"; \
+	  else echo "assertion-bad: exit $$status, $$fired failed queue assertions, last line '$$last' FAIL"; exit 1; fi

@@ -42,16 +42,37 @@ set corner $corners
 set spread_limit 0.30
 set registers {}
 set srams {}
+set unclocked {}
+set spares 0
 foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || [string match sg13g2_*gcp* $master]} continue
+  set timed [expr {[string is double -strict $arrival] && $arrival > -1e9}]
+  if {[string match sg13g2_*gcp* $master]} continue
   if {[string match RM_IHPSG13_* $master]} {
-    lappend srams [list $arrival [get_full_name $pin]]
-  } else {
-    lappend registers [list $arrival [get_full_name $pin]]
+    if {$timed} {
+      lappend srams [list $arrival [get_full_name $pin]]
+    }
+    continue
   }
+  # A spare flip-flop has its clock pin tied low until a fix uses it, so it has no arrival and is
+  # left out by name. A spare that a fix has clocked counts like any register.
+  if {!$timed && [regexp {(^|/)spare_[^/]*$} [get_full_name $cell]]} {
+    incr spares
+    continue
+  }
+  if {$timed} {
+    lappend registers [list $arrival [get_full_name $pin]]
+  } else {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  set count [llength $unclocked]
+  puts "FAIL clock spread $corner: $count unclocked [expr {$count == 1 ? "register" : "registers"}]\
+    ([join [lrange $unclocked 0 4] ", "])"
+  exit 1
 }
 if {![llength $registers]} {
   puts "FAIL clock spread $corner: no register clock pin found"
@@ -68,8 +89,8 @@ if {[lindex $registers 0 0] <= 0.0} {
 lassign [lindex $registers 0] early early_pin
 lassign [lindex $registers end] late late_pin
 set spread [expr {$late - $early}]
-puts [format "corner %s: %d registers from %.3f ns (%s) to %.3f ns (%s)" \
-  $corner [llength $registers] $early $early_pin $late $late_pin]
+puts [format "corner %s: %d registers from %.3f ns (%s) to %.3f ns (%s), %d unclocked spares left out" \
+  $corner [llength $registers] $early $early_pin $late $late_pin $spares]
 
 # each level's and each instance's own range
 set groups [expr {$::env(CHECK_LEVEL) eq "che_top" ? {top u_branch0 u_branch1 u_branch2 u_branch3} : {che_branch}}]
@@ -85,7 +106,6 @@ foreach group $groups {
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }
-set srams [lmap row $srams {if {[lindex $row 0] > -1e9} {set row} else continue}]
 if {[llength $srams]} {
   set values [lmap row $srams {lindex $row 0}]
   puts [format "  %-10s %6d clock pins %.3f to %.3f ns (not held to the limit)" srams [llength $values] \

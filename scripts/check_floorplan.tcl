@@ -228,6 +228,7 @@ proc sink_flop {net} { follow $net flop }
 # A chain's last flip-flop may also drive an output port, so the scan output's own net is sought.
 proc reaches {net target} { expr {[follow $net $target] ne ""} }
 set chained 0
+set chained_spares 0
 set broken {}
 set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -237,6 +238,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flop [expr {$net eq "NULL" ? "" : [sink_flop $net]}]
   while {$flop ne ""} {
     incr length
+    if {[string match spare_* [$flop getName]]} {
+      incr chained_spares
+    }
     set last $flop
     set net [[$flop findITerm Q] getNet]
     set flop [sink_flop $net]
@@ -249,9 +253,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   incr chained $length
 }
-set scan_flops [llength [lmap inst [$block getInsts] {if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {set inst} else continue}]]
+# Spare flip-flops have their scan inputs tied and stay off the chains until a fix uses them, so
+# an unused spare is left out of the count by name. One that a fix has chained counts.
+set scan_flops $chained_spares
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
+}
+set unused_spares [expr {$spare_flops - $chained_spares}]
 check scan_chains [expr {![llength $broken] && $chained == $scan_flops}] \
-  "$scan_chains chains from port $scan_first_port hold $chained of $scan_flops scan flip-flops[expr {[llength $broken] ? ", broken: $broken" : ""}]"
+  "$scan_chains chains from port $scan_first_port hold $chained of $scan_flops scan flip-flops, $unused_spares unused spares left out[expr {[llength $broken] ? ", broken: $broken" : ""}]"
 set synchronizer_ends [lmap name $ends {if {[string match *sync* $name]} {set name} else continue}]
 check chain_ends [expr {![llength $synchronizer_ends]}] "no chain ends on a synchronizer ($ends)"
 
