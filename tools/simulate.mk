@@ -39,3 +39,6 @@ simulate_random_start = $(call simulate_netlist,$(1),$(2),$(3),-initreg random:$
 
 # The simulator's mark of a failed assertion in its log, after FILE:LINE:
 ASSERTION_FAILED = \[ProcAssertFail\]
+# The start of every line that reports a failed assertion or an $error. The simulator also exits
+# with 1 then, but the bench may still end with its own PASS line.
+SIMULATOR_ERROR = ^ERROR:
