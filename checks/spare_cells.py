@@ -332,9 +332,12 @@ def check(args):
                 continue
             if instance.startswith("spare_") or instance not in components:
                 continue
+            master = components[instance][0]
             if is_clock_pin(instance, pin):
                 clock_seeds.add(net)
-            elif pin in ("SCD", "SCE") and components[instance][0].startswith("sg13g2_sdf"):
+            elif pin in ("SCD", "SCE") and master.startswith("sg13g2_sdf"):
+                scan_seeds.add(net)
+            elif not master.startswith("sg13g2_") and SCAN_PORT.match(pin):
                 scan_seeds.add(net)
     clock_nets = trace_back(clock_seeds)
     scan_nets = trace_back(scan_seeds)
