@@ -255,9 +255,10 @@ What failed or went unchecked
     that it sets is masked by the stage's valid, and a burst starts again only at a symbol start, which clears it;
   - bank 2 read on every read (``che_pilot_buffer.sv`` line 132) delays a bank-2 write in its queue by one or two
     cycles and overwrites bank 2's read register after its word has been taken. The RTL assertion that a waiting
-    entry is a noise write fires thousands of times in every run of the mutated copy, and the simulator exits with
-    1, but the bench's last line stays ``BENCH PASS``, and the mutant survived sign-off's runs. The bench's verdict
-    does not count failed assertions inside the design, which is a weakness of the bench.
+    entry is a noise write fires thousands of times in every run of the mutated copy but ``latency``, and the
+    simulator exits with 1, while the bench's last line stays ``BENCH PASS``. Sign-off's bench check fails a run on
+    a failed assertion or ``$error``, so it would fail these runs, but its mutant runs read the RTL without
+    assertions. The mutant survives because no check at the ports shows it.
 
 - The kit's extra DRC rules ran on the partition only, as at any release of over 10,000 cells. Density is checked on
   the merged tops, not on the partition alone.
