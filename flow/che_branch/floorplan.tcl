@@ -35,6 +35,13 @@ set core_width [expr {(-$qb + sqrt($qb * $qb - 4 * $qa * $qc)) / (2 * $qa)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set rows [expr {int(ceil(($a * ($core_width + 2 * $m) - 2 * $m) / $row_height))}]
+
+# The outline stays at the one that this derivation gave for the first release, since the locked
+# die area holds it. The derived figures are reported beside it.
+set derived_width $core_width
+set derived_rows $rows
+set core_width $outline_core_width
+set rows $outline_core_rows
 set core_height [expr {$rows * $row_height}]
 
 set strip_width [expr {$core_width - $sram_width - $macro_halo}]
@@ -57,6 +64,7 @@ puts $report "hold_cells $hold_cells"
 puts $report "hold_area_um2 [format %.1f $hold_area]"
 puts $report "free_area_um2 [format %.1f $free_area]"
 puts $report "blocked_area_um2 [format %.1f $blocked_area]"
+puts $report "derived_core_um [format %.2f $derived_width] [format %.2f [expr {$derived_rows * $row_height}]]"
 puts $report "core_um [format %.2f $core_width] [format %.2f $core_height]"
 puts $report "die_um [format %.2f $die_width] [format %.2f $die_height]"
 puts $report "aspect [format %.3f [expr {$die_height / $die_width}]]"

@@ -1,4 +1,6 @@
 # FLOORPLAN
+set outline_core_width 969.60           ;# 2,020 sites
+set outline_core_rows 386
 set utilization 0.52
 set aspect_ratio 1.5                  ;# height over width
 set core_margin 3.78                  ;# one row, die edge to core
@@ -65,3 +67,17 @@ set hold_margin 0.1
 
 # FILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# SPARES
+set spare_clusters_min 16
+set spare_cluster_rows 3                ;# narrow enough to stand between two strap columns
+set spare_tie_fanout 8                 ;# the kit's fanout limit, tie nets included
+set spare_pitch 240.0                  ;# lattice of cluster centres
+set spare_reach 250.0                  ;# farthest site from a cluster centre, Manhattan
+set spare_sample_step 4.0
+set spare_search_step 20.0              ;# candidate spots for an added cluster
+set spare_pin_clearance 20.0
+set spare_cell_clearance 5.0
+set spare_row_end_clearance 10.0
+set spare_blockage_clearance 40.0
+set spare_strap_clearance 1.0

@@ -26,6 +26,11 @@ set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set strip_height [expr {$cell_area / $utilization / $core_width}]
 set rows [expr {int(ceil(($partition_height + $partition_halo + $strip_height) / $row_height))}]
+
+# The outline stays at the one that this derivation gave for the first release, since the locked
+# die area holds it. The derived row count is reported beside it.
+set derived_rows $rows
+set rows $outline_core_rows
 set core_height [expr {$rows * $row_height}]
 set strip_height [expr {$core_height - $partition_height - $partition_halo}]
 
@@ -39,6 +44,7 @@ initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] 
 set report [open $build/reports/floorplan.rpt w]
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "partition_um [format %.2f $partition_width] [format %.2f $partition_height]"
+puts $report "derived_rows $derived_rows"
 puts $report "core_um [format %.2f $core_width] [format %.2f $core_height]"
 puts $report "die_um [format %.2f $die_width] [format %.2f $die_height]"
 puts $report "strip_height_um [format %.1f $strip_height]"

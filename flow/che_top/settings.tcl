@@ -1,4 +1,5 @@
 # FLOORPLAN
+set outline_core_rows 423
 set utilization 0.56                  ;# top logic over the free area of the strip
 set core_margin 3.78                  ;# one row, die edge to core
 set channel_width 20.0                ;# plain channel between partitions
@@ -64,3 +65,17 @@ set top1_pitch 75.6
 set top1_spacing 4.0
 set top2_width 4.0
 set top2_pitch 60.0
+
+# SPARES
+set spare_clusters_min 16
+set spare_cluster_rows 3                ;# narrow enough to stand between two strap columns
+set spare_tie_fanout 8                 ;# the kit's fanout limit, tie nets included
+set spare_pitch 250.0                  ;# lattice of cluster centres, one a strip segment of 250 um
+set spare_reach 250.0                  ;# farthest site from a cluster centre, Manhattan
+set spare_sample_step 4.0
+set spare_search_step 20.0              ;# candidate spots for an added cluster
+set spare_pin_clearance 20.0
+set spare_cell_clearance 5.0
+set spare_row_end_clearance 10.0
+set spare_blockage_clearance 40.0
+set spare_strap_clearance 1.0
