@@ -25,15 +25,13 @@ T = $(BUILD)/che_top
 BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/views/che_branch_fast.lib \
   $(B)/views/che_branch_typ.lib
 
-FLOW_COMMON = flow/common.tcl
+FLOW_COMMON = flow/common.tcl flow/spare_cells.tcl
 
 # RELEASE
-# The hand-off and the long-bus report take release 1.1's ECO top; RELEASE=1.0 takes 1.0's top.
-RELEASE ?= 1.1
-HANDOFF_TOP = $(if $(filter 1.0,$(RELEASE)),che_top,che_top_eco)
-HT = $(BUILD)/$(HANDOFF_TOP)
+RELEASE = 1.2
+HT = $(T)
 
-.PHONY: all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch views-top handoff signoff synth-top place-top ci-flow prove-branch \
+.PHONY: scan-wires all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch views-top handoff signoff synth-top place-top ci-flow prove-branch \
   cts-top route-top repair-branch repair-top final-top gds-top bus-layers strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
 .DELETE_ON_ERROR:
 
@@ -122,7 +120,8 @@ $(T)/floorplan.odb: $(T)/floorplan.hash
 $(eval $(call layout_stage,$(B),che_branch,macros,floorplan))
 $(eval $(call layout_stage,$(B),che_branch,pins,macros))
 $(eval $(call layout_stage,$(B),che_branch,grid,pins))
-$(eval $(call layout_stage,$(B),che_branch,scan_swap,grid))
+$(eval $(call layout_stage,$(B),che_branch,spares,grid))
+$(eval $(call layout_stage,$(B),che_branch,scan_swap,spares))
 $(eval $(call layout_stage,$(B),che_branch,global_place,scan_swap))
 $(eval $(call layout_stage,$(B),che_branch,scan_stitch,global_place))
 $(eval $(call layout_stage,$(B),che_branch,place,scan_stitch))
@@ -134,7 +133,8 @@ $(eval $(call layout_stage,$(B),che_branch,final,repair))
 $(eval $(call layout_stage,$(T),che_top,macros,floorplan))
 $(eval $(call layout_stage,$(T),che_top,pins,macros))
 $(eval $(call layout_stage,$(T),che_top,grid,pins))
-$(eval $(call layout_stage,$(T),che_top,scan_swap,grid))
+$(eval $(call layout_stage,$(T),che_top,spares,grid))
+$(eval $(call layout_stage,$(T),che_top,scan_swap,spares))
 $(eval $(call layout_stage,$(T),che_top,global_place,scan_swap))
 $(eval $(call layout_stage,$(T),che_top,scan_stitch,global_place))
 $(eval $(call layout_stage,$(T),che_top,place,scan_stitch))
@@ -156,81 +156,6 @@ route-top: $(T)/route.odb
 repair-top: $(T)/repair.odb
 final-top: $(T)/final.odb
 
-# RELEASE 1.1 ECO
-# The branch enable is an ECO on release 1.0's routed top. Its RTL, model and bench change is a
-# patch that is applied to a copy of the sources in $(E)/src, and the patched top is synthesized
-# and laid out in $(E) against the partition's existing views. The ECO's rules read those views
-# and 1.0's routed top by content alone, so the patched copy never reaches the partition's flow.
-E = $(BUILD)/che_top_eco
-ECO_PATCH = eco/branch_enable.patch
-ECO_SRC = $(E)/src
-ECO_SOURCES = $(RTL) $(wildcard model/*.sv tb/*.sv tb/*.f tb/models/*.v designs/*.json)
-# the RTL of the copy: every file of rtl/ and those that the patch adds
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(sort $(RTL) $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' $(ECO_PATCH))))
-ECO_START = $(T)/repair.odb
-.PHONY: eco-source synth-eco eco-top gds-eco views-eco
-
-eco-source: $(E)/source.hash
-$(E)/source.hash: FORCE
-	@$(call stamp,$(ECO_SOURCES) $(ECO_PATCH),)
-	@if [ ! -e $(E)/source.applied ] || ! cmp -s $@ $(E)/source.applied; then \
-	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb designs $(ECO_SRC)/ && \
-	  patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH) && cp $@ $(E)/source.applied || \
-	  { echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }; \
-	  echo "eco-source: $(ECO_PATCH) applied to $(ECO_SRC)"; fi
-
-synth-eco: $(E)/synth.v
-$(E)/synth.hash: $(E)/source.hash FORCE
-	@$(call need,$(BRANCH_VIEWS))
-	@$(call stamp,$(E)/source.hash $(TOP_SDC) tools/synthesis.tcl $(CELL_LIB_SLOW) $(BRANCH_VIEWS),)
-$(E)/synth.v: $(E)/synth.hash
-	$(call synth_environment,che_top,$(E),$(B)/views/che_branch_slow.lib,$(B)/views/che_branch.lef,,che_branch,$(ECO_RTL),$(TOP_SDC)) \
-	  $(SYNTHESIZE) > $(E)/logs/synth.log 2>&1 || { tail -20 $(E)/logs/synth.log; exit 1; }
-	@cat $(E)/synth_counts.rpt
-
-# The ECO stage edits 1.0's routed and repaired top, before its filler cells, and the fill and
-# GDS follow as for 1.0.
-ENV_che_top_eco = FLOW_LEVEL=che_top FLOW_BUILD=$(E) FLOW_NETLIST=$(E)/synth.v FLOW_SDC='$(TOP_SDC)' \
-  FLOW_MACRO_LEFS=$(B)/views/che_branch.lef FLOW_MACRO_LIBS_SLOW=$(B)/views/che_branch_slow.lib \
-  FLOW_MACRO_LIBS_FAST=$(B)/views/che_branch_fast.lib
-DIR_che_top_eco = $(E)
-eco-top: $(E)/final.odb
-$(E)/eco.hash: $(E)/synth.v FORCE
-	@$(call need,$(ECO_START) $(T)/reports/scan_chains.rpt)
-	@$(call stamp,$(E)/synth.v $(ECO_START) $(T)/reports/scan_chains.rpt flow/che_top_eco/eco.tcl flow/che_top/settings.tcl \
-	  $(FLOW_COMMON) $(TOP_SDC),)
-$(E)/eco.odb: $(E)/eco.hash
-	@start=$$(date +%s); $(ENV_che_top_eco) FLOW_START=$(ECO_START) FLOW_START_BUILD=$(T) FLOW_ECO_NETLIST=$(E)/synth.v \
-	  $(call layout,flow/che_top_eco/eco.tcl,$(E)/logs/eco.log) || { tail -20 $(E)/logs/eco.log; exit 1; }; \
-	  echo "che_top_eco: eco took $$(( $$(date +%s) - start )) s"
-	@grep '^eco:' $(E)/logs/eco.log
-$(E)/final.hash: $(E)/eco.hash FORCE
-	@$(call stamp,$(E)/eco.hash flow/che_top_eco/final.tcl flow/che_top/settings.tcl $(FLOW_COMMON) $(TOP_SDC),)
-$(E)/final.odb: $(E)/final.hash | $(E)/eco.odb
-	@start=$$(date +%s); $(ENV_che_top_eco) $(call layout,flow/che_top_eco/final.tcl,$(E)/logs/final.log) || \
-	  { tail -20 $(E)/logs/final.log; exit 1; }; echo "che_top_eco: final took $$(( $$(date +%s) - start )) s"
-
-gds-eco: $(E)/final.gds
-$(E)/final.gds: $(E)/final.odb scripts/def_to_gds.py scripts/metal_fill.py
-	@$(call need,$(B)/final.gds)
-	$(PYTHON_EXE) scripts/def_to_gds.py $(E)/final.def $(E)/streamed.gds che_top $(LAYER_MAP) \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(B)/views/che_branch.lef --cells $(CELL_GDS) $(B)/final.gds > $(E)/logs/gds.log 2>&1 || \
-	  { tail -20 $(E)/logs/gds.log; exit 1; }
-	$(PYTHON_EXE) scripts/metal_fill.py $(E)/streamed.gds $@ --layer-names $(LAYER_NAMES) --layers $(TOP_FILL_LAYERS) \
-	  --block che_branch --threads $(FILL_THREADS) > $(E)/logs/fill.log 2>&1 || { tail -20 $(E)/logs/fill.log; exit 1; }
-	@tail -1 $(E)/logs/gds.log; tail -1 $(E)/logs/fill.log
-
-ECO_VIEWS = $(E)/views/che_top.lef $(E)/views/che_top_slow.lib $(E)/views/che_top_fast.lib $(E)/views/che_top_typ.lib
-views-eco: $(ECO_VIEWS)
-$(ECO_VIEWS) &: $(E)/final.odb flow/views.tcl
-	@mkdir -p $(E)/views
-	for corner in slow fast typ; do \
-	  $(ENV_che_top_eco) FLOW_MACRO_LIBS_TYP=$(B)/views/che_branch_typ.lib FLOW_VIEW_CORNER=$$corner FLOW_VIEW_STAGE=final \
-	  $(call layout,flow/views.tcl,$(E)/logs/views_$$corner.log) || { tail -20 $(E)/logs/views_$$corner.log; exit 1; }; \
-	done
-
-# STRIP QUARTERS
-# Utilization and global-route overflow of each quarter of the top's strip, with a map.
 strip-top: $(T)/place.odb
 	$(ENV_che_top) $(call layout,scripts/strip_quarters.tcl,$(T)/logs/strip_quarters.log) || \
 	  { tail -20 $(T)/logs/strip_quarters.log; exit 1; }
@@ -313,17 +238,6 @@ doc/images/%_routed.png: scripts/layout_picture.py
 	  { tail -20 $(BUILD)/images/$*_routed.log; exit 1; }
 	convert $(BUILD)/images/$*_routed.png -strip -colors 32 PNG8:$@
 
-# The release 1.1 top from its GDS, with the cells that the ECO added to its start drawn in red.
-IMAGES += doc/images/che_top_eco_added.png
-doc/images/che_top_eco_added.png: $(E)/final.gds $(E)/final.odb scripts/layout_picture.py
-	@$(call need,$(T)/repair.def)
-	@mkdir -p $(@D) $(BUILD)/images
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(E)/final.gds che_top \
-	  $(BUILD)/images/che_top_eco_added.png $(IMAGE_WIDTH) --layers $(LAYER_PROPERTIES) \
-	  --added $(E)/final.def $(T)/repair.def --lef $(CELL_LEF) > $(BUILD)/images/che_top_eco_added.log 2>&1 || \
-	  { tail -20 $(BUILD)/images/che_top_eco_added.log; exit 1; }
-	@tail -2 $(BUILD)/images/che_top_eco_added.log
-	convert $(BUILD)/images/che_top_eco_added.png -strip -colors 32 PNG8:$@
 
 # PARTITION VIEWS
 # One session for each corner, since a session with several corners writes the slow
@@ -352,10 +266,7 @@ $(T)/views/che_top_%.sdc: $(T)/final.odb constraints/che_top.%.sdc constraints/c
 	@mkdir -p $(@D)
 	$(ENV_che_top) FLOW_SDC='constraints/che_top.$*.sdc constraints/che_top.ports.sdc' FLOW_SDC_MODE=$* \
 	  $(call layout,flow/write_constraints.tcl,$(T)/logs/constraints_$*.log) || { tail -20 $(T)/logs/constraints_$*.log; exit 1; }
-$(E)/views/che_top_%.sdc: $(E)/final.odb constraints/che_top.%.sdc constraints/che_top.ports.sdc flow/write_constraints.tcl
-	@mkdir -p $(@D)
-	$(ENV_che_top_eco) FLOW_SDC='constraints/che_top.$*.sdc constraints/che_top.ports.sdc' FLOW_SDC_MODE=$* \
-	  $(call layout,flow/write_constraints.tcl,$(E)/logs/constraints_$*.log) || { tail -20 $(E)/logs/constraints_$*.log; exit 1; }
+
 
 # TOP VIEWS
 # The routed top as one hard block, written as the partition's are.
@@ -374,14 +285,13 @@ $(TOP_VIEWS) &: $(T)/final.odb flow/views.tcl
 # as timed, with their sources and the reasons for their exceptions in constraints/. Beside them
 # the partition's port budgets with their derivation, the long buses of the routed top, and flat
 # timing of both levels on the flow's extracted parasitics, in both modes.
-HANDOFF_TOP_VIEWS = $(if $(filter 1.0,$(RELEASE)),$(TOP_VIEWS),$(ECO_VIEWS))
 HANDOFF = $(BUILD)/handoff
-handoff: $(HT)/final.gds $(HANDOFF_TOP_VIEWS) $(BRANCH_VIEWS) $(SDC_VIEWS) bus-layers
+handoff: $(HT)/final.gds $(TOP_VIEWS) $(BRANCH_VIEWS) $(SDC_VIEWS) bus-layers
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/timing
 	echo "release $(RELEASE)" > $(HANDOFF)/release
 	$(PYTHON_EXE) scripts/port_budgets.py signoff/che_branch.toml doc/plan.rst > $(HANDOFF)/che_branch_port_budgets.rst
 	cp $(HT)/reports/bus_layers.rpt $(HANDOFF)/che_top_long_buses.rpt
-	$(MAKE) --no-print-directory check-flat-timing FLAT_PARASITICS=views CHECK_TOP=$(HANDOFF_TOP) CHECK_DIR=$(HANDOFF)/timing
+	$(MAKE) --no-print-directory check-flat-timing FLAT_PARASITICS=views CHECK_TOP=che_top CHECK_DIR=$(HANDOFF)/timing
 	for level in che_branch che_top; do \
 	  dir=$$(if [ $$level = che_top ]; then echo $(HT); else echo $(B); fi); \
 	  cp $$dir/final.gds $(HANDOFF)/$$level.gds && cp $$dir/final.v $(HANDOFF)/$$level.v && \
@@ -407,6 +317,13 @@ check-floorplan: $(DIR_$(LEVEL))/$(STAGE).odb
 	@grep -E '^(PASS|FAIL|NOTE)' $(DIR_$(LEVEL))/logs/check_floorplan_$(STAGE).log
 
 # Timing, size and utilization of one saved stage, for the table in runs/.
+# scan path of each chain, by Manhattan hops, and the driver of each scan output
+scan-wires: $(DIR_$(LEVEL))/$(STAGE).odb
+	$(ENV_$(LEVEL)) FLOW_CHECK_STAGE=$(STAGE) \
+	  $(call layout,scripts/scan_wires.tcl,$(DIR_$(LEVEL))/logs/scan_wires_$(STAGE).log) || \
+	  { grep -E '^(SCAN|FAIL|Error)' $(DIR_$(LEVEL))/logs/scan_wires_$(STAGE).log; exit 1; }
+	@grep '^SCAN' $(DIR_$(LEVEL))/logs/scan_wires_$(STAGE).log
+
 figures: $(DIR_$(LEVEL))/$(STAGE).odb
 	$(ENV_$(LEVEL)) FLOW_CHECK_STAGE=$(STAGE) \
 	  $(call layout,scripts/stage_figures.tcl,$(DIR_$(LEVEL))/logs/figures_$(STAGE).log) || \
@@ -435,65 +352,83 @@ early-top: $(T)/synth.v
 	signoff run signoff/che_top.toml --early $(T)/synth.v
 
 # SIGN-OFF
-# Every level from a clean build to GDS, the partition and its routed views first, release 1.0's
-# top, and the release 1.1 ECO on that top. Then a whole sign-off run of each, one at a time, the
-# equivalence proof of the routed partition, and the project's own checks on both routed tops:
-# those of each top once its sign-off has written the parasitics that they read, beside the next
-# run, and the tightened antenna deck on both tops' GDS beside the first runs. Every step after
-# the build runs, even after a failure. The sign-off configurations read build/, so this target
-# keeps BUILD at its default.
+# Both levels from a clean build to GDS, the partition and its routed views first. Then a whole
+# sign-off run of each, one at a time, with the equivalence proof of the routed partition beside
+# the top's run, the project's own checks once the top's sign-off has written the parasitics that
+# they read, and the tightened antenna deck on the top's GDS beside the first run. Every step
+# after the build runs, even after a failure. The sign-off configurations read build/, so this
+# target keeps BUILD at its default.
 OWN_CHECKS ?= checks
 OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final CHECK_POWER_FROM=signoff
-ECO_CHECK_ARGS = CHECK_TOP=che_top_eco CHECK_SOURCES=$(ECO_SRC) CHECK_FLOORPLAN_TOP=che_top CHECK_DIR=$(BUILD)/checks/che_top_eco
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS = che_branch che_top che_top_eco
-SIGNOFF_STEPS = 9
+SIGNOFF_LEVELS = che_branch che_top
+SIGNOFF_STEPS = 5
 signoff:
 	test "$(BUILD)" = build
-	rm -rf $(B) $(T) $(E) $(BUILD)/checks
+	rm -rf $(B) $(T) $(BUILD)/checks
 	$(MAKE) gds-branch views-branch
 	$(MAKE) gds-top views-top
-	$(MAKE) gds-eco views-eco
 	@mkdir -p $(BUILD)/checks; failed=0; \
-	{ $(MAKE) --no-print-directory check-antenna-strict > $(BUILD)/checks/antenna_che_top.out 2>&1; echo $$? > $(BUILD)/checks/antenna_che_top.status; \
-	  $(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(E)/final.gds ANTENNA_NAME=che_top_eco ANTENNA_TOP=che_top \
-	    > $(BUILD)/checks/antenna_che_top_eco.out 2>&1; echo $$? > $(BUILD)/checks/antenna_che_top_eco.status; } & \
+	{ $(MAKE) --no-print-directory check-antenna-strict > $(BUILD)/checks/antenna_che_top.out 2>&1; \
+	  echo $$? > $(BUILD)/checks/antenna_che_top.status; } & \
 	for level in $(SIGNOFF_LEVELS); do \
+	  if [ $$level = che_top ]; then \
+	    { $(MAKE) --no-print-directory prove-branch PROOF_STAGE=final > $(BUILD)/checks/proof.out 2>&1; \
+	      echo $$? > $(BUILD)/checks/proof.status; } & \
+	  fi; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || \
 	    { failed=$$((failed + 1)); echo "signoff: $$level failed"; }; \
-	  if [ $$level = che_top ]; then \
-	    { $(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) > $(BUILD)/checks/che_top.out 2>&1; \
-	      echo $$? > $(BUILD)/checks/che_top.status; } & \
-	  fi; \
 	done; \
-	$(MAKE) --no-print-directory prove-branch PROOF_STAGE=final || { failed=$$((failed + 1)); echo "signoff: proof of the routed partition failed"; }; \
-	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) $(ECO_CHECK_ARGS) || { failed=$$((failed + 1)); echo "signoff: own checks of che_top_eco failed"; }; \
-	$(MAKE) --no-print-directory check-eco-targets || { failed=$$((failed + 1)); echo "signoff: ECO targets missed"; }; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) > $(BUILD)/checks/che_top.out 2>&1; \
+	echo $$? > $(BUILD)/checks/che_top.status; \
 	wait; \
-	for step in che_top antenna_che_top antenna_che_top_eco; do \
+	for step in proof che_top antenna_che_top; do \
 	  cat $(BUILD)/checks/$$step.out; \
-	  test "$$(cat $(BUILD)/checks/$$step.status 2>/dev/null)" = 0 || { failed=$$((failed + 1)); echo "signoff: $$step checks failed"; }; \
+	  test "$$(cat $(BUILD)/checks/$$step.status 2>/dev/null)" = 0 || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
 	done; \
 	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; \
 	test $$failed = 0
 
-# ECO TARGETS
-# Start cells moved or removed, the partition's files against those that release 1.0's runs read,
-# and the cells added against synthesis of the change, from the sign-off reports.
-.PHONY: check-eco-targets check-eco-targets-bad
-check-eco-targets:
-	@$(call need,$(BUILD)/signoff/che_top_eco/report.json $(BUILD)/signoff/che_branch/report.json \
-	  $(BUILD)/signoff/che_top/report.json $(E)/synth_counts.rpt $(T)/synth_counts.rpt)
-	@$(PYTHON_EXE) checks/eco_targets.py $(BUILD)/signoff/che_top_eco/report.json $(BUILD)/signoff/che_branch/report.json \
-	  $(BUILD)/signoff/che_top/report.json $(E)/synth_counts.rpt $(T)/synth_counts.rpt
-# A report with a moved start cell and a partition file of another hash must fail.
-check-eco-targets-bad:
-	@$(PYTHON_EXE) checks/eco_targets.py tests/cases/eco_report_moved.json $(BUILD)/signoff/che_branch/report.json \
-	  $(BUILD)/signoff/che_top/report.json $(E)/synth_counts.rpt $(T)/synth_counts.rpt > $(BUILD)/checks/eco_targets_bad.log; \
-	  status=$$?; grep '^miss' $(BUILD)/checks/eco_targets_bad.log; \
-	  if [ $$status = 1 ] && [ $$(grep -c '^miss' $(BUILD)/checks/eco_targets_bad.log) = 2 ]; then \
-	    echo "eco-targets-bad: both planted misses found PASS"; else echo "eco-targets-bad: exit $$status FAIL"; exit 1; fi
+# UNCLOCKED REGISTERS
+# The flow's constraint check lets only the spares' tied clock pins go without a clock. A
+# functional flip-flop with its clock pin open must fail it.
+.PHONY: check-unclocked-bad
+check-unclocked-bad: $(B)/scan_stitch.odb
+	@$(ENV_che_branch) $(call layout,tests/cases/unclocked_register.tcl,$(B)/logs/unclocked_bad.log); status=$$?; \
+	  if [ $$status != 0 ] && grep -q 'FLOW FAIL: check_setup is not clean' $(B)/logs/unclocked_bad.log; then \
+	    echo "unclocked-bad: the open clock pin fails the constraint check PASS"; \
+	  else echo "unclocked-bad: exit $$status, the open clock pin passed FAIL"; exit 1; fi
+
+# SPARE-CELL TRIAL
+# One spare cluster added to a copy of release 1.1's routed partition, legalized among its cells
+# and routed, for sign-off's logic checks and LVS in a folder of their own. Release 1.1's
+# partition is built from its commit in a work tree of its own.
+TRIAL = $(BUILD)/spare_trial
+TRIAL_COMMIT = b7ce9a4
+TRIAL_FROM ?= $(BUILD)/release_1.1
+TRIAL_START = $(TRIAL_FROM)/build/che_branch/repair.odb
+TRIAL_CHECKS = structure,equiv,rtl,gatesim,lvs,electrical,constrained
+.PHONY: spare-trial spare-trial-signoff
+spare-trial: $(TRIAL)/final.gds
+$(TRIAL_START):
+	test -d $(TRIAL_FROM) || git worktree add --detach $(TRIAL_FROM) $(TRIAL_COMMIT)
+	$(MAKE) -C $(TRIAL_FROM) build/che_branch/repair.odb THREADS=$(THREADS)
+$(TRIAL)/trial.hash: $(TRIAL_START) FORCE
+	@$(call stamp,$(TRIAL_START) flow/spare_trial.tcl flow/spare_cells.tcl flow/common.tcl flow/che_branch/settings.tcl,)
+$(TRIAL)/final.odb: $(TRIAL)/trial.hash
+	$(ENV_che_branch) FLOW_BUILD=$(TRIAL) FLOW_START=$(TRIAL_START) \
+	  $(call layout,flow/spare_trial.tcl,$(TRIAL)/logs/trial.log) || { tail -20 $(TRIAL)/logs/trial.log; exit 1; }
+$(TRIAL)/final.gds: $(TRIAL)/final.odb
+	$(PYTHON_EXE) scripts/def_to_gds.py $(TRIAL)/final.def $(TRIAL)/streamed.gds che_branch $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --cells $(CELL_GDS) $(SRAM_GDS) > $(TRIAL)/logs/gds.log 2>&1 || \
+	  { tail -20 $(TRIAL)/logs/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/metal_fill.py $(TRIAL)/streamed.gds $@ --layer-names $(LAYER_NAMES) --layers $(BRANCH_FILL_LAYERS) \
+	  --block $(SRAM) --threads $(FILL_THREADS) > $(TRIAL)/logs/fill.log 2>&1 || { tail -20 $(TRIAL)/logs/fill.log; exit 1; }
+spare-trial-signoff: $(TRIAL)/final.gds
+	cp $(TRIAL_FROM)/build/che_branch/synth.v $(TRIAL)/synth.v
+	sed -e 's|^layout = .*|layout = "$(TRIAL)"|' signoff/che_branch.toml > $(TRIAL)/che_branch.toml
+	signoff run $(TRIAL)/che_branch.toml --only $(TRIAL_CHECKS) --out $(BUILD)/signoff/spare_trial -j $(SIGNOFF_JOBS)
 
 clean-branch:
 	rm -rf $(B)

@@ -1,11 +1,10 @@
 # CHECKS OF EVERY LANDING
-# Bench, coverage and mutants at both levels and on the release 1.1 ECO's patched copy, the
-# partition through global placement with its equivalence proof, and the early constraint checks
+# Bench, coverage and mutants at both levels, the partition through global placement with its
+# spares and equivalence proof, the constraint check's bad input, and the early constraint checks
 # of both levels. Every step runs, even after a failure.
-CHECK_STEPS = function-che_top function-che_branch function-che_top_eco ci-flow early-branch early-top
+CHECK_STEPS = function-che_top function-che_branch ci-flow unclocked-bad early-branch early-top
 
-.PHONY: check check-function-che_top check-function-che_branch check-function-che_top_eco check-ci-flow check-early-branch \
-  check-early-top
+.PHONY: check check-function-che_top check-function-che_branch check-ci-flow check-early-branch check-early-top
 check:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
@@ -17,12 +16,6 @@ check:
 
 check-function-che_top check-function-che_branch: check-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check-$* -j $(THREADS)
-
-# The release 1.1 ECO's configuration judges the patched copy, so the patch must apply and its
-# bench pass on every landing.
-check-function-che_top_eco: eco-source
-	signoff run signoff/che_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check-che_top_eco \
-	  -j $(THREADS)
 
 check-ci-flow: ci-flow
 check-early-branch: early-branch

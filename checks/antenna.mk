@@ -7,7 +7,7 @@
 # the limits without a diode (Ant.b, Ant.d).
 ANTENNA_GDS ?= $(BUILD)/che_top/final.gds
 ANTENNA_NAME ?= che_top
-# the GDS's top cell, which release 1.1's top keeps as che_top
+# the GDS's top cell
 ANTENNA_TOP ?= $(ANTENNA_NAME)
 ANTENNA_DIR = $(BUILD)/checks/antenna_$(ANTENNA_NAME)
 ANTENNA_DECKS = $(KIT)/libs.tech/klayout/tech/drc/rule_decks

@@ -13,14 +13,13 @@ CHECK_DIR = $(BUILD)/checks
 CHECK_BRANCH_STAGE ?= place
 CHECK_TOP_STAGE ?= place
 SIGNOFF_OUT = $(BUILD)/signoff
-# The top that the checks read, by its build folder and sign-off run (che_top, or che_top_eco
-# for release 1.1), with the sources of its RTL, model and bench.
+# The top that the checks read, by its build folder and sign-off run, with the sources of its
+# RTL, model and bench.
 CHECK_TOP ?= che_top
 CHECK_SOURCES ?= .
 CT = $(BUILD)/$(CHECK_TOP)
 BENCH_SOURCES = $(CHECK_SOURCES)/model/che_model_pkg.sv $(CHECK_SOURCES)/tb/che_tb.sv
-# The floorplan targets are read from the top that was floorplanned. Release 1.1 keeps 1.0's
-# floorplan, as sign-off's frozen check shows.
+# the top whose floorplan the floorplan targets read
 CHECK_FLOORPLAN_TOP ?= $(CHECK_TOP)
 
 .PHONY: checks $(CHECKS)
@@ -193,7 +192,7 @@ check-targets:
 	  level=$${item%%:*}; name=$${item#*:}; stage=$$(if [ $$level = che_branch ]; then echo $(CHECK_BRANCH_STAGE); else echo $(CHECK_TOP_STAGE); fi); \
 	  log=$(CHECK_DIR)/floorplan_$$level.log; \
 	  if [ ! -e $(BUILD)/$$level/$$stage.odb ]; then echo "$$name $$level: missing $(BUILD)/$$level/$$stage.odb FAIL"; failed=$$((failed + 1)); continue; fi; \
-	  case $$level in che_branch) export $(ENV_che_branch);; che_top) export $(ENV_che_top);; *) export $(ENV_che_top_eco);; esac; \
+	  case $$level in che_branch) export $(ENV_che_branch);; *) export $(ENV_che_top);; esac; \
 	  FLOW_CHECK_STAGE=$$stage $(call layout,scripts/check_floorplan.tcl,$$log); \
 	  line=$$(sed -n "s/^\(PASS\|FAIL\) $$name: \(.*\)/$$name $$level $$stage: \2 \1/p" $$log); \
 	  echo "$${line:-$$name $$level: no result in $$log FAIL}"; \
@@ -202,7 +201,7 @@ check-targets:
 	for item in $(TARGET_STAGES); do \
 	  level=$${item%%:*}; stage=$${item#*:}; log=$(CHECK_DIR)/targets_$${level}_$$stage.log; \
 	  if [ ! -e $(BUILD)/$$level/$$stage.odb ]; then echo "targets $$level: missing $(BUILD)/$$level/$$stage.odb FAIL"; failed=$$((failed + 1)); continue; fi; \
-	  case $$level in che_branch) export $(ENV_che_branch);; che_top) export $(ENV_che_top);; *) export $(ENV_che_top_eco);; esac; \
+	  case $$level in che_branch) export $(ENV_che_branch);; *) export $(ENV_che_top);; esac; \
 	  CHECK_STAGE=$$stage $(call layout,checks/targets.tcl,$$log); \
 	  grep -E '(PASS|FAIL)$$' $$log || echo "targets $$level $$stage: no result in $$log FAIL"; \
 	  grep -q -E '^targets .*: all passed' $$log || failed=$$((failed + 1)); \

@@ -67,9 +67,24 @@ proc read_constraints {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 }
 
+# Spare flip-flops have their clock pin tied low, and they are the only registers that may go
+# without a clock. Any other line, or any other unclocked pin, fails.
 proc check_constraints {} {
   with_output_to_variable messages { check_setup -verbose }
-  if {[string trim $messages] ne ""} {
+  set kept {}
+  set spares 0
+  foreach line [split $messages "\n"] {
+    if {[regexp {^\s+spare_[^/ ]+/CLK$} $line]} {
+      incr spares
+    } else {
+      lappend kept $line
+    }
+  }
+  set text [join $kept "\n"]
+  if {[regexp {Warning: There (are|is) ([0-9]+) unclocked register/latch pins?\.} $text header verb count] && $count == $spares} {
+    set text [string map [list $header ""] $text]
+  }
+  if {[string trim $text] ne ""} {
     puts $messages
     fail "check_setup is not clean"
   }

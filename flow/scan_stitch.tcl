@@ -6,9 +6,10 @@ load_stage global_place
 # that go down and up in turn, with an even count so that it starts and ends at the north edge
 # where the scan pins are.
 set block [ord::get_db_block]
+# Spare flip-flops stay off the chains until a fix in metal uses one.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }
@@ -84,12 +85,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $report
 
-# Tie cells and buffers left without a load go too.
+# Tie cells and buffers left without a load go too, the spares aside.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_(tiehi|tielo|buf_)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^sg13g2_(tiehi|tielo|buf_)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage grid
+load_stage spares
 
 # SCAN FLIP-FLOPS
 # Every flip-flop is replaced by its scan twin under the same name, before placement. The twin has
