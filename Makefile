@@ -226,15 +226,17 @@ LEFS_che_branch = $(SRAM_LEF)
 LEFS_che_top = $(B)/views/che_branch.lef
 
 # The routed levels from their GDS, the top with the partitions merged, each placed cell drawn as
-# its outline so that SRAMs, logic and filler cells can be told apart at this size.
+# its outline so that SRAMs, logic and filler cells can be told apart at this size, and the
+# level's own spare cells in yellow.
 LAYER_PROPERTIES = $(KIT)/libs.tech/klayout/tech/sg13g2.lyp
 IMAGES += doc/images/che_branch_routed.png doc/images/che_top_routed.png
-doc/images/che_branch_routed.png: $(B)/final.gds
-doc/images/che_top_routed.png: $(T)/final.gds
+doc/images/che_branch_routed.png: $(B)/final.gds $(B)/final.def
+doc/images/che_top_routed.png: $(T)/final.gds $(T)/final.def
 doc/images/%_routed.png: scripts/layout_picture.py
 	@mkdir -p $(@D) $(BUILD)/images
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(DIR_$*)/final.gds $* \
-	  $(BUILD)/images/$*_routed.png $(IMAGE_WIDTH) --layers $(LAYER_PROPERTIES) > $(BUILD)/images/$*_routed.log 2>&1 || \
+	  $(BUILD)/images/$*_routed.png $(IMAGE_WIDTH) --layers $(LAYER_PROPERTIES) \
+	  --spares $(DIR_$*)/final.def --lef $(CELL_LEF) > $(BUILD)/images/$*_routed.log 2>&1 || \
 	  { tail -20 $(BUILD)/images/$*_routed.log; exit 1; }
 	convert $(BUILD)/images/$*_routed.png -strip -colors 32 PNG8:$@
 
@@ -302,10 +304,11 @@ handoff: $(HT)/final.gds $(TOP_VIEWS) $(BRANCH_VIEWS) $(SDC_VIEWS) bus-layers
 	@ls $(HANDOFF)
 
 # CI
-# The partition through global placement and scan stitching, held to its constraints, floorplan
-# and scan targets, then proved equal to the RTL.
+# The partition through global placement and scan stitching, held to its constraints, floorplan,
+# scan and spare-cell targets, then proved equal to the RTL.
 ci-flow: $(B)/scan_stitch.odb
 	$(MAKE) check-floorplan STAGE=scan_stitch
+	$(MAKE) --no-print-directory check-spares-che_branch CHECK_BRANCH_STAGE=scan_stitch
 	$(MAKE) prove-branch
 
 LEVEL ?= che_branch

@@ -304,7 +304,14 @@ lassign [farthest_site] fx fy distance
 puts $report "clusters $cluster"
 puts $report "lattice_clusters $lattice_clusters"
 puts $report [format "cluster_um %.2f %.2f" $width $height]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
 puts $report [format "spare_area_um2 %.1f" $spare_area]
+puts $report [format "row_area_um2 %.1f" $row_area]
+puts $report [format "spare_utilization_points %.2f" [expr {100 * $spare_area / $row_area}]]
 puts $report [format "farthest_site_um %.1f at %.1f %.1f" [ord::dbu_to_microns $distance] [ord::dbu_to_microns $fx] [ord::dbu_to_microns $fy]]
 close $report
 puts "spares: $cluster clusters ($lattice_clusters on the lattice), [format %.1f $spare_area] um2, farthest site [format %.1f [ord::dbu_to_microns $distance]] um"

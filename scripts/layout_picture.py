@@ -18,6 +18,7 @@ STYLE = [
     ("SRAM.drawing", 0x9bd35a, 0x9bd35a, 0),
     ("outline", 0xd8d8d8, 0xd8d8d8, 1),
     ("highlight", 0xff2020, 0xff2020, 0),
+    ("spare", 0xffe030, 0xffe030, 0),
 ]
 
 
@@ -37,10 +38,7 @@ def components(def_file):
     return units, found
 
 
-def added_boxes(def_file, base_def_file, lef_files, filler, least):
-    """Footprints of the components that the DEF holds and the base DEF does not, filler cells
-    left out, in microns, each grown to at least least microns square so that it shows at a few
-    microns per pixel."""
+def lef_sizes(lef_files):
     sizes = {}
     for lef_file in lef_files:
         macro = None
@@ -50,12 +48,17 @@ def added_boxes(def_file, base_def_file, lef_files, filler, least):
                 macro = words[1]
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
-    _, base = components(base_def_file)
-    base_names = {name for name, *_ in base}
+    return sizes
+
+
+def component_boxes(def_file, lef_files, wanted, least):
+    """Footprints of the DEF's components that wanted() takes, in microns, each grown to at least
+    least microns square so that it shows at a few microns per pixel."""
+    sizes = lef_sizes(lef_files)
     units, found = components(def_file)
     boxes = []
     for name, master, x, y, orientation in found:
-        if name in base_names or filler.search(master):
+        if not wanted(name, master):
             continue
         if master not in sizes:
             sys.exit(f"layout_picture: no size of {master} (component {name}) in the LEF files")
@@ -66,6 +69,15 @@ def added_boxes(def_file, base_def_file, lef_files, filler, least):
         grow_x, grow_y = max(0.0, least - width) / 2, max(0.0, least - height) / 2
         boxes.append(db.DBox(x0 - grow_x, y0 - grow_y, x0 + width + grow_x, y0 + height + grow_y))
     return boxes
+
+
+def added_boxes(def_file, base_def_file, lef_files, filler, least):
+    """Footprints of the components that the DEF holds and the base DEF does not, filler cells
+    left out."""
+    _, base = components(base_def_file)
+    base_names = {name for name, *_ in base}
+    return component_boxes(def_file, lef_files,
+                           lambda name, master: name not in base_names and not filler.search(master), least)
 
 
 def kit_layers(lyp_file):
@@ -88,7 +100,8 @@ def main():
     parser.add_argument("--filler", default="fill|decap", help="pattern of the filler cells' names")
     parser.add_argument("--added", nargs=2, metavar=("DEF", "BASE_DEF"),
                         help="draw in red the cells that DEF holds and BASE_DEF does not")
-    parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the sizes of the added cells")
+    parser.add_argument("--spares", metavar="DEF", help="draw the DEF's spare_* cells in yellow")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the sizes of the added or spare cells")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -153,6 +166,15 @@ def main():
         for box in boxes:
             top.shapes(markers["highlight"]).insert(box)
         print(f"layout_picture: {len(boxes)} added cells drawn in red, each at least 3 px square")
+
+    if args.spares:
+        boxes = component_boxes(args.spares, args.lef, lambda name, master: name.startswith("spare_"),
+                                3.0 * top.dbbox().width() / args.width)
+        if not boxes:
+            sys.exit(f"layout_picture: no spare cell in {args.spares}")
+        for box in boxes:
+            top.shapes(markers["spare"]).insert(box)
+        print(f"layout_picture: {len(boxes)} spare cells drawn in yellow, each at least 3 px square")
 
     # VIEW
     view = lay.LayoutView()
