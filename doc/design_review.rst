@@ -220,3 +220,63 @@ mechanics.
        branch keeps full bursts, and a branch whose stream stops restarts under the existing rules.
      - bench ``enable``: a disabled branch with valid low and then enabled again, ``DISAGREE`` over enabled branches,
        every branch disabled
+
+Review of release 1.2
+---------------------
+
+The plan of the respin with spare cells (section Release 1.2 of ``doc/plan.rst``) was reviewed once, with the
+requirements, the whole plan, the released design and sign-off's own notes, across the spares against sign-off's and
+the project's checks, the floorplan and its grid, a later metal-only fix, and the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - Clusters fixed before placement are in the database when the scan stitch chains every scan flip-flop by
+       master, so each chain would stop at its first spare (scan enable and clock tied), and the stitch's clean-up of
+       unloaded buffers would remove every spare ``buf_4``. Left off the chains, the spares would fail the floorplan
+       check's count of chained against all scan flip-flops.
+     - high
+     - Spares are marked dont_touch, and the stitch, its clean-up and the floorplan check's chain count leave
+       ``spare_*`` out by name. Repairs and buffer removal cannot change a dont_touch cell. An unchained scan
+       flip-flop that is not a spare still fails the count.
+     - CI floorplan check at the stitch and ``make check-floorplan-bad``; ``make check-spares`` (every cluster
+       complete in the final DEF); the scan shift check
+   * - SP-2
+     - The clock spread check takes every clock pin but those of clock gates and SRAMs, so a spare's tied clock pin,
+       which has no arrival, would stop the check at both levels and corners.
+     - high
+     - The check leaves ``spare_*`` out by name, and any other register without an arrival now fails it, named.
+     - ``make check-targets`` at both levels; ``make check-clock-spread-bad`` (one functional register unclocked)
+   * - SP-3
+     - Sign-off's settings cannot declare registers that the RTL lacks, and ``equiv`` and ``rtl`` judge every
+       register, so it was not known whether flip-flops added by the layout would pass.
+     - high
+     - A trial first: one cluster on a copy of release 1.1's routed partition. ``structure``, ``equiv``, ``rtl``,
+       ``gatesim``, ``lvs``, ``electrical`` and ``constrained`` passed once the clock pins were tied, so the flow
+       inserts the clusters. The trial's first layout left the flip-flops' clock pins open, which ``structure``
+       (undriven) and ``constrained`` (registers without a clock) refused.
+     - run 015; SIGNOFF PASS of both levels in run 016
+   * - SP-4
+     - The merged function adds about 6,600 um2 to the strip, and the floorplan script's derivation would then give
+       the top a 424th row, 6,403,762 um2 against the locked goal of 6,388,800 um2. Clusters of 258 um2 add more than
+       one point of utilization at 24 a level.
+     - high
+     - Both outlines are fixed at release 1.0's as floorplan settings, and the derived figures are reported beside
+       them. Each level holds at least 16 clusters within the 250 um rule, 20 in the partition and 17 in the top.
+     - sign-off ``goals`` (die area); the floorplan and spare reports (utilization with and without spares)
+   * - SP-5
+     - A spare flip-flop clocked from the nearest gated leaf would lose register writes: the gates close 32 cycles
+       after the last input, so a write at cycle 40 is acknowledged by the ungated register port, but the spare sees
+       no edge. Joining existing leaves also broke slew and scan hold in release 1.1.
+     - medium
+     - A fix that uses a spare flip-flop clocks it from the tree of the logic that it joins, through the cluster's
+       ``buf_4`` as a leaf of its own, and joins it to a scan chain, all in metal. That fix's sign-off judges the
+       leaf's slew and hold.
+     - the sign-off of the later fix; the procedure is in ``doc/integration.rst``
