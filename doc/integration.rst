@@ -5,17 +5,15 @@ Yankton-CHE is handed to chip integration as one hard block, ``che_top``, with t
 merged into its GDS. This note lists what is handed over and what the chip must provide. The function and the port
 behaviour are in the design plan and the interface specification.
 
-The hand-off is of release 1.1, which adds the ``BRANCH_ENABLE`` register to release 1.0 as an ECO on 1.0's routed
-top. The top cell keeps the name ``che_top``, its outline, pins and pin order, and every cell of 1.0 in its place; the
-partitions are release 1.0's, file for file. Release 1.1's top is built in ``build/che_top_eco`` and judged by
-``signoff/che_top_eco.toml``. ``make handoff RELEASE=1.0`` builds release 1.0's hand-off instead, from
-``build/che_top``; the file ``release`` in the hand-off names the release that it holds.
+The hand-off is of release 1.2, a respin of both levels from the RTL with the ``BRANCH_ENABLE`` register of release
+1.1 and clusters of spare cells in both floorplans. Its outlines, pins, floorplan and clock structure are those of
+releases 1.0 and 1.1. The file ``release`` in the hand-off names the release that it holds, and the README says how
+releases 1.0 and 1.1 are rebuilt from their commits.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``, with the top's views from release
-1.1's ECO top unless ``RELEASE=1.0`` is given.
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +174,79 @@ carries most of the short hops into the partitions' Metal4 pins. ``make handoff`
 Station ``u_in_station<b>_<i>`` and ``u_out_station<b>_<i>`` sit in the segment of the strip above partition ``i``, the
 output stations in the middle of their segment. The 71 bits of an out bus are the valid, the reliability term (4 bits),
 both numerator terms (23 bits each) and the denominator term (20 bits) of one branch's product.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for fixes in metal alone (design plan, Spare cells). Every cluster holds
+the same 17 cells, named ``spare_<cluster>_<cell>``, on three rows in a footprint of 24.96 by 11.34 um, and is fixed
+in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - masters
+     - inputs tied to
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - high
+   * - ``inv_0``, ``inv_1``, ``a21oi``, ``o21ai``
+     - ``sg13g2_inv_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - high
+   * - ``xor2``, ``mux2``, ``buf4``
+     - ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_4``
+     - low
+   * - ``sdfrbp_0``, ``sdfrbp_1``
+     - ``sg13g2_sdfrbp_1``
+     - low: clock, data, scan data, scan enable, and reset asserted
+   * - ``tielo``, ``tielo_1``, ``tiehi``, ``tiehi_1``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - (the cluster's ties, 8 inputs each at most)
+
+Outputs are open, and no spare is on a clock tree or a scan chain, so the spares' flip-flops read 0 and draw no clock
+power. The centres below are those of run 016, in the level's own coordinates. The partition's apply to each of its
+four instances.
+
+``che_branch``, 20 clusters, every site within 244.8 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - centres (x, y) in um
+   * - 0 to 4
+     - (37.44, 1358.91), (118.08, 1188.81), (157.92, 406.35), (264.00, 1358.91), (377.76, 1188.81)
+   * - 5 to 9
+     - (491.04, 1358.91), (497.76, 417.69), (649.92, 1188.81), (720.00, 1358.91), (725.76, 372.33)
+   * - 10 to 14
+     - (833.28, 621.81), (833.28, 893.97), (873.12, 20.79), (950.88, 107.73), (950.88, 315.63)
+   * - 15 to 19
+     - (950.88, 523.53), (950.88, 731.43), (950.88, 943.11), (950.88, 1151.01), (950.88, 1358.91)
+
+``che_top``, 17 clusters along the strip, every site of the strip within 227.3 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - centres (x, y) in um
+   * - 0 to 5
+     - (116.64, 1540.35), (271.68, 1540.35), (528.96, 1540.35), (762.24, 1540.35), (1020.00, 1540.35), (1252.80, 1540.35)
+   * - 6 to 11
+     - (1549.44, 1540.35), (1743.36, 1540.35), (2003.04, 1540.35), (2233.44, 1540.35), (2389.44, 1540.35), (2724.00, 1540.35)
+   * - 12 to 16
+     - (2956.32, 1540.35), (3214.56, 1540.35), (3367.68, 1540.35), (3705.12, 1540.35), (3826.08, 1540.35)
+
+A fix in metal alone that needs a flip-flop takes a spare one and cuts its tie connections. Its clock comes from the
+tree of the logic that it joins: a gated leaf of that logic, or the ungated tree for the register port, the wake logic
+and the west port. The clock reaches it through the same cluster's ``buf_4`` as a leaf of its own, fed from the net
+above the nearest leaf buffer of that tree, because a spare hung on the nearest gated leaf would see no edge for
+register writes once the gates close (32 cycles after the last input), and joining existing leaves moved their
+arrival and broke slew and scan hold in release 1.1. Reset and scan enable come from the nearest flip-flop of the same
+logic, and the flip-flop joins the end of the nearest scan chain, ahead of its output buffer. Gates of the fix use the
+cluster's logic cells and take their constants from its tie cells. The fix's own sign-off then judges the new leaf's
+slew and hold, and its ``[frozen]`` table keeps the base layers, with the used spares' connections as the change.
 
 Partition port budgets
 ----------------------

@@ -542,17 +542,17 @@ both.
      - 16,000
      - 32,000
      - 13,459
-     - 17,521
+     - 17,799
    * - ``che_top``
      - 19,000
      - 38,000
-     - 15,444
-     - 19,893
+     - 15,500
+     - 20,035
 
 The synthesized figure leaves out buffers and ties, as sign-off counts it. The placed figure counts every cell but the
-filler cells: the partition's hold cells (about 1,200, most on the SRAM inputs) and the top's boundary antenna diodes
-(about 1,000) come after synthesis. The counts are sign-off's in ``runs/012-whole-signoff.rst`` and
-``runs/013-release.rst``.
+filler cells: the partition's hold cells (about 1,200, most on the SRAM inputs), the top's boundary antenna diodes
+(about 1,000) and the spare cells (340 in the partition, 289 in the top) come after synthesis. The counts are
+sign-off's in release 1.2 (``runs/016-release-1.2.rst``).
 
 Floorplan
 ---------
@@ -662,22 +662,23 @@ derate.
      - 0.0 to 4.0
      - unregistered between the top's pins and the partition's, a tenth of the 40 ns shift period on each side
 
-Release 1.1: branch enable
---------------------------
+Branch enable
+-------------
 
 ``BRANCH_ENABLE`` (0x06) lets the control processor take a branch out of the combination without a restart. Its
-rules are in the interface specification. The change is in the top alone, and ``che_branch`` keeps release 1.0's
-RTL, netlists, layout and views.
+rules are in the interface specification. The change is in the top alone, and ``che_branch`` is unchanged by it. It
+came in release 1.1 as an ECO on release 1.0's routed top (``runs/014-release-1.1.rst``), and from release 1.2 it is
+part of the RTL.
 
 Logic
 ~~~~~
 
-The register sits in ``u_register_port`` on ``clk``, beside ``CONFIG``. A new module, ``che_enable_line``, takes
-its value at each symbol start, as the partitions take ``CONFIG``, and delays it in step with the carriers on the
-gated clock. A carrier in the west port at cycle t leaves the partition of branch b at t + 17 + b (b in-bus stations)
-and meets the combiner at t + 22. The enable of cycle t is held from t + 1 and shifts one stage a cycle, so stage 15 +
-b feeds the product stage of branch b and stage 20 the combiner: 21 stages of 4 bits, 88 flip-flops with the held
-enable, and 92 with the register.
+The register sits in ``u_register_port`` on ``clk``, beside ``CONFIG``. A module of its own, ``che_enable_line``,
+takes its value at each symbol start, as the partitions take ``CONFIG``, and delays it in step with the carriers on
+the gated clock. A carrier in the west port at cycle t leaves the partition of branch b at t + 17 + b (b in-bus
+stations) and meets the combiner at t + 22. The enable of cycle t is held from t + 1 and shifts one stage a cycle, so
+stage 15 + b feeds the product stage of branch b and stage 20 the combiner: 21 stages of 4 bits, 88 flip-flops with
+the held enable, and 92 with the register.
 
 - A disabled branch's product stage loads the weight shift 15 into ``first_shift``, which already means "no
   contribution", so its reliability, numerator and denominator terms are 0 and nothing else changes.
@@ -688,54 +689,102 @@ Because every symbol start samples the enable again and every stage moves each c
 each get their own enable. The line runs on the top's gated clock, which closes 32 cycles after the last input, later
 than the 22 cycles that the last enable needs.
 
-ECO
-~~~
+Spare cells
+-----------
 
-The patched copy is synthesized with release 1.0's script against the partition's existing views, and
-``flow/che_top_eco/eco.tcl`` makes the change on 1.0's routed and repaired top, the stage before its filler cells.
-The script adds the 92 registers under the names that synthesis of the patched RTL gives them, and fails unless they
-are exactly the registers that synthesis added. Every other new cell and net is named ``eco_``. The gates are mapped
-by hand at the points above, with the old D input of each changed register kept as one input of its new gate, so that
-no start cell is removed.
+From release 1.2 both levels carry clusters of spare cells, so that a later fix can be made in metal alone. Both
+levels are laid out again from the merged RTL for it, with the outlines, floorplan and clock structure of release
+1.0.
 
-- New cells start at the mean of their neighbours, which spreads each bit of the line evenly between the register
-  port, the product stages and the combiner, and are legalized with every start cell locked. A new net over 400 um
-  gets a buffer at its middle.
-- The new flip-flops are scan flip-flops on the end of the top chain whose last flip-flop lies nearest, in order of
-  nearest neighbour, and that chain's output buffer then reads the last of them.
-- They get clock leaves of their own, in groups of up to 8 within 150 um, each a copy of the cells between a nearby
-  start leaf and the first net above it with the same edge, fed from that net. Joined to start leaves they made
-  those leaves later, cut the hold slack of scan paths into the register port and broke the clock slew limit.
-- The router rebuilds only the nets that the change touched, in one incremental session, and then routes them in
-  detail. Ends of the change under the flow's hold margin get a delay cell.
+Outlines
+~~~~~~~~
 
-In run 014 the change took 199 cells, all in the north strip (added cells in red, each drawn at least 3 pixels
-square), and moved, removed or resized no start cell:
+The floorplan scripts still derive each outline from synthesis as above, but they take release 1.0's figures as
+settings (partition core 969.60 um by 386 rows, top core 423 rows) and report the derived ones beside them. The
+locked die areas hold those outlines, and with the branch enable merged the derivation would give the top a 424th
+row, 6,403,762 um2 against the goal of 6,388,800 um2 (finding SP-4).
 
-.. image:: images/che_top_eco_added.png
+Cluster
+~~~~~~~
 
-Targets of the ECO
-~~~~~~~~~~~~~~~~~~
+A cluster holds the usual mix for small logic fixes: two ``nand2_1``, two ``nor2_1``, two ``inv_1``, one
+``a21oi_1``, one ``o21ai_1``, one ``xor2_1``, one ``mux2_1``, one ``buf_4`` and two ``sdfrbp_1``, with two
+``tielo`` and two ``tiehi``. That is 17 cells and 272.2 um2. The thirteen logic cells have 32 inputs, and the kit's
+Liberty allows a tie output a fanout of 8, so each tie level takes two tie cells. The cells are named
+``spare_<cluster>_<cell>`` (``spare_4_nand2_1``, ``spare_4_tielo_1``).
+
+- Every input is tied through the cluster's own tie cells. The flip-flops have clock, scan enable and both data
+  inputs low and reset asserted, so their outputs are 0 in simulation and they draw no clock power. The logic cells
+  are tied high (NAND, NOR, inverters, AOI, OAI) or low (XOR, mux, buffer).
+- Outputs are left open. No spare is on a clock tree or a scan chain.
+- A cluster stands on three rows and is 24.96 um wide. The partition's and the strip's rails climb to the TopMetal1
+  straps in via columns 37.8 um apart, VDD and VSS in turn, and a cluster must stand between two of them. On two rows
+  it would be 37 um wide.
+
+Grid
+~~~~
+
+The clusters are placed by ``flow/spares.tcl``, a stage between the grid and the scan swap, and fixed there, so the
+placer works round them and every run puts them in the same places. The stage reads the rows and keep-outs of the
+database.
+
+- Keep-outs: signal pins and 20 um round them, placed cells and placement regions and 5 um round them, the banks'
+  corner blockages and 40 um round them (the pin rows' wires turn into the strip there), and the via columns of the
+  straps with 1 um. A cluster also needs a free row above and below it, and its rows must reach 10 um past it at
+  either end, which keeps it off the channel edges and the halos.
+- A lattice of at most 240 um (partition) or 250 um (top) covers the rows' extent. Its columns reach both ends of the
+  rows, so that the partition's east column has its clusters at the die edge, clear of the wires that run north
+  beside the banks. Centred in that column they overflowed the global route by 13 tracks. A lattice point that falls
+  on a row takes the nearest spot where a cluster fits, and points over the banks drop out.
+- Every site must then lie within 250 um (Manhattan) of a cluster's centre, and the level must hold at least 16
+  clusters. While either fails, a cluster is added within reach of the farthest site, at the spot that brings the
+  most sites still out of reach within it.
 
 .. list-table::
    :header-rows: 1
 
-   * - target
-     - limit
-     - check
-   * - start cells moved or removed
-     - 0
-     - sign-off ``frozen`` (placement, pins, pin order, outline), ``make check-eco-targets``
-   * - partition files that the ECO's run reads
-     - the very files that release 1.0's runs read, by hash
-     - ``make check-eco-targets``
-   * - cells added
-     - 1.5 times the cells that synthesis adds for the change (patched top against release 1.0's top)
-     - ``make check-eco-targets``
-   * - nets rerouted, cells resized
-     - reported
-     - sign-off ``frozen``
-   * - every own check of release 1.0
-     - as for release 1.0
-     - ``make signoff`` runs them on both tops
+   * - level
+     - clusters
+     - on the lattice
+     - farthest site (um)
+     - spare area (um2)
+     - utilization without spares
+     - added by spares
+   * - ``che_branch``
+     - 20
+     - 11
+     - 244.8
+     - 5,443
+     - 51.9%
+     - 0.94 points
+   * - ``che_top``
+     - 17
+     - 17
+     - 227.3
+     - 4,627
+     - 56.2%
+     - 0.96 points
 
+The table is run 016's (``reports/spares.rpt`` and ``reports/floorplan.rpt`` of each level, and ``make
+check-spares``).
+
+In the flow
+~~~~~~~~~~~
+
+Spares are marked dont_touch, so repairs, resizing and buffer removal leave them alone. Every step that finds cells by
+master or by load leaves ``spare_*`` out by name: the scan stitch and its clean-up of unloaded ties and buffers, the
+flow's check of its constraints (a tied clock pin has no clock), the floorplan check's chain count and the clock
+spread's list of registers. Any other unchained or unclocked register still fails those checks. ``make check-spares``
+reads each level's final DEF and fails on a missing cluster or cell, a site farther than 250 um, an input not on the
+cluster's tie cells, an output that drives anything, or a spare on a clock or scan net.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix that takes a spare flip-flop clocks it from the tree of the logic that it joins, a gated leaf of that logic or,
+for the register port, the wake logic and the west port, the ungated tree. The clock reaches it through the
+cluster's ``buf_4`` as a leaf of its own, fed from the net above the nearest leaf buffer of that tree. Reset and scan
+enable come from the nearest flip-flop of the same logic, and the flip-flop joins the end of the nearest chain, ahead
+of its output buffer. All of it is wiring on the metal layers, with the tie connections cut, and the fix's sign-off
+judges the new leaf's slew and hold. A spare clocked from the nearest gated leaf alone would lose register writes,
+since the gates close 32 cycles after the last input (finding SP-5).
