@@ -227,7 +227,7 @@ LEFS_che_top = $(B)/views/che_branch.lef
 
 # The routed levels from their GDS, the top with the partitions merged, each placed cell drawn as
 # its outline so that SRAMs, logic and filler cells can be told apart at this size, and the
-# level's own spare cells in yellow.
+# level's own spare cells in magenta.
 LAYER_PROPERTIES = $(KIT)/libs.tech/klayout/tech/sg13g2.lyp
 IMAGES += doc/images/che_branch_routed.png doc/images/che_top_routed.png
 doc/images/che_branch_routed.png: $(B)/final.gds $(B)/final.def

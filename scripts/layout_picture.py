@@ -18,7 +18,7 @@ STYLE = [
     ("SRAM.drawing", 0x9bd35a, 0x9bd35a, 0),
     ("outline", 0xd8d8d8, 0xd8d8d8, 1),
     ("highlight", 0xff2020, 0xff2020, 0),
-    ("spare", 0xffe030, 0xffe030, 0),
+    ("spare", 0xff30ff, 0xff30ff, 0),
 ]
 
 
@@ -100,7 +100,7 @@ def main():
     parser.add_argument("--filler", default="fill|decap", help="pattern of the filler cells' names")
     parser.add_argument("--added", nargs=2, metavar=("DEF", "BASE_DEF"),
                         help="draw in red the cells that DEF holds and BASE_DEF does not")
-    parser.add_argument("--spares", metavar="DEF", help="draw the DEF's spare_* cells in yellow")
+    parser.add_argument("--spares", metavar="DEF", help="draw the DEF's spare_* cells in magenta")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the sizes of the added or spare cells")
     args = parser.parse_args()
 
@@ -169,12 +169,12 @@ def main():
 
     if args.spares:
         boxes = component_boxes(args.spares, args.lef, lambda name, master: name.startswith("spare_"),
-                                3.0 * top.dbbox().width() / args.width)
+                                6.0 * top.dbbox().width() / args.width)
         if not boxes:
             sys.exit(f"layout_picture: no spare cell in {args.spares}")
         for box in boxes:
             top.shapes(markers["spare"]).insert(box)
-        print(f"layout_picture: {len(boxes)} spare cells drawn in yellow, each at least 3 px square")
+        print(f"layout_picture: {len(boxes)} spare cells drawn in magenta, each at least 6 px square")
 
     # VIEW
     view = lay.LayoutView()
