@@ -250,12 +250,12 @@ check-floorplan-bad:
 	    $(call layout,scripts/check_floorplan.tcl,$$log); status=$$?; \
 	  line=$$(grep -h -E '^(PASS|FAIL) scan_chains' $$log); echo "$${line:-no scan_chains result in $$log}"; \
 	  case "$$off:$$status:$$line" in \
-	    0:*:"PASS scan_chains"*", 1 unused spares left out") ;; \
-	    1:1:"FAIL scan_chains"*", 1 unused spares left out") ;; \
+	    0:*:"PASS scan_chains"*", "[1-9]*" unused spares left out") ;; \
+	    1:1:"FAIL scan_chains"*", "[1-9]*" unused spares left out") ;; \
 	    *) echo "floorplan-bad: exit $$status with $$off flip-flop off its chain FAIL"; exit 1;; \
 	  esac; \
 	done; \
-	echo "floorplan-bad: the unused spare is left out and the flip-flop off its chain fails the count PASS"
+	echo "floorplan-bad: the unused spares are left out and the flip-flop off its chain fails the count PASS"
 
 # SPARE CELLS
 # Each level's clusters in its DEF, held to the cluster count of its flow settings, the mix, the

@@ -1,4 +1,4 @@
-# A copy of a stitched database with one unused spare flip-flop, as the flow leaves it, and with
+# A copy of a stitched database with its unused spare flip-flops, as the flow leaves it, and with
 # CHECK_OFF_CHAIN=1 one chained scan flip-flop that is not a spare taken off its chain. Its
 # successor's scan input moves to the flip-flop's own scan input net, and its scan input is left
 # on a net of its own. A bad input for scripts/check_floorplan.tcl.
@@ -9,12 +9,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SPARE FLIP-FLOP
-set spare [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp_1] spare_0_sdfrbp_0]
-set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_0_tielo]
-set tie_net [odb::dbNet_create $block spare_0_lo]
-[$tie findITerm L_LO] connect $tie_net
-foreach pin {CLK D SCD SCE RESET_B} {
-  [$spare findITerm $pin] connect $tie_net
+# The flow's database holds its clusters; one without spares gets a lone tied spare flip-flop.
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr spares
+  }
+}
+if {!$spares} {
+  set spare [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp_1] spare_0_sdfrbp_0]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_0_tielo]
+  set tie_net [odb::dbNet_create $block spare_0_lo]
+  [$tie findITerm L_LO] connect $tie_net
+  foreach pin {CLK D SCD SCE RESET_B} {
+    [$spare findITerm $pin] connect $tie_net
+  }
 }
 
 # FLIP-FLOP OFF ITS CHAIN
