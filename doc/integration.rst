@@ -55,30 +55,23 @@ Beside the views, the hand-off holds three reports:
 The SPEF files come from the flow's own extraction with the kit's nominal rules, scaled by 1.12 (slow) and 0.88 (fast)
 in capacitance. Sign-off extracts its own, and the flat timing check of ``make signoff`` uses those.
 
-Flat timing of release 1.1 (``make handoff`` on the build of run 014, commit ``b7ce9a4``), on the flow's parasitics:
+Flat timing of release 1.2 (``make handoff`` on the build of run 016, commit ``8ce00ee``), on the flow's parasitics:
 
 .. code-block:: text
 
-   FLAT func setup 0.796 ns (TNS 0.000), hold fast 0.047 ns, hold slow 0.107 ns, 0 drivers without parasitics PASS
-   FLAT shift setup 7.640 ns (TNS 0.000), hold fast 0.047 ns, hold slow 0.107 ns, 0 drivers without parasitics PASS
+   FLAT func setup 1.274 ns (TNS 0.000), hold fast 0.055 ns, hold slow 0.258 ns, 0 drivers without parasitics PASS
+   FLAT shift setup 8.149 ns (TNS 0.000), hold fast 0.055 ns, hold slow 0.258 ns, 0 drivers without parasitics PASS
 
-   Startpoint: u_enable_line.line[68]$_DFF_PP0_
-   Endpoint: scan_out[11] (output port clocked by clk)
-   Corner: slow
-     -4.000    7.259   output external delay
-               0.796   slack (MET)
-
-   Startpoint: reg_addr[4] (input port clocked by clk)
-   Endpoint: u_register_port.address[4]$_DFF_PP0_
+   Startpoint: u_output_port.cmb_data[6]$_DFF_PP0_
+   Endpoint: cmb_data[6] (output port clocked by clk)
    Corner: fast
-     -0.091    0.745   library hold time
-               0.047   slack (MET)
+               0.055   slack (MET)
 
-The worst setup path is the new end of scan chain 11 at ``scan_out[11]``, timed in ``func`` with the 4.0 ns output
-delay that every output has. The reset release into the far partitions, the worst
-path of release 1.0 (1.070 ns there), follows at 0.926 ns. The worst hold path is a register-port input at its minimum
-input delay of 0 ns, as in release 1.0. On sign-off's parasitics the same check gives 0.775 ns of setup and 0.049 ns
-of hold (``runs/014-release-1.1.rst``; release 1.0: 1.175 and 0.044 ns, ``runs/013-release.rst``).
+The worst setup path is a partition's bank 0 read data into its read register (1.274 ns in ``u_branch0`` and
+``u_branch1``), the path that the plan expects to bind. The worst hold path is an east port register into
+``cmb_data`` at its minimum output delay of 0 ns. On sign-off's
+parasitics the same check gives 1.277 ns of setup and 0.052 ns of hold (``runs/016-release-1.2.rst``; release 1.1:
+0.775 and 0.049 ns, where the worst setup path was the end of scan chain 11 that the ECO had added).
 
 What the chip provides
 ----------------------
@@ -97,12 +90,10 @@ Long buses
 
 Every long bus runs in the top's north strip and registers once in each segment it passes, so that every branch sees
 three stations in all. No bus crosses a partition, and no partition has a feedthrough. The wire by layer comes from
-the routed top of release 1.1 (``make bus-layers`` in ``make handoff``, on the build of run 014), which also counts
-the stations and the feedthroughs of each branch and fails on unequal counts or any feedthrough. The ECO added no
-station and no feedthrough. It rerouted the bus nets that its cells touch, which added at most 529 um to a bus (branch
-0's in bus, 3.8%) against release 1.0; the short out bus of branch 3 grew most in share, by 198 um or 6.5%. No bus uses TopMetal1, and Metal4
-carries most of the short hops into the partitions' Metal4 pins. ``make handoff`` copies the report as
-``che_top_long_buses.rpt``.
+the routed top of release 1.2 (``make bus-layers`` in ``make handoff``, on the build of run 016), which also counts
+the stations and the feedthroughs of each branch and fails on unequal counts or any feedthrough. No bus uses
+TopMetal1, and Metal4 carries most of the short hops into the partitions' Metal4 pins. ``make handoff`` copies the
+report as ``che_top_long_buses.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -118,57 +109,57 @@ carries most of the short hops into the partitions' Metal4 pins. ``make handoff`
      - 37
      - west port, ``u_branch0``
      - none
-     - 14,500
-     - 6, 24, 14, 57%
+     - 14,256
+     - 5, 38, 14, 43%
      - none
    * - in, branch 1
      - 37
      - west port, ``u_branch1``
      - ``u_in_station1_0``
-     - 41,540
-     - 3, 24, 9, 64%
+     - 40,485
+     - 3, 18, 9, 71%
      - none
    * - in, branch 2
      - 37
      - west port, ``u_branch2``
      - ``u_in_station2_0``, ``u_in_station2_1``
-     - 80,325
-     - 2, 26, 6, 67%
+     - 78,851
+     - 2, 25, 6, 67%
      - none
    * - in, branch 3
      - 37
      - west port, ``u_branch3``
      - ``u_in_station3_0`` to ``u_in_station3_2``
-     - 119,675
+     - 118,493
      - 2, 34, 5, 59%
      - none
    * - out, branch 0
      - 71
      - ``u_product0``, ``u_combiner``
      - ``u_out_station0_1`` to ``u_out_station0_3``
-     - 207,123
-     - 1, 31, 2, 66%
+     - 211,026
+     - 1, 32, 2, 64%
      - none
    * - out, branch 1
      - 71
      - ``u_product1``, ``u_combiner``
      - ``u_out_station1_2``, ``u_out_station1_3``
-     - 134,758
+     - 134,191
      - 1, 25, 2, 72%
      - none
    * - out, branch 2
      - 71
      - ``u_product2``, ``u_combiner``
      - ``u_out_station2_3``
-     - 68,086
-     - 2, 42, 3, 53%
+     - 70,081
+     - 2, 41, 3, 54%
      - none
    * - out, branch 3
      - 71
      - ``u_product3``, ``u_combiner``
      - none
-     - 3,227
-     - 25, 64, 5, 6%
+     - 3,359
+     - 27, 58, 8, 6%
      - none
 
 Station ``u_in_station<b>_<i>`` and ``u_out_station<b>_<i>`` sit in the segment of the strip above partition ``i``, the

@@ -755,7 +755,7 @@ database.
      - 11
      - 244.8
      - 5,443
-     - 51.9%
+     - 52.2%
      - 0.94 points
    * - ``che_top``
      - 17
@@ -765,8 +765,15 @@ database.
      - 56.2%
      - 0.96 points
 
-The table is run 016's (``reports/spares.rpt`` and ``reports/floorplan.rpt`` of each level, and ``make
-check-spares``).
+The routed partition of run 016 with its clusters in magenta, each cell drawn at least 6 pixels square (the top's
+picture is in the README):
+
+.. image:: images/che_branch_routed.png
+   :width: 50%
+
+The table is run 016's: utilization from ``make check-targets`` at the macro stage (scan twins and the partition's
+hold cells counted), the spares' share of the rows from each level's ``reports/spares.rpt``, and the farthest site
+from ``make check-spares``.
 
 In the flow
 ~~~~~~~~~~~
