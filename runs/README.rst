@@ -432,3 +432,39 @@ area over the rows. From run 014 the area is sign-off's cell area.
      - 0
      - 296,391
      - 20,092
+   * - 015
+     - 2026-12-24
+     - ``8ce00ee``
+     - ``che_branch`` of release 1.1, one spare cluster added
+     - seven sign-off checks, all passed with the clock pins tied
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 17,538
+   * - 016
+     - 2026-12-24
+     - ``8ce00ee``
+     - ``che_branch``, 20 spare clusters
+     - release 1.2, SIGNOFF PASS
+     - 1.343 sign-off
+     - 0
+     - 0.134 sign-off
+     - 0
+     - 0
+     - 330,651
+     - 17,799
+   * - 016
+     - 2026-12-24
+     - ``8ce00ee``
+     - ``che_top``, 17 spare clusters
+     - release 1.2, SIGNOFF PASS
+     - 1.530 sign-off
+     - 0
+     - 0.080 sign-off
+     - 0
+     - 0
+     - 300,579
+     - 20,035
