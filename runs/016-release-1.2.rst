@@ -77,7 +77,21 @@ asks for at least one unused spare left out:
    FAIL scan_chains: 2 chains from port 0 hold 2947 of 2948 scan flip-flops, 40 unused spares left out
    floorplan-bad: the unused spares are left out and the flip-flop off its chain fails the count PASS
 
-@RERUN@
+The own checks then ran again on the same build, with the two fixed files of ``dbc8ecd`` in the clone (``make checks
+CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final CHECK_POWER_FROM=signoff``, 45 minutes), and gave the same figures:
+
+.. code-block:: text
+
+   spare-cells che_branch final: SPARES che_branch: 20 clusters of 16 planned, worst site 244.83 um, 0 findings PASS
+   spare-cells che_top final: SPARES che_top: 17 clusters of 16 planned, worst site 227.31 um, 0 findings PASS
+   spare-cells-bad: all 12 planted faults found PASS
+   clock-spread-bad: the unclocked register fails the check PASS
+   floorplan-bad: the unused spares are left out and the flip-flop off its chain fails the count PASS
+   checks: 10 passed, 0 failed
+
+A whole ``make signoff`` at ``dbc8ecd`` was started in another clean clone as a check of the fixed commit. Its layout
+equals this run's (the same final DEF of both levels, by hash), and its partition gave SIGNOFF PASS; the rest had not
+finished when this record was written.
 
 Spare cells
 -----------
