@@ -89,9 +89,16 @@ CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final CHECK_POWER_FROM=signoff``, 45 mi
    floorplan-bad: the unused spares are left out and the flip-flop off its chain fails the count PASS
    checks: 10 passed, 0 failed
 
-A whole ``make signoff`` at ``dbc8ecd`` was started in another clean clone as a check of the fixed commit. Its layout
-equals this run's (the same final DEF of both levels, by hash), and its partition gave SIGNOFF PASS; the rest had not
-finished when this record was written.
+A whole ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=6`` at ``dbc8ecd`` in another clean clone, from
+07:20 to 09:15 UTC, then passed all five steps. Its layout equals this run's (the same final DEF of both levels, by
+hash):
+
+.. code-block:: text
+
+   SIGNOFF PASS che_branch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS che_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   checks: 10 passed, 0 failed
+   signoff: 0 of 5 steps failed
 
 Spare cells
 -----------

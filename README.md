@@ -24,7 +24,8 @@ work tree must sit beside the project's other checkouts, where sign-off finds th
 All three releases are signed off. From a clean checkout at commit `8ce00ee`, `make signoff` gave SIGNOFF PASS at
 `che_branch` and `che_top`, and every target of the project's own checks was met. One of those checks' bad inputs
 could not be built on the new partition, which already held the spare that it added, so the own-checks step failed;
-with that test fixed (`dbc8ecd`) the own checks passed on the same build, and both release runs passed. Later commits
+with that test fixed (`dbc8ecd`) the own checks passed on the same build, and both release runs passed. A whole
+`make signoff` from a clean checkout at `dbc8ecd`, with the same layout, then passed all five steps. Later commits
 change tests of the checks, documents, run records, the pictures and the script that draws them.
 
 ## Targets and results
