@@ -187,7 +187,7 @@ Registers
    * - 0x05
      - ``SYMBOL``
      - read
-     - 1:0 phase of the last symbol start; 2 its mode
+     - 1:0 phase of the last symbol start; 2 its mode; 4:3 ``COUNT`` (release 1.3)
      - 0x0000
    * - 0x06
      - ``BRANCH_ENABLE``
@@ -244,6 +244,25 @@ that symbol's carriers.
 - ``cmb_valid`` and the latency do not change. ``cmb_valid`` is high when any branch, enabled or not, has a carrier
   of a burst in the cycle. With every branch disabled, each such carrier comes out with ``cmb_valid`` high and
   ``cmb_data`` 0, and ``DISAGREE`` is never set.
+
+Symbol count (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, ``SYMBOL`` bits 4:3 hold ``COUNT``, the number of symbol starts that the block has taken since
+reset, modulo 4. The processor reads it between symbols to see whether a symbol start came since its last read, and
+how many (up to three) it missed. In releases 1.0 to 1.2 these bits read as 0.
+
+- ``COUNT`` steps by one at the edge after the one that samples ``fft_symbol_start``, the same edge at which the phase
+  and mode of ``SYMBOL`` change. Every symbol start that the block takes steps it, whatever the branch enable, the
+  mode, the branches' bursts or a pending command.
+- Symbol starts sampled at two edges in a row step it twice, once at each of the two following edges.
+- ``rst_n`` clears it. The restart and load commands leave it alone, also when they are pending at the symbol start
+  that takes them.
+- A symbol start sampled while ``rst_n`` is low or at the first two edges after it rises is ignored like every other
+  input and does not count. One sampled at the third edge counts.
+- A read whose ``reg_ack`` rises at the edge at which ``COUNT`` steps returns the value before that edge, as for every
+  register. ``reg_rdata`` holds the value read until ``reg_ack`` falls, however often ``COUNT`` steps meanwhile.
+- Writes to ``SYMBOL`` are ignored, ``COUNT`` included.
 
 Reset
 -----
