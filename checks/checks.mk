@@ -7,7 +7,8 @@ include checks/gate_latency.mk
 include checks/antenna.mk
 
 CHECKS = check-scan-shift check-reset-x check-idle-power check-targets check-flat-timing check-gate-latency \
-  check-spares check-spares-bad check-clock-spread-bad check-floorplan-bad
+  check-spares check-spares-bad check-clock-spread-bad check-floorplan-bad \
+  check-spares-used-bad check-clock-spread-used-bad check-floorplan-used-bad
 CHECK_DIR = $(BUILD)/checks
 # the stage of each level whose netlist the checks read
 CHECK_BRANCH_STAGE ?= place
@@ -21,6 +22,12 @@ CT = $(BUILD)/$(CHECK_TOP)
 BENCH_SOURCES = $(CHECK_SOURCES)/model/che_model_pkg.sv $(CHECK_SOURCES)/tb/che_tb.sv
 # the top whose floorplan the floorplan targets read
 CHECK_FLOORPLAN_TOP ?= $(CHECK_TOP)
+# The list of the top's spares that a fix has used, empty for a top without any. The clock spread,
+# the floorplan check's chain count and the spare check of the top judge a listed spare as the
+# functional cell that it now is. The checks in the layout tool read it with the spare check's
+# reader, so they get its Python.
+SPARES_USED ?=
+$(CHECKS): export PYTHON_EXE := $(PYTHON_EXE)
 
 .PHONY: checks $(CHECKS)
 $(CHECKS): THREADS = $(CHECK_THREADS)
@@ -185,18 +192,23 @@ SPREAD_ENV = CHECK_CLOCK_TREE=1 CHECK_TOP_NETLIST=$(CT)/final.v CHECK_BRANCH_NET
 SPREAD_SDC_che_branch = constraints/che_branch.func.sdc constraints/che_branch.ports.sdc
 SPREAD_SDC_che_top = constraints/che_top.func.sdc constraints/che_top.ports.sdc
 SPREAD_RUNS = che_branch:slow che_branch:fast che_top:slow che_top:fast
+# With a list of used spares, the top's chain count is judged too.
+TARGET_FLOORPLAN = che_branch:aspect $(CHECK_TOP):channels$(if $(SPARES_USED),+scan_chains)
+TARGET_STEPS = $(words $(subst +, ,$(TARGET_FLOORPLAN)) $(TARGET_STAGES) $(SPREAD_RUNS))
 check-targets:
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
-	for item in che_branch:aspect $(CHECK_TOP):channels; do \
-	  level=$${item%%:*}; name=$${item#*:}; stage=$$(if [ $$level = che_branch ]; then echo $(CHECK_BRANCH_STAGE); else echo $(CHECK_TOP_STAGE); fi); \
-	  log=$(CHECK_DIR)/floorplan_$$level.log; \
-	  if [ ! -e $(BUILD)/$$level/$$stage.odb ]; then echo "$$name $$level: missing $(BUILD)/$$level/$$stage.odb FAIL"; failed=$$((failed + 1)); continue; fi; \
-	  case $$level in che_branch) export $(ENV_che_branch);; *) export $(ENV_che_top);; esac; \
-	  FLOW_CHECK_STAGE=$$stage $(call layout,scripts/check_floorplan.tcl,$$log); \
-	  line=$$(sed -n "s/^\(PASS\|FAIL\) $$name: \(.*\)/$$name $$level $$stage: \2 \1/p" $$log); \
-	  echo "$${line:-$$name $$level: no result in $$log FAIL}"; \
-	  case "$$line" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
+	for item in $(TARGET_FLOORPLAN); do \
+	  level=$${item%%:*}; names=$$(echo $${item#*:} | tr + ' '); stage=$$(if [ $$level = che_branch ]; then echo $(CHECK_BRANCH_STAGE); else echo $(CHECK_TOP_STAGE); fi); \
+	  log=$(CHECK_DIR)/floorplan_$$level.log; used=; \
+	  if [ ! -e $(BUILD)/$$level/$$stage.odb ]; then echo "$$names $$level: missing $(BUILD)/$$level/$$stage.odb FAIL"; failed=$$((failed + 1)); continue; fi; \
+	  case $$level in che_branch) export $(ENV_che_branch);; *) export $(ENV_$(CHECK_TOP)); used='$(SPARES_USED)';; esac; \
+	  FLOW_CHECK_STAGE=$$stage FLOW_CHECK_SPARES_USED=$$used $(call layout,scripts/check_floorplan.tcl,$$log); \
+	  for name in $$names; do \
+	    line=$$(sed -n "s/^\(PASS\|FAIL\) $$name: \(.*\)/$$name $$level $$stage: \2 \1/p" $$log); \
+	    echo "$${line:-$$name $$level: no result in $$log FAIL}"; \
+	    case "$$line" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
+	  done; \
 	done; \
 	for item in $(TARGET_STAGES); do \
 	  level=$${item%%:*}; stage=$${item#*:}; log=$(CHECK_DIR)/targets_$${level}_$$stage.log; \
@@ -208,14 +220,15 @@ check-targets:
 	done; \
 	for item in $(SPREAD_RUNS); do \
 	  level=$${item%%:*}; corner=$${item#*:}; log=$(CHECK_DIR)/clock_spread_$${level}_$$corner.log; \
-	  $(SPREAD_ENV) CHECK_LEVEL=$$level CHECK_CORNERS=$$corner \
+	  used=$$(if [ $$level = che_top ]; then echo '$(SPARES_USED)'; fi); \
+	  $(SPREAD_ENV) CHECK_LEVEL=$$level CHECK_CORNERS=$$corner CHECK_SPARES_USED=$$used \
 	    CHECK_SDC="$$(if [ $$level = che_top ]; then echo $(SPREAD_SDC_che_top); else echo $(SPREAD_SDC_che_branch); fi)" \
 	    $(call layout,checks/clock_spread.tcl,$$log); \
 	  line=$$(grep -h -E '^(SPREAD|FAIL) ' $$log | tail -1); \
 	  echo "clock-spread $$level $$corner: $${line:-no result in $$log FAIL}"; \
 	  case "$$line" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
 	done; \
-	if [ $$failed = 0 ]; then echo "targets: every target met PASS"; else echo "targets: $$failed of 8 steps missed FAIL"; exit 1; fi
+	if [ $$failed = 0 ]; then echo "targets: every target met PASS"; else echo "targets: $$failed of $(TARGET_STEPS) steps missed FAIL"; exit 1; fi
 
 # BAD INPUTS OF THE CLOCK SPREAD AND SCAN COUNT
 # The clock spread leaves out spare flip-flops, whose clock pins are tied, and the floorplan check
@@ -265,6 +278,7 @@ SPARE_DEF_che_branch = $(B)/$(CHECK_BRANCH_STAGE).def
 SPARE_DEF_che_top = $(CT)/$(CHECK_TOP_STAGE).def
 SPARE_LEFS_che_branch = $(CELL_LEF) $(SRAM_LEF)
 SPARE_LEFS_che_top = $(CELL_LEF) $(B)/views/che_branch.lef
+SPARE_USED_che_top = $(if $(SPARES_USED),--used $(SPARES_USED))
 SPARE_BAD_FINDINGS = 12
 .PHONY: check-spares-bad
 check-spares: check-spares-che_branch check-spares-che_top
@@ -272,8 +286,8 @@ check-spares-%:
 	@mkdir -p $(CHECK_DIR)
 	@$(call need,$(SPARE_DEF_$*) $(SPARE_LEFS_$*))
 	@log=$(CHECK_DIR)/spare_cells_$*.log; \
-	  $(PYTHON_EXE) checks/spare_cells.py $(SPARE_DEF_$*) --lef $(SPARE_LEFS_$*) > $$log; status=$$?; \
-	  grep -h -E '^(spares|sites|miss)' $$log; \
+	  $(PYTHON_EXE) checks/spare_cells.py $(SPARE_DEF_$*) --lef $(SPARE_LEFS_$*) $(SPARE_USED_$*) > $$log; status=$$?; \
+	  grep -h -E '^(spares|sites|whole|reach|miss)' $$log; \
 	  $(call verdict,spare-cells $* $(notdir $(basename $(SPARE_DEF_$*))),$$log,^SPARES ,$$status)
 check-spares-bad:
 	@mkdir -p $(CHECK_DIR)
@@ -286,6 +300,96 @@ check-spares-bad:
 	  if [ $$status = 1 ] && [ $$count = $(SPARE_BAD_FINDINGS) ] && [ $$missing = 0 ]; then \
 	    echo "spare-cells-bad: all $(SPARE_BAD_FINDINGS) planted faults found PASS"; \
 	  else echo "spare-cells-bad: exit $$status, $$count findings, $(SPARE_BAD_FINDINGS) expected FAIL"; exit 1; fi
+
+# BAD INPUTS OF THE USED-SPARE LIST
+# A small top in which a fix has used two spare flip-flops (one renamed), an XOR and a buffer
+# passes the spare check with all four listed and fails it with a flip-flop left off the list. A
+# spare flip-flop of the partition listed while still tied fails the spare check and the clock
+# spread. Copies of the partition with that spare wired by tests/cases/spare_flop_in_use.tcl pass
+# the clock spread and the chain count when it is clocked and chained, and fail the chain count
+# when it is off the chains or chained but not listed. A list with a line that cannot be parsed,
+# or with a name that the design does not hold, fails each check.
+USED_BAD_DIR = $(CHECK_DIR)/spares_used_bad
+USED_BAD_LIST = tests/cases/spares_used_branch.tsv
+USED_BAD_SPARE = $$(awk '!/^\#/ && NF {print $$3; exit}' $(USED_BAD_LIST))
+.PHONY: check-spares-used-bad check-clock-spread-used-bad check-floorplan-used-bad
+check-spares-used-bad:
+	@mkdir -p $(USED_BAD_DIR)
+	@$(call need,$(SPARE_DEF_che_branch) $(SPARE_LEFS_che_branch))
+	@spare=$(USED_BAD_SPARE); failed=0; \
+	for run in full short branch unparsed unknown; do \
+	  log=$(USED_BAD_DIR)/spares_$$run.log; \
+	  if [ $$run = branch ]; then design="$(SPARE_DEF_che_branch) --lef $(SPARE_LEFS_che_branch)"; \
+	  else design="tests/cases/spares_used.def --lef $(CELL_LEF) --settings tests/cases/spares_used_settings.tcl"; fi; \
+	  $(PYTHON_EXE) checks/spare_cells.py $$design --used tests/cases/spares_used_$$run.tsv > $$log; status=$$?; \
+	  line=$$(grep -h '^SPARES ' $$log); misses=$$(grep -c '^miss' $$log); \
+	  case $$run in short) name=spare_0_sdfrbp_1; key="$$name CLK: on clock net";; *) name=$$spare; key="$$name CLK: used, but not clocked";; esac; \
+	  foreign=$$(grep '^miss' $$log | grep -c -v -F "$$name"); keyed=$$(grep -c -F "miss: $$key" $$log); \
+	  echo "$$run: $${line:-no result in $$log}"; \
+	  case "$$run:$$status:$$misses:$$foreign:$$keyed:$$line" in \
+	    full:0:0:0:0:*" 0 findings PASS") ;; \
+	    short:1:[1-9]*:0:1:*FAIL | branch:1:[1-9]*:0:1:*FAIL) ;; \
+	    unparsed:1:0:0:0:*"cannot check, "*"unparsed"*FAIL | unknown:1:0:0:0:*"cannot check, "*"is not in"*FAIL) ;; \
+	    *) echo "spares-used-bad: $$run exit $$status, $$misses findings, $$foreign not on $$name FAIL"; failed=1;; \
+	  esac; \
+	done; \
+	test $$failed = 0 || exit 1; \
+	echo "spares-used-bad: the listed spares pass as functional cells, and the unlisted spare in use, the tied spare listed and the bad lists fail PASS"
+
+# $(call spread_listed,NETLIST,LIST,LOG): the partition's clock spread at the slow corner with a list
+spread_listed = $(SPREAD_ENV) CHECK_BRANCH_NETLIST=$(1) CHECK_SPARES_USED=$(2) CHECK_LEVEL=che_branch CHECK_CORNERS=slow \
+  CHECK_SDC="$(SPREAD_SDC_che_branch)" $(call layout,checks/clock_spread.tcl,$(3))
+check-clock-spread-used-bad:
+	@mkdir -p $(USED_BAD_DIR)
+	@$(call need,$(B)/final.odb $(B)/final.v)
+	@$(ENV_che_branch) CHECK_SOURCE_DB=$(B)/final.odb CHECK_SPARE=$(USED_BAD_SPARE) CHECK_ON_CHAIN=1 \
+	  CHECK_BAD_DB=$(USED_BAD_DIR)/clocked.odb CHECK_BAD_NETLIST=$(USED_BAD_DIR)/clocked.v \
+	  $(call layout,tests/cases/spare_flop_in_use.tcl,$(USED_BAD_DIR)/make_clocked.log) || \
+	  { tail -5 $(USED_BAD_DIR)/make_clocked.log; echo "clock-spread-used-bad: the copy with a used spare was not made FAIL"; exit 1; }
+	@grep -h '^USED SPARE' $(USED_BAD_DIR)/make_clocked.log
+	@spare=$(USED_BAD_SPARE); failed=0; \
+	for run in clocked tied unknown; do \
+	  log=$(USED_BAD_DIR)/spread_$$run.log; \
+	  case $$run in clocked) netlist=$(USED_BAD_DIR)/clocked.v;; *) netlist=$(B)/final.v;; esac; \
+	  case $$run in unknown) list=tests/cases/spares_used_unknown.tsv;; *) list=$(USED_BAD_LIST);; esac; \
+	  $(call spread_listed,$$netlist,$$list,$$log); status=$$?; \
+	  line=$$(grep -h -E '^(SPREAD|FAIL) ' $$log | tail -1); counted=$$(grep -h '^corner ' $$log); \
+	  echo "$$run: $${line:-no result in $$log}"; \
+	  case "$$run:$$status:$$line:$$counted" in \
+	    clocked:0:"SPREAD "*PASS:*", 1 used spares counted, "*) ;; \
+	    tied:1:"FAIL clock spread slow: 1 unclocked register ($$spare/CLK), of which 1 listed as used":) ;; \
+	    unknown:1:"FAIL clock spread: "*" is not in the design":) ;; \
+	    *) echo "clock-spread-used-bad: $$run exit $$status FAIL"; failed=1;; \
+	  esac; \
+	done; \
+	test $$failed = 0 || exit 1; \
+	echo "clock-spread-used-bad: the listed spare counts when clocked and fails unclocked, and an unknown name fails PASS"
+
+check-floorplan-used-bad:
+	@mkdir -p $(USED_BAD_DIR)
+	@$(call need,$(B)/$(FLOORPLAN_BAD_STAGE).odb)
+	@for on in 0 1; do \
+	  $(ENV_che_branch) CHECK_SOURCE_DB=$(B)/$(FLOORPLAN_BAD_STAGE).odb CHECK_SPARE=$(USED_BAD_SPARE) CHECK_ON_CHAIN=$$on \
+	    CHECK_BAD_DB=$(USED_BAD_DIR)/chain_$$on.odb $(call layout,tests/cases/spare_flop_in_use.tcl,$(USED_BAD_DIR)/make_chain_$$on.log) || \
+	    { tail -5 $(USED_BAD_DIR)/make_chain_$$on.log; echo "floorplan-used-bad: the copy with a used spare was not made FAIL"; exit 1; }; \
+	  grep -h '^USED SPARE' $(USED_BAD_DIR)/make_chain_$$on.log; \
+	done
+	@spare=$(USED_BAD_SPARE); failed=0; \
+	for run in 1:branch 0:branch 1:none 1:unparsed; do \
+	  on=$${run%%:*}; list=$${run#*:}; log=$(USED_BAD_DIR)/chain_$${on}_$$list.log; \
+	  $(ENV_che_branch) FLOW_CHECK_STAGE=$(FLOORPLAN_BAD_STAGE) FLOW_CHECK_DB=$(USED_BAD_DIR)/chain_$$on.odb \
+	    FLOW_CHECK_SPARES_USED=tests/cases/spares_used_$$list.tsv $(call layout,scripts/check_floorplan.tcl,$$log); status=$$?; \
+	  line=$$(grep -h -E '^(PASS|FAIL) scan_chains' $$log); echo "$${line:-no scan_chains result in $$log}"; \
+	  case "$$run:$$status:$$line" in \
+	    1:branch:*:"PASS scan_chains"*", 1 used spares counted, "*) ;; \
+	    0:branch:1:"FAIL scan_chains"*", used spares off the chains: $$spare, "*) ;; \
+	    1:none:1:"FAIL scan_chains"*", chained spares not listed as used: $$spare, "*) ;; \
+	    1:unparsed:1:"FAIL scan_chains: used spares not read, "*"unparsed"*) ;; \
+	    *) echo "floorplan-used-bad: $$run exit $$status FAIL"; failed=1;; \
+	  esac; \
+	done; \
+	test $$failed = 0 || exit 1; \
+	echo "floorplan-used-bad: the listed spare counts on its chain and fails off it, and a chained spare not listed fails PASS"
 
 # FLAT TIMING
 # Both routed levels linked flat with each level's extracted parasitics, in each mode at the slow

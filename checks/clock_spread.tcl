@@ -44,6 +44,40 @@ set registers {}
 set srams {}
 set unclocked {}
 set spares 0
+
+# USED SPARES
+# A spare that a fix has taken into use is named in the list of CHECK_SPARES_USED and counts as
+# the register that it now is. The list is read by the spare check's reader, and its names are
+# the database's, with the brackets escaped.
+set used_list [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
+set used {}
+set used_counted 0
+set used_unclocked 0
+if {$used_list ne ""} {
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  if {[catch {exec $python checks/spare_cells.py --show-used $used_list} listed]} {
+    puts "FAIL clock spread: [lindex [split $listed "\n"] 0]"
+    exit 1
+  }
+  set masters {}
+  foreach cell [get_cells *] {
+    dict set masters [get_full_name $cell] [get_property $cell ref_name]
+  }
+  foreach line [split $listed "\n"] {
+    lassign [regexp -all -inline {\S+} $line] instance master name
+    regsub -all {\\(.)} $name {\1} name
+    if {![dict exists $masters $name]} {
+      puts "FAIL clock spread: $name, listed as used, is not in the design"
+      exit 1
+    }
+    if {[dict get $masters $name] ne $master} {
+      puts "FAIL clock spread: $name is a [dict get $masters $name], listed as $master"
+      exit 1
+    }
+    dict set used $name $instance
+  }
+}
+
 foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
@@ -57,21 +91,25 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
     continue
   }
   # A spare flip-flop has its clock pin tied low until a fix uses it, so it has no arrival and is
-  # left out by name. A spare that a fix has clocked counts like any register.
-  if {!$timed && [regexp {(^|/)spare_[^/]*$} [get_full_name $cell]]} {
+  # left out by name. A spare that a fix has clocked counts like any register, and a listed one is
+  # never left out.
+  set listed [dict exists $used [get_full_name $cell]]
+  if {!$timed && !$listed && [regexp {(^|/)spare_[^/]*$} [get_full_name $cell]]} {
     incr spares
     continue
   }
   if {$timed} {
     lappend registers [list $arrival [get_full_name $pin]]
+    incr used_counted $listed
   } else {
     lappend unclocked [get_full_name $pin]
+    incr used_unclocked $listed
   }
 }
 if {[llength $unclocked]} {
   set count [llength $unclocked]
   puts "FAIL clock spread $corner: $count unclocked [expr {$count == 1 ? "register" : "registers"}]\
-    ([join [lrange $unclocked 0 4] ", "])"
+    ([join [lrange $unclocked 0 4] ", "])[expr {$used_unclocked ? ", of which $used_unclocked listed as used" : ""}]"
   exit 1
 }
 if {![llength $registers]} {
@@ -89,8 +127,9 @@ if {[lindex $registers 0 0] <= 0.0} {
 lassign [lindex $registers 0] early early_pin
 lassign [lindex $registers end] late late_pin
 set spread [expr {$late - $early}]
-puts [format "corner %s: %d registers from %.3f ns (%s) to %.3f ns (%s), %d unclocked spares left out" \
-  $corner [llength $registers] $early $early_pin $late $late_pin $spares]
+set counted [expr {$used_list ne "" ? ", $used_counted used spares counted" : ""}]
+puts [format "corner %s: %d registers from %.3f ns (%s) to %.3f ns (%s)%s, %d unclocked spares left out" \
+  $corner [llength $registers] $early $early_pin $late $late_pin $counted $spares]
 
 # each level's and each instance's own range
 set groups [expr {$::env(CHECK_LEVEL) eq "che_top" ? {top u_branch0 u_branch1 u_branch2 u_branch3} : {che_branch}}]

@@ -173,6 +173,32 @@ def read_def(path):
     return design
 
 
+# The used-spare list: INSTANCE MASTER NAME USE..., one spare a line, with # comments. NAME is the
+# cell's name in the checked design, INSTANCE's unless a fix renamed it.
+def read_used(path):
+    used = {}
+    names = set()
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            found = SPARE_NAME.match(words[0])
+            if len(words) < 4 or not found:
+                raise CheckError(f"{path} line {number}: unparsed: {line.strip()[:80]}")
+            instance, master, name = words[:3]
+            cell = found.group(2)
+            tie = TIE_NAME.match(cell)
+            wanted = SPARE_MIX.get(cell) or (TIE_MASTERS[tie.group(1)] if tie else None)
+            if master != wanted:
+                raise CheckError(f"{path} line {number}: {instance} listed as {master}, expected {wanted}")
+            if instance in used or name in names:
+                raise CheckError(f"{path} line {number}: {instance} or {name} listed twice")
+            used[instance] = (master, name, " ".join(words[3:]))
+            names.add(name)
+    return used
+
+
 def planned_clusters(settings):
     with open(settings) as file:
         found = re.search(r"^\s*set\s+spare_clusters_min\s+(\d+)", file.read(), re.MULTILINE)
@@ -199,6 +225,23 @@ def check(args):
     units = design["units"]
     components = design["components"]
 
+    # USED SPARES
+    used = read_used(args.used) if args.used else {}
+    renamed = {}
+    for instance, (master, name, use) in used.items():
+        if name not in components:
+            raise CheckError(f"{name}, listed as used, is not in {args.def_file}")
+        if components[name][0] != master:
+            raise CheckError(f"{name} is a {components[name][0]}, listed as {master}")
+        if name != instance:
+            if instance in components:
+                raise CheckError(f"{instance} is listed as renamed to {name}, but is still in {args.def_file}")
+            renamed[name] = instance
+    used_names = {name for master, name, use in used.values()}
+
+    def unused_spare(instance):
+        return instance.startswith("spare_") and instance not in used_names
+
     def direction(instance, pin):
         if instance == "PIN":
             return "PORT"
@@ -208,9 +251,10 @@ def check(args):
     # CLUSTERS BY NAME
     clusters = {}
     for name, (master, status, x, y, orient) in components.items():
-        if not name.startswith("spare_"):
+        spare = renamed.get(name, name)
+        if not spare.startswith("spare_"):
             continue
-        found = SPARE_NAME.match(name)
+        found = SPARE_NAME.match(spare)
         if not found:
             findings.append(f"{name}: unknown spare name")
             continue
@@ -265,26 +309,31 @@ def check(args):
     print(f"spares {level}: {len(clusters)} clusters, {spare_count} cells, {area:.1f} um2")
 
     # SITE DISTANCE
-    # Every site centre of every row against the nearest cluster centre, a row at a time.
-    centre_x = numpy.array([centre[0] for centre in centres])
-    centre_y = numpy.array([centre[1] for centre in centres])
-    worst = (-1.0, 0.0, 0.0)
-    far_sites = 0
-    site_count = 0
-    for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
-        if site not in sites:
-            raise CheckError(f"site {site} not in {' '.join(args.lef)}")
-        site_width, site_height = sites[site]
-        xs = (x + step_x * numpy.arange(count_x)) / units + site_width / 2
-        for j in range(count_y):
-            row_y = (y + step_y * j) / units + site_height / 2
-            distance = numpy.abs(xs[:, None] - centre_x[None, :]) + numpy.abs(row_y - centre_y)[None, :]
-            nearest = distance.min(axis=1)
-            index = int(nearest.argmax())
-            if nearest[index] > worst[0]:
-                worst = (float(nearest[index]), float(xs[index]), row_y)
-            far_sites += int((nearest > DISTANCE_LIMIT).sum())
-            site_count += count_x
+    # Every site centre of every row against the nearest of the points, a row at a time: the
+    # farthest site, the sites beyond the limit and the sites counted.
+    def farthest_site(points):
+        point_x = numpy.array([point[0] for point in points])
+        point_y = numpy.array([point[1] for point in points])
+        worst = (-1.0, 0.0, 0.0)
+        far_sites = 0
+        site_count = 0
+        for site, x, y, count_x, count_y, step_x, step_y in design["rows"]:
+            if site not in sites:
+                raise CheckError(f"site {site} not in {' '.join(args.lef)}")
+            site_width, site_height = sites[site]
+            xs = (x + step_x * numpy.arange(count_x)) / units + site_width / 2
+            for j in range(count_y):
+                row_y = (y + step_y * j) / units + site_height / 2
+                distance = numpy.abs(xs[:, None] - point_x[None, :]) + numpy.abs(row_y - point_y)[None, :]
+                nearest = distance.min(axis=1)
+                index = int(nearest.argmax())
+                if nearest[index] > worst[0]:
+                    worst = (float(nearest[index]), float(xs[index]), row_y)
+                far_sites += int((nearest > DISTANCE_LIMIT).sum())
+                site_count += count_x
+        return worst, far_sites, site_count
+
+    worst, far_sites, site_count = farthest_site(centres)
     print(f"sites {level}: {site_count} in {len(design['rows'])} rows, worst {worst[0]:.2f} um from a cluster "
           f"centre at ({worst[1]:.2f}, {worst[2]:.2f}) um, limit {DISTANCE_LIMIT:.0f} um")
     if far_sites:
@@ -320,7 +369,33 @@ def check(args):
                     work.append(upstream)
         return found
 
+    # the cells that drive a net, seen through buffers and inverters
+    def root_drivers(net):
+        drivers = []
+        seen = {net}
+        work = [net]
+        while work:
+            for instance, pin in design["nets"][work.pop()][0]:
+                if direction(instance, pin) not in ("OUTPUT", "PORT", None):
+                    continue
+                upstream = None
+                if instance != "PIN" and REPEATER.match(components[instance][0]):
+                    upstream = pins_of.get(instance, {}).get("A")
+                if upstream is None:
+                    drivers.append(instance)
+                elif upstream not in seen:
+                    seen.add(upstream)
+                    work.append(upstream)
+        return drivers
+
+    def ties_of(net):
+        return [instance for instance in root_drivers(net)
+                if instance != "PIN" and components[instance][0] in TIE_MASTERS.values()]
+
+    # The registers' own clock network leaves out the used spares, which must be clocked from it. A
+    # used spare still on a tie is found below and makes no clock or scan net of its tie.
     clock_seeds = set()
+    register_clock_seeds = set()
     scan_seeds = set()
     for net, (connections, use) in design["nets"].items():
         if use == "CLOCK":
@@ -329,22 +404,54 @@ def check(args):
             if instance == "PIN":
                 if SCAN_PORT.match(pin):
                     scan_seeds.add(net)
+                elif use == "CLOCK":
+                    register_clock_seeds.add(net)
                 continue
-            if instance.startswith("spare_") or instance not in components:
+            if unused_spare(instance) or instance not in components:
+                continue
+            if instance in used_names and ties_of(net):
                 continue
             master = components[instance][0]
             if is_clock_pin(instance, pin):
                 clock_seeds.add(net)
+                if instance not in used_names:
+                    register_clock_seeds.add(net)
             elif pin in ("SCD", "SCE") and master.startswith("sg13g2_sdf"):
                 scan_seeds.add(net)
             elif not master.startswith("sg13g2_") and SCAN_PORT.match(pin):
                 scan_seeds.add(net)
     clock_nets = trace_back(clock_seeds)
     scan_nets = trace_back(scan_seeds)
+    register_clock_nets = trace_back(register_clock_seeds)
 
     def cluster_of(instance):
         found = SPARE_NAME.match(instance)
         return int(found.group(1)) if found else None
+
+    # USED SPARE PINS
+    # A used spare is judged as the functional cell that it now is.
+    def used_misses(name, pins, connected):
+        misses = []
+        loaded = False
+        for pin, pin_direction in sorted(pins.items()):
+            net = connected.get(pin)
+            if pin_direction == "INPUT" and net is None:
+                misses.append(f"{name} {pin}: used, but unconnected")
+            elif pin_direction == "INPUT":
+                ties = ties_of(net)
+                if not root_drivers(net):
+                    misses.append(f"{name} {pin}: used, but on net {net} without a driver")
+                elif ties:
+                    misses.append(f"{name} {pin}: used, but on net {net} tied by {ties[0]}")
+            elif pin_direction == "OUTPUT" and net is not None:
+                loaded = loaded or any(connection != (name, pin) for connection in design["nets"][net][0])
+        if not loaded:
+            misses.append(f"{name}: used, but no output loaded")
+        if "CLK" in pins:
+            clock = connected.get("CLK")
+            if clock is None or not trace_back({clock}) & register_clock_nets:
+                misses.append(f"{name} CLK: used, but not clocked (net {clock})")
+        return misses
 
     # SPARE PINS
     for cluster, cells in sorted(clusters.items()):
@@ -352,6 +459,9 @@ def check(args):
             master = components[name][0]
             pins = macros.get(master, {"pins": {}})["pins"]
             connected = pins_of.get(name, {})
+            if name in used_names:
+                findings.extend(used_misses(name, pins, connected))
+                continue
             for pin, pin_direction in sorted(pins.items()):
                 net = connected.get(pin)
                 if pin_direction not in ("INPUT", "OUTPUT"):
@@ -380,29 +490,73 @@ def check(args):
                 elif TIE_NAME.match(cell):
                     foreign = [f"{instance} {other}" for instance, other in others
                                if cluster_of(instance) != cluster or TIE_NAME.match(clusters[cluster].get(instance, "tielo"))
-                               or direction(instance, other) != "INPUT"]
+                               or direction(instance, other) != "INPUT" or instance in used_names]
                     if foreign:
                         findings.append(f"{name} {pin}: net {net} reaches {', '.join(foreign[:4])}, not only "
                                         f"spare inputs of cluster {cluster}")
                 elif others:
                     findings.append(f"{name} {pin}: drives net {net} with {len(others)} more pins")
 
+    # WHAT IS LEFT
+    # Reported, not judged: the clusters that no fix has touched, and the farthest site from an
+    # unused spare flip-flop.
+    if args.used:
+        touched = sorted(cluster for cluster, cells in clusters.items() if used_names & set(cells))
+        where = f"used spares in cluster{'s' if len(touched) > 1 else ''} {', '.join(map(str, touched))}" \
+            if touched else "no spare used"
+        print(f"whole {level}: {len(clusters) - len(touched)} of {len(clusters)} clusters left whole, {where}")
+        flops = []
+        for cells in clusters.values():
+            for name, cell in cells.items():
+                if SPARE_MIX.get(cell) != SPARE_MIX["sdfrbp_0"] or name in used_names:
+                    continue
+                master, status, x, y, orient = components[name]
+                width, height = macros[master]["size"]
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                flops.append((x / units + width / 2, y / units + height / 2))
+        if flops:
+            reach = farthest_site(flops)[0]
+            print(f"reach {level}: every site within {reach[0]:.2f} um of one of {len(flops)} unused spare "
+                  f"flip-flops, farthest at ({reach[1]:.2f}, {reach[2]:.2f}) um")
+        else:
+            print(f"reach {level}: no unused spare flip-flop left")
+
     for finding in findings:
         print(f"miss: {finding}")
     verdict = "FAIL" if findings else "PASS"
-    print(f"SPARES {level}: {len(clusters)} clusters of {planned} planned, worst site {worst[0]:.2f} um, "
+    listed = f", {len(used)} used" if args.used else ""
+    print(f"SPARES {level}: {len(clusters)} clusters of {planned} planned{listed}, worst site {worst[0]:.2f} um, "
           f"{len(findings)} findings {verdict}")
     return 1 if findings else 0
 
 
+# The list alone, INSTANCE MASTER NAME a line, for the checks that run in the layout tool
+def show_used(path):
+    try:
+        used = read_used(path)
+    except (CheckError, OSError, UnicodeDecodeError) as error:
+        print(f"cannot read the used spares: {error}")
+        return 1
+    for instance, (master, name, use) in used.items():
+        print(instance, master, name)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_file", help="the level's DEF")
+    parser.add_argument("def_file", nargs="?", help="the level's DEF")
     parser.add_argument("--lef", nargs="+", default=[os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                       "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef")],
                         help="the kit's cell LEF, then the LEFs of the level's macros")
     parser.add_argument("--settings", help="the level's flow settings, by default flow/DESIGN/settings.tcl")
+    parser.add_argument("--used", help="the used-spare list, whose spares are judged as functional cells")
+    parser.add_argument("--show-used", metavar="LIST", help="print the used-spare list as read, and stop")
     args = parser.parse_args()
+    if args.show_used:
+        return show_used(args.show_used)
+    if args.def_file is None:
+        parser.error("a DEF is needed")
     try:
         return check(args)
     except (CheckError, OSError, ValueError, IndexError) as error:

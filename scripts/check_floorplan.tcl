@@ -227,8 +227,38 @@ proc follow {net want {inverted 0} {depth 0}} {
 proc sink_flop {net} { follow $net flop }
 # A chain's last flip-flop may also drive an output port, so the scan output's own net is sought.
 proc reaches {net target} { expr {[follow $net $target] ne ""} }
+
+# A spare that a fix has taken into use is named in the list of FLOW_CHECK_SPARES_USED, by the
+# database's name, and is a scan flip-flop like any other. The list is read by the spare check's
+# reader.
+set used_list [expr {[info exists ::env(FLOW_CHECK_SPARES_USED)] ? $::env(FLOW_CHECK_SPARES_USED) : ""}]
+set used {}
+set list_error ""
+if {$used_list ne ""} {
+  set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+  if {[catch {exec $python checks/spare_cells.py --show-used $used_list} listed]} {
+    set list_error [lindex [split $listed "\n"] 0]
+    set listed ""
+  }
+  foreach line [split $listed "\n"] {
+    lassign [regexp -all -inline {\S+} $line] instance master name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set list_error "$name, listed as used, is not in the design"
+      break
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      set list_error "$name is a [[$inst getMaster] getName], listed as $master"
+      break
+    }
+    dict set used $name $instance
+  }
+}
+
 set chained 0
 set chained_spares 0
+set chained_unlisted {}
+set on_chain {}
 set broken {}
 set ends {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -238,8 +268,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flop [expr {$net eq "NULL" ? "" : [sink_flop $net]}]
   while {$flop ne ""} {
     incr length
-    if {[string match spare_* [$flop getName]]} {
+    if {[dict exists $used [$flop getName]]} {
+      dict set on_chain [$flop getName] 1
+    } elseif {[string match spare_* [$flop getName]]} {
       incr chained_spares
+      lappend chained_unlisted [$flop getName]
     }
     set last $flop
     set net [[$flop findITerm Q] getNet]
@@ -254,20 +287,48 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr chained $length
 }
 # Spare flip-flops have their scan inputs tied and stay off the chains until a fix uses them, so
-# an unused spare is left out of the count by name. One that a fix has chained counts.
+# an unused spare is left out of the count by name. One that a fix has chained counts. With a list
+# of used spares, a listed flip-flop must be on a chain and a chained spare must be listed.
 set scan_flops $chained_spares
 set spare_flops 0
+set used_flops 0
+set off_chain {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  if {[string match spare_* [$inst getName]]} {
+  if {[dict exists $used [$inst getName]]} {
+    incr used_flops
+    incr scan_flops
+    if {![dict exists $on_chain [$inst getName]]} {
+      lappend off_chain [$inst getName]
+    }
+  } elseif {[string match spare_* [$inst getName]]} {
     incr spare_flops
   } else {
     incr scan_flops
   }
 }
 set unused_spares [expr {$spare_flops - $chained_spares}]
-check scan_chains [expr {![llength $broken] && $chained == $scan_flops}] \
-  "$scan_chains chains from port $scan_first_port hold $chained of $scan_flops scan flip-flops, $unused_spares unused spares left out[expr {[llength $broken] ? ", broken: $broken" : ""}]"
+set detail "$scan_chains chains from port $scan_first_port hold $chained of $scan_flops scan flip-flops"
+set ok [expr {![llength $broken] && $chained == $scan_flops}]
+if {$used_list ne ""} {
+  append detail ", $used_flops used spares counted"
+  if {[llength $off_chain]} {
+    append detail ", used spares off the chains: [join $off_chain " "]"
+  }
+  if {[llength $chained_unlisted]} {
+    set ok 0
+    append detail ", chained spares not listed as used: [join $chained_unlisted " "]"
+  }
+}
+append detail ", $unused_spares unused spares left out"
+if {[llength $broken]} {
+  append detail ", broken: $broken"
+}
+if {$list_error ne ""} {
+  set ok 0
+  set detail "used spares not read, $list_error"
+}
+check scan_chains $ok $detail
 set synchronizer_ends [lmap name $ends {if {[string match *sync* $name]} {set name} else continue}]
 check chain_ends [expr {![llength $synchronizer_ends]}] "no chain ends on a synchronizer ($ends)"
 

@@ -1,0 +1,1 @@
+set spare_clusters_min 2
