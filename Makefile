@@ -216,7 +216,7 @@ $(E)/start/final.odb: $(E)/start.hash
 # from the start's DEF with the new wires spliced in.
 ENV_che_top_eco = FLOW_LEVEL=che_top FLOW_BUILD=$(E) FLOW_NETLIST=$(E)/synth.v FLOW_SDC='$(TOP_SDC)' \
   FLOW_MACRO_LEFS=$(B)/views/che_branch.lef FLOW_MACRO_LIBS_SLOW=$(B)/views/che_branch_slow.lib \
-  FLOW_MACRO_LIBS_FAST=$(B)/views/che_branch_fast.lib
+  FLOW_MACRO_LIBS_FAST=$(B)/views/che_branch_fast.lib FLOW_SPARES_USED=$(SPARES_USED_LIST)
 DIR_che_top_eco = $(E)
 ECO_SCRIPTS = flow/che_top_eco/eco.tcl flow/che_top_eco/route.tcl flow/che_top_eco/final.tcl \
   flow/che_top_eco/settings.tcl flow/che_top_eco/decode_nets.py flow/che_top_eco/splice_routes.py
@@ -226,7 +226,7 @@ eco_session = start=$$(date +%s); $(ENV_che_top_eco) FLOW_START=$(E)/start/final
   echo "che_top_eco: $(1) took $$(( $$(date +%s) - start )) s"; grep '^eco:' $(E)/logs/$(1).log || true
 eco-top: $(E)/final.odb
 $(E)/eco.hash: $(E)/start.hash FORCE
-	@$(call stamp,$(E)/start.hash $(ECO_SCRIPTS) flow/che_top/settings.tcl $(FLOW_COMMON) $(TOP_SDC),)
+	@$(call stamp,$(E)/start.hash $(ECO_SCRIPTS) $(SPARES_USED_LIST) flow/che_top/settings.tcl $(FLOW_COMMON) $(TOP_SDC),)
 $(E)/final.odb: $(E)/eco.hash | $(E)/start/final.odb
 	@mkdir -p $(E)/logs $(E)/reports
 	$(PYTHON_EXE) flow/che_top_eco/decode_nets.py $(E)/start/final.v $(CELL_LIB_SLOW) > $(E)/decode.tcl
@@ -477,7 +477,8 @@ early-top: $(T)/synth.v
 # configurations read build/, so this target keeps BUILD at its default.
 OWN_CHECKS ?= checks
 OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final CHECK_POWER_FROM=signoff
-ECO_CHECK_ARGS = CHECK_TOP=che_top_eco CHECK_SOURCES=$(ECO_SRC) SPARES_USED=$(SPARES_USED_LIST) CHECK_DIR=$(BUILD)/checks/che_top_eco
+ECO_CHECK_ARGS = CHECK_TOP=che_top_eco CHECK_SOURCES=$(ECO_SRC) SPARES_USED=$(SPARES_USED_LIST) CHECK_FLOORPLAN_TOP=che_top \
+  CHECK_DIR=$(BUILD)/checks/che_top_eco
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS = che_branch che_top che_top_eco
@@ -518,6 +519,37 @@ signoff:
 	done; \
 	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; \
 	test $$failed = 0
+
+# USED SPARE UNCLOCKED
+# The ECO's constraint check lets the unused spares' flip-flops go without a clock, but not a used
+# one: a copy of the ECO top with one count register's clock pin open must fail it.
+.PHONY: check-eco-unclocked-bad
+check-eco-unclocked-bad:
+	@$(call need,$(E)/final.odb)
+	@$(ENV_che_top_eco) $(call layout,tests/cases/used_spare_unclocked.tcl,$(E)/logs/unclocked_bad.log); status=$$?; \
+	  if [ $$status != 0 ] && grep -q 'FLOW FAIL: check_setup is not clean' $(E)/logs/unclocked_bad.log && \
+	    grep -q '^ *spare_[0-9]*_sdfrbp_[01]/CLK$$' $(E)/logs/unclocked_bad.log; then \
+	    echo "eco-unclocked-bad: the used spare's open clock pin fails the constraint check PASS"; \
+	  else echo "eco-unclocked-bad: exit $$status, the open clock pin of a used spare passed FAIL"; exit 1; fi
+
+# RESET FROM A TIE NET
+# The ECO takes the count registers' reset from the SYMBOL phase register's reset tree and refuses
+# a tie net there. A copy of the start whose phase register is reset from a tie-high net must stop
+# the ECO session.
+.PHONY: check-eco-tie-bad
+ECO_TIE_BAD = $(BUILD)/checks/eco_tie_bad
+check-eco-tie-bad:
+	@$(call need,$(E)/start/final.odb $(E)/decode.tcl)
+	@rm -rf $(ECO_TIE_BAD) && mkdir -p $(ECO_TIE_BAD)/start/reports
+	@cp $(E)/decode.tcl $(ECO_TIE_BAD)/ && cp $(E)/start/reports/scan_chains.rpt $(ECO_TIE_BAD)/start/reports/
+	@$(ENV_che_top_eco) FLOW_BUILD=$(ECO_TIE_BAD) FLOW_START=$(E)/start/final.odb FLOW_BAD_START=$(ECO_TIE_BAD)/start/final.odb \
+	  $(call layout,tests/cases/eco_tie_reset.tcl,$(ECO_TIE_BAD)/make.log) || { tail -5 $(ECO_TIE_BAD)/make.log; \
+	  echo "eco-tie-bad: the bad start was not made FAIL"; exit 1; }
+	@$(ENV_che_top_eco) FLOW_BUILD=$(ECO_TIE_BAD) FLOW_START=$(ECO_TIE_BAD)/start/final.odb FLOW_START_BUILD=$(ECO_TIE_BAD)/start \
+	  $(call layout,flow/che_top_eco/eco.tcl,$(ECO_TIE_BAD)/eco.log); status=$$?; \
+	  if [ $$status != 0 ] && grep -q 'FLOW FAIL: the RESET_B net of the SYMBOL phase register is a tie net' $(ECO_TIE_BAD)/eco.log; then \
+	    echo "eco-tie-bad: the ECO refuses a reset from a tie net PASS"; \
+	  else echo "eco-tie-bad: exit $$status, the tie net was not refused FAIL"; exit 1; fi
 
 # ECO TARGETS
 # The frozen figures of the ECO's sign-off against the used-spare list, and the partition's files

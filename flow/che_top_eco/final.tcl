@@ -6,6 +6,7 @@ read_def $build/eco_routed.def
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+check_eco_constraints [read_used_spares $::env(FLOW_SPARES_USED)]
 check_placement
 check_supplies
 check_antennas -report_file $build/reports/eco_antennas.rpt
