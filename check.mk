@@ -1,10 +1,13 @@
 # CHECKS OF EVERY LANDING
 # Bench, coverage and mutants at both levels, the partition through global placement with its
-# spares and equivalence proof, the constraint check's bad input, and the early constraint checks
+# spares and equivalence proof, the bench and mutants of the release 1.3 ECO's patched copy, the
+# bad inputs of the constraint check and the used-spare list, and the early constraint checks
 # of both levels. Every step runs, even after a failure.
-CHECK_STEPS = function-che_top function-che_branch ci-flow unclocked-bad early-branch early-top
+CHECK_STEPS = function-che_top function-che_branch function-che_top_eco ci-flow unclocked-bad spares-used-stitched early-branch \
+  early-top
 
-.PHONY: check check-function-che_top check-function-che_branch check-ci-flow check-early-branch check-early-top
+.PHONY: check check-function-che_top check-function-che_top_eco check-spares-used-stitched \
+  check-function-che_branch check-ci-flow check-early-branch check-early-top
 check:
 	@passed=0; failed=0; \
 	for step in $(CHECK_STEPS); do \
@@ -16,6 +19,16 @@ check:
 
 check-function-che_top check-function-che_branch: check-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check-$* -j $(THREADS)
+
+# The release 1.3 ECO's configuration judges the patched copy, so the patch must apply and its
+# bench pass on every landing.
+check-function-che_top_eco: eco-source
+	signoff run signoff/che_top_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check-che_top_eco \
+	  -j $(THREADS)
+
+# The used-spare list's bad inputs that need only the stitched partition
+check-spares-used-stitched: $(B)/scan_stitch.odb
+	$(MAKE) --no-print-directory check-spares-used-bad CHECK_BRANCH_STAGE=scan_stitch
 
 check-ci-flow: ci-flow
 check-early-branch: early-branch
