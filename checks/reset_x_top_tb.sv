@@ -56,6 +56,7 @@ module reset_x_top_tb;
   int carriers = 0;
   int data_unknown = 0;                // reported, not judged
   bit watching = 0;
+  logic [15:0] symbol_value;
 
   function automatic void sample();
     checked++;
@@ -120,8 +121,24 @@ module reset_x_top_tb;
       unknown++;
     end
 
-    $display("RESET %0d cycles of cmb_valid and reg_ack checked, %0d unknown (data unknown in %0d) %s", checked,
-             unknown, data_unknown, unknown ? "FAIL" : "PASS");
+    // SYMBOL after the symbol start, whose every bit must be known (from release 1.3 the count too)
+    reg_addr = 8'h05;
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1 || $isunknown(reg_rdata)) begin
+      $display("read of SYMBOL: reg_ack %b, reg_rdata %h", reg_ack, reg_rdata);
+      unknown++;
+    end
+    symbol_value = reg_rdata;
+    reg_req = 1'b0;
+    repeat (4) @(negedge clk);
+
+    $display("RESET %0d cycles of cmb_valid and reg_ack checked, %0d unknown (data unknown in %0d), SYMBOL read %h %s",
+             checked, unknown, data_unknown, symbol_value, unknown ? "FAIL" : "PASS");
     $finish;
   end
 endmodule
