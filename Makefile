@@ -222,11 +222,12 @@ ECO_SCRIPTS = flow/che_top_eco/eco.tcl flow/che_top_eco/route.tcl flow/che_top_e
   flow/che_top_eco/settings.tcl flow/che_top_eco/decode_nets.py flow/che_top_eco/splice_routes.py
 # $(call eco_session,STEP)
 eco_session = start=$$(date +%s); $(ENV_che_top_eco) FLOW_START=$(E)/start/final.odb FLOW_START_BUILD=$(E)/start \
+  FLOW_ECO_NETLIST=$(E)/synth.v \
   $(call layout,flow/che_top_eco/$(1).tcl,$(E)/logs/$(1).log) || { tail -20 $(E)/logs/$(1).log; exit 1; }; \
   echo "che_top_eco: $(1) took $$(( $$(date +%s) - start )) s"; grep '^eco:' $(E)/logs/$(1).log || true
 eco-top: $(E)/final.odb
-$(E)/eco.hash: $(E)/start.hash FORCE
-	@$(call stamp,$(E)/start.hash $(ECO_SCRIPTS) $(SPARES_USED_LIST) flow/che_top/settings.tcl $(FLOW_COMMON) $(TOP_SDC),)
+$(E)/eco.hash: $(E)/start.hash $(E)/synth.v FORCE
+	@$(call stamp,$(E)/start.hash $(E)/synth.v $(ECO_SCRIPTS) $(SPARES_USED_LIST) flow/che_top/settings.tcl $(FLOW_COMMON) $(TOP_SDC),)
 $(E)/final.odb: $(E)/eco.hash | $(E)/start/final.odb
 	@mkdir -p $(E)/logs $(E)/reports
 	$(PYTHON_EXE) flow/che_top_eco/decode_nets.py $(E)/start/final.v $(CELL_LIB_SLOW) > $(E)/decode.tcl
@@ -329,6 +330,19 @@ doc/images/%_placed.png:
 	convert $(BUILD)/images/$*_placed.png -strip -colors 32 PNG8:$@
 LEFS_che_branch = $(SRAM_LEF)
 LEFS_che_top = $(B)/views/che_branch.lef
+
+# Release 1.3's top from its GDS, with the spares that the ECO used in yellow and the unused ones
+# in magenta.
+IMAGES += doc/images/che_top_eco_routed.png
+doc/images/che_top_eco_routed.png: $(BUILD)/che_top_eco/final.gds $(BUILD)/che_top_eco/final.def scripts/layout_picture.py \
+  eco/spares_used.tsv
+	@mkdir -p $(@D) $(BUILD)/images
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/che_top_eco/final.gds che_top \
+	  $(BUILD)/images/che_top_eco_routed.png $(IMAGE_WIDTH) --layers $(LAYER_PROPERTIES) \
+	  --spares $(BUILD)/che_top_eco/final.def --used eco/spares_used.tsv --lef $(CELL_LEF) > $(BUILD)/images/che_top_eco_routed.log 2>&1 || \
+	  { tail -20 $(BUILD)/images/che_top_eco_routed.log; exit 1; }
+	@tail -3 $(BUILD)/images/che_top_eco_routed.log
+	convert $(BUILD)/images/che_top_eco_routed.png -strip -colors 32 PNG8:$@
 
 # The routed levels from their GDS, the top with the partitions merged, each placed cell drawn as
 # its outline so that SRAMs, logic and filler cells can be told apart at this size, and the

@@ -1,35 +1,35 @@
 diff --git a/designs/che_top_eco.json b/designs/che_top_eco.json
 new file mode 100644
-index 0000000..53165ac
+index 0000000..f874f6b
 --- /dev/null
 +++ b/designs/che_top_eco.json
 @@ -0,0 +1,89 @@
 +{
 +  "top": "che_top",
 +  "files": [
-+    "rtl/che_sram_1024x64.sv",
-+    "rtl/che_write_queue.sv",
-+    "rtl/che_pilot_extract.sv",
-+    "rtl/che_pilot_buffer.sv",
-+    "rtl/che_time_filter.sv",
-+    "rtl/che_freq_interp.sv",
-+    "rtl/che_noise_tracker.sv",
-+    "rtl/che_weight.sv",
-+    "rtl/che_data_delay.sv",
-+    "rtl/che_branch.sv",
-+    "rtl/che_reset_sync.sv",
-+    "rtl/che_clock_gate.sv",
-+    "rtl/che_input_port.sv",
-+    "rtl/che_wake.sv",
-+    "rtl/che_pilot_sign.sv",
-+    "rtl/che_burst_monitor.sv",
-+    "rtl/che_register_port.sv",
-+    "rtl/che_station.sv",
-+    "rtl/che_product.sv",
-+    "rtl/che_combiner.sv",
-+    "rtl/che_output_port.sv",
-+    "rtl/che_enable_line.sv",
-+    "rtl/che_top.sv"
++    "build/che_top_eco/src/rtl/che_sram_1024x64.sv",
++    "build/che_top_eco/src/rtl/che_write_queue.sv",
++    "build/che_top_eco/src/rtl/che_pilot_extract.sv",
++    "build/che_top_eco/src/rtl/che_pilot_buffer.sv",
++    "build/che_top_eco/src/rtl/che_time_filter.sv",
++    "build/che_top_eco/src/rtl/che_freq_interp.sv",
++    "build/che_top_eco/src/rtl/che_noise_tracker.sv",
++    "build/che_top_eco/src/rtl/che_weight.sv",
++    "build/che_top_eco/src/rtl/che_data_delay.sv",
++    "build/che_top_eco/src/rtl/che_branch.sv",
++    "build/che_top_eco/src/rtl/che_reset_sync.sv",
++    "build/che_top_eco/src/rtl/che_clock_gate.sv",
++    "build/che_top_eco/src/rtl/che_input_port.sv",
++    "build/che_top_eco/src/rtl/che_wake.sv",
++    "build/che_top_eco/src/rtl/che_pilot_sign.sv",
++    "build/che_top_eco/src/rtl/che_burst_monitor.sv",
++    "build/che_top_eco/src/rtl/che_register_port.sv",
++    "build/che_top_eco/src/rtl/che_station.sv",
++    "build/che_top_eco/src/rtl/che_product.sv",
++    "build/che_top_eco/src/rtl/che_combiner.sv",
++    "build/che_top_eco/src/rtl/che_output_port.sv",
++    "build/che_top_eco/src/rtl/che_enable_line.sv",
++    "build/che_top_eco/src/rtl/che_top.sv"
 +  ],
 +  "inc": [],
 +  "clocks": [
@@ -47,8 +47,8 @@ index 0000000..53165ac
 +  "bench": {
 +    "top": "che_tb",
 +    "files": [
-+      "model/che_model_pkg.sv",
-+      "tb/che_tb.sv"
++      "build/che_top_eco/src/model/che_model_pkg.sv",
++      "build/che_top_eco/src/tb/che_tb.sv"
 +    ],
 +    "inc": [],
 +    "data": [],
@@ -71,7 +71,7 @@ index 0000000..53165ac
 +    "timescale": "1ns/1ps"
 +  },
 +  "spec": "doc/plan.rst",
-+  "model": "model/che_model_pkg.sv",
++  "model": "build/che_top_eco/src/model/che_model_pkg.sv",
 +  "macros": [
 +    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
 +    "che_branch"

@@ -265,6 +265,23 @@ puts "eco: read strobe (inverted) [$read_strobe_n getName], SYMBOL select [$symb
 set count(0) [take_spare $scan_flop $port_place "register symbol_count\[0\]"]
 set count_place [center $count(0)]
 set count(1) [take_spare $scan_flop $count_place "register symbol_count\[1\]"]
+# Sign-off's comparison with the RTL pairs registers by name, so the two flip-flops take the names
+# that synthesis of the patched RTL gives the count register. The list of used spares records
+# each rename (finding MO-3).
+set channel [open $::env(FLOW_ECO_NETLIST)]
+set synthesized [read $channel]
+close $channel
+set cluster [lindex [regexp -inline {^spare_[0-9]+_} [$count(0) getName]] 0]
+foreach bit {0 1} {
+  set pattern [string map [list BIT $bit] {^\s*sg13g2_\w+\s+\\(u_register_port\.symbol_count\[BIT\]\$\S+)\s}]
+  set names [regexp -all -inline -line $pattern $synthesized]
+  if {[llength $names] != 2} {
+    fail "synthesis of the patched RTL has [expr {[llength $names] / 2}] registers of symbol_count\[$bit\]"
+  }
+  $count($bit) rename [db_name [lindex $names 1]]
+}
+puts "eco: count registers [$count(0) getName] and [$count(1) getName]"
+
 set count_q(0) [eco count0]
 set count_q(1) [eco count1]
 set count_qn(1) [eco count1_n]
@@ -356,10 +373,9 @@ lassign [clock_root $phase_clock] root inversions
 if {$root ne "clk" || $inversions % 2} {
   fail "the SYMBOL phase register is clocked from $root, not from the ungated clock port"
 }
-set cluster [lindex [regexp -inline {^spare_[0-9]+_} [$count(0) getName]] 0]
 set leaf_buffer [$block findInst ${cluster}buf4]
 if {$leaf_buffer eq "NULL" || [dict exists $used [$leaf_buffer getName]]} {
-  fail "no unused buf_4 in the cluster of [$count(0) getName]"
+  fail "no unused buf_4 in cluster ${cluster}"
 }
 set leaf_buffer [take_spare sg13g2_buf_4 [center $leaf_buffer] "clock leaf"]
 set best ""
