@@ -19,6 +19,7 @@ STYLE = [
     ("outline", 0xd8d8d8, 0xd8d8d8, 1),
     ("highlight", 0xff2020, 0xff2020, 0),
     ("spare", 0xff30ff, 0xff30ff, 0),
+    ("used", 0xffee20, 0xffee20, 0),
 ]
 
 
@@ -101,6 +102,7 @@ def main():
     parser.add_argument("--added", nargs=2, metavar=("DEF", "BASE_DEF"),
                         help="draw in red the cells that DEF holds and BASE_DEF does not")
     parser.add_argument("--spares", metavar="DEF", help="draw the DEF's spare_* cells in magenta")
+    parser.add_argument("--used", metavar="LIST", help="draw the spares of a used-spare list in yellow (with --spares)")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the sizes of the added or spare cells")
     args = parser.parse_args()
 
@@ -167,14 +169,34 @@ def main():
             top.shapes(markers["highlight"]).insert(box)
         print(f"layout_picture: {len(boxes)} added cells drawn in red, each at least 3 px square")
 
+    used = set()
+    if args.used:
+        for line in open(args.used):
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                if len(words) < 4:
+                    sys.exit(f"layout_picture: cannot read '{line.strip()}' in {args.used}")
+                used.add(words[2])
+        if not used:
+            sys.exit(f"layout_picture: no used spare in {args.used}")
+
     if args.spares:
-        boxes = component_boxes(args.spares, args.lef, lambda name, master: name.startswith("spare_"),
+        boxes = component_boxes(args.spares, args.lef,
+                                lambda name, master: name.startswith("spare_") and name not in used,
                                 6.0 * top.dbbox().width() / args.width)
         if not boxes:
             sys.exit(f"layout_picture: no spare cell in {args.spares}")
         for box in boxes:
             top.shapes(markers["spare"]).insert(box)
         print(f"layout_picture: {len(boxes)} spare cells drawn in magenta, each at least 6 px square")
+    if used:
+        boxes = component_boxes(args.spares, args.lef, lambda name, master: name in used,
+                                6.0 * top.dbbox().width() / args.width)
+        if len(boxes) != len(used):
+            sys.exit(f"layout_picture: {len(boxes)} of the {len(used)} used spares of {args.used} in {args.spares}")
+        for box in boxes:
+            top.shapes(markers["used"]).insert(box)
+        print(f"layout_picture: {len(boxes)} used spare cells drawn in yellow, each at least 6 px square")
 
     # VIEW
     view = lay.LayoutView()
