@@ -280,3 +280,85 @@ the project's checks, the floorplan and its grid, a later metal-only fix, and th
        ``buf_4`` as a leaf of its own, and joins it to a scan chain, all in metal. That fix's sign-off judges the
        leaf's slew and hold.
      - the sign-off of the later fix; the procedure is in ``doc/integration.rst``
+
+Release 1.3 review
+------------------
+
+The plan of the symbol count as a metal-only ECO (section Symbol count of ``doc/plan.rst``) was reviewed once, with the
+requirements, the whole plan, the released design and sign-off's own notes. Rows MO-1 to MO-5 come from that review.
+Rows MO-6 to MO-9 are faults that the layout of the change showed, each with the fix that the flow now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MO-1
+     - A read of ``SYMBOL`` loads bits 4:3 as 00, and ``COUNT`` then steps twice while ``reg_ack`` is high with the
+       address held at 0x05. With the term gated by the address select alone, D is Q OR ``COUNT``, so ``reg_rdata``
+       changes to 01 and then 11, a value that ``COUNT`` never held.
+     - high
+     - The term is the count bit ANDed with the read register's own load strobe and the ``SYMBOL`` address select,
+       both found in 1.2's netlist by their function.
+     - bench run ``count`` on the RTL and the ECO's netlists; sign-off ``equiv`` and ``rtl`` on the ECO top
+   * - MO-2
+     - A later tool version or thread count moves one repair buffer in a rebuilt 1.2. ``[frozen]``, the partition's
+       hashes and the mask list all compare with that same rebuild and pass, so the metal masks would be drawn for base
+       layers that differ from the release's.
+     - high
+     - The release's checksums are committed (both final DEFs, and each layer of the merged GDS as a digest of its
+       shapes). The ECO refuses a start that differs, and the mask list compares only after the old GDS matches.
+     - the ECO stage's start check; ``make check-masks-bad`` (a moved cell, a changed wire, a Metal5 shape)
+   * - MO-3
+     - Sign-off's ``rtl`` pairs registers by name, and with the spare names kept it found the two count registers
+       without a partner and failed on ``reg_rdata`` bits 3 and 4 (``equiv`` against the patched synthesis passed).
+       Renamed, the frozen figures count each flip-flop as one cell removed and one added.
+     - medium
+     - The two flip-flops take the names that synthesis of the patched RTL gives them, and the used-spare list records
+       each rename. ``make check-eco-targets`` holds ``cells_added`` and ``cells_removed`` to exactly those pairs,
+       each with the same master and place; moved and resized stay 0.
+     - sign-off ``rtl`` and ``frozen``; ``make check-eco-targets``
+   * - MO-4
+     - The clusters sit beside register-port flip-flops, and a reset taken from a tie-high net would never clear
+       ``COUNT``.
+     - low
+     - Reset comes from the tree of the ``SYMBOL`` phase register's own reset net, and the ECO stage refuses a tie net
+       there.
+     - ``make check-eco-tie-bad``; four-state reset check; bench run ``count``
+   * - MO-5
+     - With Via4 frozen no new wire reaches Metal5, so freeing Metal5 alone would not help a route that cannot close.
+     - low
+     - Via4 and Metal5 are freed together, in ``[frozen]``, the mask list's allowed set and the fill. The route
+       closed below Via4, so neither was freed.
+     - the mask list; sign-off ``frozen``
+   * - MO-6
+     - Detailed routing on the whole top with its top layer lowered to Metal4 routes anew every net that has wire
+       above it: 2,088 nets, 61,981 violations after the first pass.
+     - high
+     - The touched nets are routed in a scratch session in which every other net is special, with its shapes as
+       special wires, and their wires are spliced into the start's DEF.
+     - sign-off ``frozen`` (``nets_rerouted``) and ``drc``; the mask list
+   * - MO-7
+     - A net that gains a load is routed anew whole. The clock leaf's first feed was a trunk net with Metal5 wire,
+       which the route below Via4 would have moved.
+     - medium
+     - Only nets whose wires stay below Via4 may take a new load; the stage picks the nearest such net of the tree
+       and fails if a touched net reaches Via4.
+     - the mask list (Via4 and above the same as 1.2's)
+   * - MO-8
+     - Other nets' Metal1 and Metal2 wires over a used spare shut in its pins, which were open in 1.2, and the router
+       found no access point for two of them.
+     - medium
+     - Nets of 1.2 whose Metal1 or Metal2 wires pass over a used spare are routed anew with the touched nets when
+       they stay below Via4.
+     - sign-off ``drc`` and ``lvs`` on the ECO top
+   * - MO-9
+     - Joining the chain at its output buffer would have made the count flip-flop drive the long wire to
+       ``scan_out[8]`` and moved that wire's Metal5.
+     - low
+     - The chain is cut after its last flip-flop, ahead of the repair buffers that carry it to the port.
+     - the scan shift check on the ECO top; the mask list

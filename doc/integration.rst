@@ -5,10 +5,10 @@ Yankton-CHE is handed to chip integration as one hard block, ``che_top``, with t
 merged into its GDS. This note lists what is handed over and what the chip must provide. The function and the port
 behaviour are in the design plan and the interface specification.
 
-The hand-off is of release 1.2, a respin of both levels from the RTL with the ``BRANCH_ENABLE`` register of release
-1.1 and clusters of spare cells in both floorplans. Its outlines, pins, floorplan and clock structure are those of
-releases 1.0 and 1.1. The file ``release`` in the hand-off names the release that it holds, and the README says how
-releases 1.0 and 1.1 are rebuilt from their commits.
+The hand-off is of release 1.3, release 1.2 with the ``COUNT`` field in ``SYMBOL``, made as a metal-only ECO on 1.2's
+routed top from its spare cells. Only Metal1 to Metal4 and Via1 to Via3 of the top differ from 1.2, and ``che_branch``
+is 1.2's. ``make handoff RELEASE=1.2`` gives release 1.2's views. The file ``release`` in the hand-off names the release
+that it holds, and the README says how releases 1.0 to 1.2 are rebuilt from their commits.
 
 Hand-off views
 --------------
@@ -229,13 +229,41 @@ four instances.
    * - 12 to 16
      - (2956.32, 1540.35), (3214.56, 1540.35), (3367.68, 1540.35), (3705.12, 1540.35), (3826.08, 1540.35)
 
+Release 1.3 used 13 spares of clusters 3 and 4 for the symbol count (``eco/spares_used.tsv``). The two flip-flops
+were renamed to the count register's names, so that sign-off's comparison with the RTL pairs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - use in release 1.3
+   * - ``spare_4_sdfrbp_0``, ``spare_4_sdfrbp_1``
+     - ``u_register_port.symbol_count[0]`` and ``[1]`` (renamed), on their own clock leaf
+   * - ``spare_4_buf4``
+     - that leaf, fed from ``clknet_7_5__f_clk`` of the ungated tree
+   * - ``spare_4_xor2``
+     - next state of count bit 0
+   * - ``spare_4_nand2_0``, ``spare_4_inv_0``, ``spare_4_mux2``
+     - next state of count bit 1
+   * - ``spare_4_inv_1``, ``spare_4_nor2_0``
+     - ``SYMBOL`` read: address select and the read data register's load strobe
+   * - ``spare_4_a21oi``, ``spare_3_inv_1``; ``spare_3_a21oi``, ``spare_3_inv_0``
+     - count bits into ``reg_rdata`` bits 3 and 4
+
+The other 15 clusters of the top are whole, and cluster 4 keeps one NAND, one NOR, the OAI and its ties, cluster 3
+all but three cells. Every site of the strip is within 305.5 um of one of the 32 unused spare flip-flops (the farthest
+beside the register port, at x = 1,004 um, whose two nearest flip-flops are used). The partition's clusters are all
+unused.
+
 A fix in metal alone that needs a flip-flop takes a spare one and cuts its tie connections. Its clock comes from the
 tree of the logic that it joins: a gated leaf of that logic, or the ungated tree for the register port, the wake logic
 and the west port. The clock reaches it through the same cluster's ``buf_4`` as a leaf of its own, fed from the net
 above the nearest leaf buffer of that tree, because a spare hung on the nearest gated leaf would see no edge for
 register writes once the gates close (32 cycles after the last input), and joining existing leaves moved their
 arrival and broke slew and scan hold in release 1.1. Reset and scan enable come from the nearest flip-flop of the same
-logic, and the flip-flop joins the end of the nearest scan chain, ahead of its output buffer. Gates of the fix use the
+logic, never a tie net, and the flip-flop joins the nearest scan chain after its last flip-flop, ahead of the buffers
+that carry the chain to its port. Only nets whose wires stay on the layers of the change may take a new load, since
+a net whose pins change is routed anew. Gates of the fix use the
 cluster's logic cells and take their constants from its tie cells. The fix's own sign-off then judges the new leaf's
 slew and hold, and its ``[frozen]`` table keeps the base layers, with the used spares' connections as the change.
 

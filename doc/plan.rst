@@ -795,3 +795,70 @@ enable come from the nearest flip-flop of the same logic, and the flip-flop join
 of its output buffer. All of it is wiring on the metal layers, with the tie connections cut, and the fix's sign-off
 judges the new leaf's slew and hold. A spare clocked from the nearest gated leaf alone would lose register writes,
 since the gates close 32 cycles after the last input (finding SP-5).
+
+Symbol count
+------------
+
+Release 1.3 adds ``COUNT`` to ``SYMBOL`` (bits 4:3, the symbol starts taken since reset, modulo 4; the rules are in
+the interface specification). It is a metal-only ECO on release 1.2's routed and filled top, made from the top's
+spare cells, and the first use of the procedure above. The RTL, model and bench change is ``eco/symbol_count.patch``,
+which make applies to a copy of the sources in ``build/che_top_eco/src``, so that the sources of 1.2 stay as they are
+and make still rebuilds 1.2. ``che_branch`` is 1.2's.
+
+Logic
+~~~~~
+
+In the RTL the count is a two-bit register of ``u_register_port`` that steps with the symbol start strobe of the west
+port, the strobe that also loads the phase and mode, and ``rst_n`` clears it. In metal it is built from 13 spare cells
+of clusters 3 and 4, the two nearest the register port:
+
+- bit 0 toggles through the XOR on the strobe;
+- bit 1 toggles on the strobe and bit 0, through a NAND, an inverter and the mux, which selects between the
+  flip-flop's Q and Q_N;
+- for ``reg_rdata`` bits 3 and 4, an AOI21 and an inverter each OR the term into the D input of the read data register.
+  The term is the count bit ANDed with the register's own load strobe (the read access that loads ``reg_rdata``) and
+  the ``SYMBOL`` address select, both taken from the register port's decode, so that it is present only in the cycle in
+  which a read loads the register. An address select alone would OR a later count into a value held while
+  ``reg_ack`` is high (finding MO-1). The two nets are found in 1.2's netlist by their function of the port registers
+  (``flow/che_top_eco/decode_nets.py``), and an inverter and a NOR combine them;
+- the cluster's ``buf_4`` is the flip-flops' own leaf of the ungated clock, fed from the net above the nearest
+  ungated leaf buffer. Reset and scan enable come from the trees of the ``SYMBOL`` phase register's own nets, and the
+  stage refuses a tie net there (finding MO-4). The flip-flops join chain 8 after its last flip-flop, ahead of the
+  repair and output buffers that carry it to ``scan_out[8]``.
+
+The used spares keep their names, and ``eco/spares_used.tsv`` lists them with their use. Every check that leaves
+``spare_*`` out by name reads that list (finding MO-3 did not arise, see below).
+
+Start and layers
+~~~~~~~~~~~~~~~~
+
+The base layers of a metal-only change must be those of the released 1.2, not of a rebuild that happens to differ, so
+the release's checksums are committed in ``eco/release_1.2.checksums``: both levels' final DEFs, and each layer of the
+merged GDS as a digest of its shapes. The ECO copies 1.2's final top into ``build/che_top_eco/start`` only once both
+DEFs match, and the mask list compares the GDS only after the old one matches too (finding MO-2).
+
+The change may draw on Metal1 to Metal4 and Via1 to Via3. Via4 and above, filler cells and every placement are
+1.2's. Detailed routing with its top layer lowered to Metal4 on the whole database would route anew every net with
+wire above it (2,088 nets), so the new wires are routed in a scratch session in which every other net is special,
+with its shapes as special wires that the router keeps clear of and never moves. The touched nets' wires are then
+spliced into the start's DEF. Three more rules keep the upper masks:
+
+- a net that gains or loses a pin is routed anew whole, so only nets whose wires stay below Via4 may take a new
+  load (the first feed of the clock leaf had a Metal5 trunk wire);
+- nets of 1.2 whose Metal1 or Metal2 wires pass over a used spare shut in its pins, which were open in 1.2, so they
+  are routed anew too when they stay below Via4;
+- the chain is cut after its last flip-flop, not at the output buffer, so that the long wire to the port keeps its
+  Metal5.
+
+Fill on Metal1 to Metal4 is drawn again by the same fill script, clear of the new wires, and the fill of the other
+layers is copied from 1.2's GDS. Should the route not close below Via4, Via4 and Metal5 are freed together, since a
+wire cannot reach Metal5 through a frozen Via4 (finding MO-5).
+
+Checks
+~~~~~~
+
+``signoff/che_top_eco.toml`` includes the top's locked limits, takes ``files.synth`` from synthesis of the patched
+copy, and holds ``[frozen]`` with the start's DEF, ``keep = ["ports", "base_layers", "pins", "pin_order", "outline"]``
+and Metal5 and above in ``layers``. ``make check-eco-targets`` holds the frozen figures (nothing moved or resized,
+added or removed) and the partition files against those that 1.2's runs read, and ``make mask-list`` names every
+layer that changed. Every own check of 1.2 runs on the ECO top with the used-spare list.
