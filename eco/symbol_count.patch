@@ -1,9 +1,9 @@
 diff --git a/designs/che_top_eco.json b/designs/che_top_eco.json
 new file mode 100644
-index 0000000..f874f6b
+index 0000000..9291305
 --- /dev/null
 +++ b/designs/che_top_eco.json
-@@ -0,0 +1,89 @@
+@@ -0,0 +1,88 @@
 +{
 +  "top": "che_top",
 +  "files": [
@@ -65,8 +65,7 @@ index 0000000..f874f6b
 +      "+test=registers +seed=9",
 +      "+test=reset +seed=10",
 +      "+test=noise +seed=11",
-+      "+test=enable +seed=12",
-+      "+test=count +seed=13"
++      "+test=enable +seed=12"
 +    ],
 +    "timescale": "1ns/1ps"
 +  },
@@ -166,8 +165,40 @@ index 4620da7..58f0d73 100644
        ADDRESS_BRANCH_ENABLE: read_value = {12'd0, branch_enable};
        default:             read_value = '0;
      endcase
+diff --git a/tb/README.rst b/tb/README.rst
+index 1a8ffcc..7ba1e49 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -57,8 +57,9 @@ Runs
+      - 6,447
+    * - ``registers``
+      - every address, undefined addresses, write 1 to clear, requests held across a symbol start, writes
+-       acknowledged at and after the edge that samples a symbol start, and ``COMMAND`` read at both edges
+-     - 15,308
++       acknowledged at and after the edge that samples a symbol start, and ``COMMAND`` read at both edges; then,
++       after a reset, the ``COUNT`` sequence below
++     - 16,846
+    * - ``reset``
+      - minimum and long resets in mid-burst and during a register access, with a symbol start, carriers and a request
+        at the ignored edges and at the first edge taken, then ``test_mode`` with ``rst_n`` high and during a reset
+@@ -76,6 +77,15 @@ Runs
+        (changed every symbol), and a reset in mid-symbol
+      - 14,460
+ 
++
++From release 1.3 the registers run ends with the ``COUNT`` sequence, since sign-off takes at most twelve runs
++(``+test=count`` runs it alone). It reads ``SYMBOL`` after every symbol start, through three wraps, with commands
++pending, branches disabled or silent, and bursts of 1 to 300 carriers; two symbol starts in a row with a read between
++the two steps; reads acknowledged at the step edge and one edge later; a read of ``SYMBOL`` held with the bus pins
++unchanged while ``COUNT`` steps twice; and a reset in mid-burst with a read in flight and symbol starts at
++both ignored edges and at the first edge taken, after which ``COUNT`` reads 1. In every run the bench also fails when
++``reg_rdata`` changes while ``reg_ack`` stays high.
++
+ All twelve runs take about 2.3 s in Verilator and 3.8 s in the four-state simulator. ``tb/che_tb.f`` lists the kit's
+ SRAM model, the clock gate model in ``tb/models`` and the bench, and finds the RTL by module name in ``rtl/``. Every
+ run also takes ``+seed=N`` and ``+period_ns=P``.
 diff --git a/tb/che_tb.sv b/tb/che_tb.sv
-index c332708..ae7db62 100644
+index c332708..d8d2169 100644
 --- a/tb/che_tb.sv
 +++ b/tb/che_tb.sv
 @@ -91,6 +91,10 @@ module che_tb;
@@ -392,7 +423,18 @@ index c332708..ae7db62 100644
      first_valid_edge = -1;
      last_valid_edge = -1;
      $display("test %s seed %0d period %0.3f ns", test, seed, clock_period());
-@@ -1122,6 +1291,7 @@ module che_tb;
+@@ -1118,10 +1287,17 @@ module che_tb;
+       "early": run_early();
+       "late": run_branch_late();
+       "outside": run_outside();
+-      "registers": run_registers();
++      // Sign-off takes at most twelve runs, so the count run follows the registers run after a reset.
++      "registers": begin
++        run_registers();
++        wait_registers();
++        reset_block(2);
++        run_count();
++      end
        "reset": run_reset();
        "noise": run_noise();
        "enable": run_enable();
