@@ -487,7 +487,7 @@ early-top: $(T)/synth.v
 # equivalence proof of the routed partition beside the top's run, the project's own checks on
 # both routed tops, each once its sign-off has written the parasitics that they read, beside the
 # next run, the tightened antenna deck on both tops' GDS beside the first runs, and the ECO's
-# targets and mask list. Every step after the build runs, even after a failure. The sign-off
+# targets, mask list and bad inputs. Every step after the build runs, even after a failure. The sign-off
 # configurations read build/, so this target keeps BUILD at its default.
 OWN_CHECKS ?= checks
 OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final CHECK_POWER_FROM=signoff
@@ -496,7 +496,7 @@ ECO_CHECK_ARGS = CHECK_TOP=che_top_eco CHECK_SOURCES=$(ECO_SRC) SPARES_USED=$(SP
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS = che_branch che_top che_top_eco
-SIGNOFF_STEPS = 11
+SIGNOFF_STEPS = 10
 signoff:
 	test "$(BUILD)" = build
 	rm -rf $(B) $(T) $(E) $(BUILD)/checks
@@ -524,7 +524,8 @@ signoff:
 	echo $$? > $(BUILD)/checks/che_top_eco.status; \
 	$(MAKE) --no-print-directory check-eco-targets > $(BUILD)/checks/eco_targets.out 2>&1; \
 	echo $$? > $(BUILD)/checks/eco_targets.status; \
-	$(MAKE) --no-print-directory check-release-start mask-list > $(BUILD)/checks/masks.out 2>&1; \
+	$(MAKE) --no-print-directory check-release-start mask-list check-masks-bad check-eco-unclocked-bad check-eco-tie-bad \
+	  > $(BUILD)/checks/masks.out 2>&1; \
 	echo $$? > $(BUILD)/checks/masks.status; \
 	wait; \
 	for step in proof che_top che_top_eco eco_targets masks antenna_che_top antenna_che_top_eco; do \
