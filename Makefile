@@ -566,6 +566,37 @@ check-eco-tie-bad:
 	    echo "eco-tie-bad: the ECO refuses a reset from a tie net PASS"; \
 	  else echo "eco-tie-bad: exit $$status, the tie net was not refused FAIL"; exit 1; fi
 
+# COUNT MUTANTS
+# Sign-off's draw of mutants holds none in the count logic, so five hand-made breaks of it
+# (tests/cases/count_*.patch) each run on a copy of the patched sources: the registers run, which
+# ends with the count sequence, must fail on each, and pass on the patched RTL itself.
+COUNT_MUTANTS = $(patsubst tests/cases/count_%.patch,%,$(wildcard tests/cases/count_*.patch))
+COUNT_MUTANT_DIR = $(BUILD)/checks/count_mutants
+.PHONY: check-count-mutants count-mutant-run
+check-count-mutants: eco-source
+	@rm -rf $(COUNT_MUTANT_DIR) && mkdir -p $(COUNT_MUTANT_DIR)
+	@failed=0; \
+	for mutant in none $(COUNT_MUTANTS); do \
+	  copy=$(COUNT_MUTANT_DIR)/$$mutant; log=$(COUNT_MUTANT_DIR)/$$mutant.log; mkdir -p $$copy; \
+	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $$copy/ && \
+	  { [ $$mutant = none ] || patch -s -p1 -d $$copy < tests/cases/count_$$mutant.patch; } || \
+	    { echo "count-mutants: $$mutant does not apply FAIL"; failed=$$((failed + 1)); continue; }; \
+	  $(MAKE) --no-print-directory count-mutant-run COUNT_COPY=$$copy COUNT_LOG=$$log; status=$$?; \
+	  result=$$(tail -1 $$log); \
+	  case "$$mutant:$$status:$$result" in \
+	    "none:0:BENCH PASS") echo "count-mutants: the patched RTL passes";; \
+	    none:*) echo "count-mutants: the patched RTL fails (exit $$status, '$$result') FAIL"; failed=$$((failed + 1));; \
+	    *:0:"BENCH PASS") echo "count-mutants: $$mutant survives FAIL"; failed=$$((failed + 1));; \
+	    *) echo "count-mutants: $$mutant caught, $$(grep -m1 -i mismatch $$log | cut -c1-100)";; \
+	  esac; \
+	done; \
+	if [ $$failed = 0 ]; then echo "count-mutants: $(words $(COUNT_MUTANTS)) of $(words $(COUNT_MUTANTS)) caught PASS"; \
+	else echo "count-mutants: $$failed failed FAIL"; exit 1; fi
+count-mutant-run: CHECK_SOURCES = $(COUNT_COPY)
+count-mutant-run:
+	@$(call simulate_rtl,$(COUNT_COPY)/model/che_model_pkg.sv $(COUNT_COPY)/tb/models/sg13g2_slgcp_1.v \
+	  $(COUNT_COPY)/tb/che_tb.sv,che_tb,$(COUNT_LOG),+test=registers +seed=9)
+
 # ECO TARGETS
 # The frozen figures of the ECO's sign-off against the used-spare list, and the partition's files
 # against those that release 1.2's runs read.

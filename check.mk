@@ -3,8 +3,8 @@
 # spares and equivalence proof, the bench and mutants of the release 1.3 ECO's patched copy, the
 # bad inputs of the constraint check and the used-spare list, and the early constraint checks
 # of both levels. Every step runs, even after a failure.
-CHECK_STEPS = function-che_top function-che_branch function-che_top_eco ci-flow unclocked-bad spares-used-stitched early-branch \
-  early-top
+CHECK_STEPS = function-che_top function-che_branch function-che_top_eco count-mutants ci-flow unclocked-bad spares-used-stitched \
+  early-branch early-top
 
 .PHONY: check check-function-che_top check-function-che_top_eco check-spares-used-stitched \
   check-function-che_branch check-ci-flow check-early-branch check-early-top
