@@ -55,6 +55,14 @@ Beside the views, the hand-off holds three reports:
 The SPEF files come from the flow's own extraction with the kit's nominal rules, scaled by 1.12 (slow) and 0.88 (fast)
 in capacitance. Sign-off extracts its own, and the flat timing check of ``make signoff`` uses those.
 
+Flat timing of release 1.3 (``make handoff`` on the build of run 017), on the flow's parasitics, is the same as
+release 1.2's to the picosecond, since the change's paths have ample slack and the worst paths lie elsewhere:
+
+.. code-block:: text
+
+   FLAT func setup 1.274 ns (TNS 0.000), hold fast 0.055 ns, hold slow 0.258 ns, 0 drivers without parasitics PASS
+   FLAT shift setup 8.149 ns (TNS 0.000), hold fast 0.055 ns, hold slow 0.258 ns, 0 drivers without parasitics PASS
+
 Flat timing of release 1.2 (``make handoff`` on the build of run 016, commit ``8ce00ee``), on the flow's parasitics:
 
 .. code-block:: text
