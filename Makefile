@@ -561,7 +561,7 @@ check-eco-tie-bad:
 	  $(call layout,tests/cases/eco_tie_reset.tcl,$(ECO_TIE_BAD)/make.log) || { tail -5 $(ECO_TIE_BAD)/make.log; \
 	  echo "eco-tie-bad: the bad start was not made FAIL"; exit 1; }
 	@$(ENV_che_top_eco) FLOW_BUILD=$(ECO_TIE_BAD) FLOW_START=$(ECO_TIE_BAD)/start/final.odb FLOW_START_BUILD=$(ECO_TIE_BAD)/start \
-	  $(call layout,flow/che_top_eco/eco.tcl,$(ECO_TIE_BAD)/eco.log); status=$$?; \
+	  FLOW_ECO_NETLIST=$(E)/synth.v $(call layout,flow/che_top_eco/eco.tcl,$(ECO_TIE_BAD)/eco.log); status=$$?; \
 	  if [ $$status != 0 ] && grep -q 'FLOW FAIL: the RESET_B net of the SYMBOL phase register is a tie net' $(ECO_TIE_BAD)/eco.log; then \
 	    echo "eco-tie-bad: the ECO refuses a reset from a tie net PASS"; \
 	  else echo "eco-tie-bad: exit $$status, the tie net was not refused FAIL"; exit 1; fi
