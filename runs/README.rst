@@ -468,3 +468,39 @@ area over the rows. From run 014 the area is sign-off's cell area.
      - 0
      - 300,579
      - 20,035
+   * - 017
+     - 2026-12-24
+     - ``6a24527``
+     - ``che_branch``
+     - release 1.2's partition, SIGNOFF PASS
+     - 1.343 sign-off
+     - 0
+     - 0.134 sign-off
+     - 0
+     - 0
+     - 330,651
+     - 17,799
+   * - 017
+     - 2026-12-24
+     - ``6a24527``
+     - ``che_top``
+     - release 1.2 rebuilt, checksums matched, SIGNOFF PASS
+     - 1.530 sign-off
+     - 0
+     - 0.080 sign-off
+     - 0
+     - 0
+     - 300,579
+     - 20,035
+   * - 017
+     - 2026-12-24
+     - ``6a24527``
+     - ``che_top_eco``
+     - release 1.3, metal-only ECO, SIGNOFF PASS
+     - 1.530 sign-off
+     - 0
+     - 0.080 sign-off
+     - 0
+     - 0
+     - 300,579
+     - 20,035

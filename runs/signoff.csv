@@ -36,3 +36,22 @@ che_top,setup_slack_ns,1.52965
 che_top,synth_cells,16660
 che_top,timed_endpoints,12942
 che_top,wire_length_um,1.45149e+06
+che_top_eco,bench_idle_end_ns,361905
+che_top_eco,bench_idle_start_ns,341905
+che_top_eco,bench_latency_cycles,25
+che_top_eco,bench_load_end_ns,340905
+che_top_eco,bench_load_start_ns,204815
+che_top_eco,bench_symbol_cycles,6817
+che_top_eco,cell_area_um2,300579
+che_top_eco,core_area_um2,480105
+che_top_eco,die_area_um2,6.38873e+06
+che_top_eco,excepted_endpoints,4190
+che_top_eco,exceptions,7
+che_top_eco,hold_slack_ns,0.079666
+che_top_eco,max_delays_ns,24
+che_top_eco,period_ns,10
+che_top_eco,power_mw,101.229
+che_top_eco,setup_slack_ns,1.52962
+che_top_eco,synth_cells,16743
+che_top_eco,timed_endpoints,12954
+che_top_eco,wire_length_um,1.45446e+06
