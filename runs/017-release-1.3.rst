@@ -10,7 +10,7 @@ Sign-off gave SIGNOFF PASS at ``che_branch`` (1.2's partition), ``che_top`` (1.2
 tie-net bad input ran the ECO session without the patched synthesis that the session reads for the count registers'
 names since the rename, so the session stopped before its reset check. With that fixed (commit ``2ee0170``) the test
 ran again on the same build and passed. Every target of the own checks was met on both tops, and the ECO's release
-run gave SIGNOFF PASS (32 passed, 56 minutes). Layout of both levels and the ECO took 12 minutes, of which the ECO's three
+run gave SIGNOFF PASS (32 passed, 56 minutes), as did ``che_branch``'s (30 passed). Layout of both levels and the ECO took 12 minutes, of which the ECO's three
 sessions took 8 s. Sign-off took 22 minutes for the partition and just under an hour for each top, most of it
 ``drc`` (3,177 s at ``che_top_eco``).
 
@@ -224,4 +224,5 @@ What failed or went unchecked
 - The release checksums come from a rebuild at the head; run 016's own files were not kept to compare.
 - The new leaf's slew, insertion delay and hold above are the flow's; sign-off judged them within its clock and hold
   limits but reports no figure for that leaf alone.
-- The ``che_branch`` release run of this build was started after this record; its result is not in it.
+- Nothing else: the ``che_branch`` release run on the same build also gave SIGNOFF PASS (30 passed; not applicable:
+  frozen, rebuilt, levels, faults).

@@ -16,7 +16,7 @@ metal alone, and release 1.3 used 13 of the top's spares for the symbol count in
 | 1.0 | `cfbd730` | the design of the plan (`doc/plan.rst`) | `runs/013-release.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top` |
 | 1.1 | `b7ce9a4` | 1.0 with the `BRANCH_ENABLE` register (0x06), made as an ECO on 1.0's routed top | `runs/014-release-1.1.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top_eco` |
 | 1.2 | `8ce00ee` | a respin of both levels from the RTL with 1.1's function merged, and spare-cell clusters in both floorplans | `runs/016-release-1.2.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top` |
-| 1.3 | `2ee0170` | 1.2 with `COUNT` in `SYMBOL` bits 4:3, made in Metal1 to Metal4 alone on 1.2's routed top from its spare cells | `runs/017-release-1.3.rst`: SIGNOFF PASS of `che_top_eco` in `make signoff` and in its release run |
+| 1.3 | `2ee0170` | 1.2 with `COUNT` in `SYMBOL` bits 4:3, made in Metal1 to Metal4 alone on 1.2's routed top from its spare cells | `runs/017-release-1.3.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top_eco` |
 
 The head of this repository builds release 1.2 and, on its routed top, the release 1.3 ECO, and `make signoff` signs
 off all three levels. An earlier release is rebuilt from its commit in a work tree of its own, for example `git
@@ -26,7 +26,7 @@ checkouts, where sign-off finds the locked limits.
 All four releases are signed off. From a clean checkout at commit `6a24527`, `make signoff` gave SIGNOFF PASS at
 `che_branch`, `che_top` and `che_top_eco`, and every target of the project's own checks was met on both tops. One bad
 input of the ECO (a reset from a tie net) did not run, because the test left out an input of the ECO session; with
-that fixed (`2ee0170`) it passed on the same build, and the release run of `che_top_eco` passed (`runs/017-release-1.3.rst`).
+that fixed (`2ee0170`) it passed on the same build, and the release runs of `che_branch` and `che_top_eco` passed (`runs/017-release-1.3.rst`).
 
 ## Targets and results
 
