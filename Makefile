@@ -28,10 +28,9 @@ BRANCH_VIEWS = $(B)/views/che_branch.lef $(B)/views/che_branch_slow.lib $(B)/vie
 FLOW_COMMON = flow/common.tcl flow/spare_cells.tcl
 
 # RELEASE
-# The hand-off takes release 1.3's ECO top by default, and 1.2's top with RELEASE=1.2.
-RELEASE ?= 1.3
-HT = $(if $(filter 1.2,$(RELEASE)),$(T),$(BUILD)/che_top_eco)
-HANDOFF_TOP = $(if $(filter 1.2,$(RELEASE)),che_top,che_top_eco)
+RELEASE = 1.4
+HT = $(T)
+HANDOFF_TOP = che_top
 
 .PHONY: scan-wires all synth-branch place-branch cts-branch route-branch final-branch gds-branch views-branch views-top handoff signoff synth-top place-top ci-flow prove-branch \
   cts-top route-top repair-branch repair-top final-top gds-top bus-layers strip-top images figures check-floorplan early-branch early-top clean-branch clean-top FORCE
@@ -158,110 +157,6 @@ route-top: $(T)/route.odb
 repair-top: $(T)/repair.odb
 final-top: $(T)/final.odb
 
-# RELEASE 1.3 ECO
-# The symbol count is a metal-only ECO on release 1.2's routed and filled top, from its spare
-# cells. Its RTL, model and bench change is a patch that is applied to a copy of the sources in
-# $(E)/src, whose synthesis is the reference of the ECO's equivalence. The ECO starts from a copy
-# of 1.2's final top, once that matches the release's committed checksums, and reads the
-# partition's views in $(B) by content alone, so the patched copy never reaches 1.2's flow.
-E = $(BUILD)/che_top_eco
-ECO_PATCH = eco/symbol_count.patch
-ECO_SRC = $(E)/src
-ECO_SOURCES = $(RTL) $(wildcard model/*.sv tb/*.sv tb/*.f tb/models/*.v designs/*.json)
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-RELEASE_CHECKSUMS = eco/release_1.2.checksums
-SPARES_USED_LIST = eco/spares_used.tsv
-# Layers that the change may draw on, fill included. Via4 and Metal5 join them only together.
-ECO_LAYERS = Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
-ECO_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4
-ECO_KEPT_FILL_LAYERS = $(filter-out $(ECO_FILL_LAYERS),$(TOP_FILL_LAYERS))
-.PHONY: eco-source synth-eco eco-start eco-top gds-eco views-eco
-
-eco-source: $(E)/source.hash
-$(E)/source.hash: FORCE
-	@$(call stamp,$(ECO_SOURCES) $(ECO_PATCH),)
-	@if [ ! -e $(E)/source.applied ] || ! cmp -s $@ $(E)/source.applied; then \
-	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb designs $(ECO_SRC)/ && \
-	  patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH) && cp $@ $(E)/source.applied || \
-	  { echo "eco-source: $(ECO_PATCH) does not apply"; exit 1; }; \
-	  echo "eco-source: $(ECO_PATCH) applied to $(ECO_SRC)"; fi
-
-synth-eco: $(E)/synth.v
-$(E)/synth.hash: $(E)/source.hash FORCE
-	@$(call need,$(BRANCH_VIEWS))
-	@$(call stamp,$(E)/source.hash $(TOP_SDC) tools/synthesis.tcl $(CELL_LIB_SLOW) $(BRANCH_VIEWS),)
-$(E)/synth.v: $(E)/synth.hash
-	$(call synth_environment,che_top,$(E),$(B)/views/che_branch_slow.lib,$(B)/views/che_branch.lef,,che_branch,$(ECO_RTL),$(TOP_SDC)) \
-	  $(SYNTHESIZE) > $(E)/logs/synth.log 2>&1 || { tail -20 $(E)/logs/synth.log; exit 1; }
-	@cat $(E)/synth_counts.rpt
-
-# START
-# Release 1.2's final top, after its filler cells, copied once both levels' DEFs match the
-# release's checksums, so that neither a rebuild that differs nor a later rebuild of 1.2 can
-# change the base layers under the ECO.
-eco-start: $(E)/start/final.odb
-$(E)/start.hash: FORCE
-	@$(call need,$(T)/final.odb $(T)/final.def $(T)/final.v $(T)/reports/scan_chains.rpt $(B)/final.def)
-	@$(call stamp,$(T)/final.odb $(T)/final.def $(T)/reports/scan_chains.rpt $(B)/final.def $(RELEASE_CHECKSUMS),)
-$(E)/start/final.odb: $(E)/start.hash
-	$(PYTHON_EXE) scripts/release_checksums.py check $(RELEASE_CHECKSUMS) --def $(B)/final.def $(T)/final.def || \
-	  { echo "eco-start: the rebuilt release 1.2 differs from the release"; exit 1; }
-	rm -rf $(E)/start && mkdir -p $(E)/start/reports
-	cp $(T)/final.odb $(T)/final.def $(T)/final.v $(E)/start/
-	cp $(T)/reports/scan_chains.rpt $(E)/start/reports/
-
-# ECO STAGE
-# Three sessions: the change on a copy of the start, with the touched nets' wires taken off; the
-# route of those nets in a scratch session that holds every other wire; and the final database
-# from the start's DEF with the new wires spliced in.
-ENV_che_top_eco = FLOW_LEVEL=che_top FLOW_BUILD=$(E) FLOW_NETLIST=$(E)/synth.v FLOW_SDC='$(TOP_SDC)' \
-  FLOW_MACRO_LEFS=$(B)/views/che_branch.lef FLOW_MACRO_LIBS_SLOW=$(B)/views/che_branch_slow.lib \
-  FLOW_MACRO_LIBS_FAST=$(B)/views/che_branch_fast.lib FLOW_SPARES_USED=$(SPARES_USED_LIST)
-DIR_che_top_eco = $(E)
-ECO_SCRIPTS = flow/che_top_eco/eco.tcl flow/che_top_eco/route.tcl flow/che_top_eco/final.tcl \
-  flow/che_top_eco/settings.tcl flow/che_top_eco/decode_nets.py flow/che_top_eco/splice_routes.py
-# $(call eco_session,STEP)
-eco_session = start=$$(date +%s); $(ENV_che_top_eco) FLOW_START=$(E)/start/final.odb FLOW_START_BUILD=$(E)/start \
-  FLOW_ECO_NETLIST=$(E)/synth.v \
-  $(call layout,flow/che_top_eco/$(1).tcl,$(E)/logs/$(1).log) || { tail -20 $(E)/logs/$(1).log; exit 1; }; \
-  echo "che_top_eco: $(1) took $$(( $$(date +%s) - start )) s"; grep '^eco:' $(E)/logs/$(1).log || true
-eco-top: $(E)/final.odb
-$(E)/eco.hash: $(E)/start.hash $(E)/synth.v FORCE
-	@$(call stamp,$(E)/start.hash $(E)/synth.v $(ECO_SCRIPTS) $(SPARES_USED_LIST) flow/che_top/settings.tcl $(FLOW_COMMON) $(TOP_SDC),)
-$(E)/final.odb: $(E)/eco.hash | $(E)/start/final.odb
-	@mkdir -p $(E)/logs $(E)/reports
-	$(PYTHON_EXE) flow/che_top_eco/decode_nets.py $(E)/start/final.v $(CELL_LIB_SLOW) > $(E)/decode.tcl
-	@$(call eco_session,eco)
-	@cmp -s $(E)/spares_used.tsv $(SPARES_USED_LIST) || \
-	  { echo "che_top_eco: the spares used differ from $(SPARES_USED_LIST):"; diff $(E)/spares_used.tsv $(SPARES_USED_LIST); exit 1; }
-	@$(call eco_session,route)
-	$(PYTHON_EXE) flow/che_top_eco/splice_routes.py $(E)/eco.def $(E)/eco_routes.def $(E)/nets_routed.txt $(E)/eco_routed.def
-	@$(call eco_session,final)
-
-# GDS
-# The ECO's DEF streamed as 1.2's was, with fill drawn again on the changed layers by the same
-# script and taken from 1.2's GDS on the others.
-gds-eco: $(E)/final.gds
-$(E)/final.gds: $(E)/final.odb scripts/def_to_gds.py scripts/metal_fill.py scripts/copy_fill.py
-	@$(call need,$(B)/final.gds $(T)/final.gds)
-	$(PYTHON_EXE) scripts/def_to_gds.py $(E)/final.def $(E)/streamed.gds che_top $(LAYER_MAP) \
-	  --lef $(TECH_LEF) $(CELL_LEF) $(B)/views/che_branch.lef --cells $(CELL_GDS) $(B)/final.gds > $(E)/logs/gds.log 2>&1 || \
-	  { tail -20 $(E)/logs/gds.log; exit 1; }
-	$(PYTHON_EXE) scripts/metal_fill.py $(E)/streamed.gds $(E)/filled.gds --layer-names $(LAYER_NAMES) --layers $(ECO_FILL_LAYERS) \
-	  --block che_branch --threads $(FILL_THREADS) > $(E)/logs/fill.log 2>&1 || { tail -20 $(E)/logs/fill.log; exit 1; }
-	$(PYTHON_EXE) scripts/copy_fill.py $(E)/filled.gds $(T)/final.gds $@ --layer-names $(LAYER_NAMES) \
-	  --layers $(ECO_KEPT_FILL_LAYERS) > $(E)/logs/copy_fill.log 2>&1 || { tail -20 $(E)/logs/copy_fill.log; exit 1; }
-	@tail -1 $(E)/logs/gds.log; tail -1 $(E)/logs/fill.log; cat $(E)/logs/copy_fill.log
-
-ECO_VIEWS = $(E)/views/che_top.lef $(E)/views/che_top_slow.lib $(E)/views/che_top_fast.lib $(E)/views/che_top_typ.lib
-views-eco: $(ECO_VIEWS)
-$(ECO_VIEWS) &: $(E)/final.odb flow/views.tcl
-	@mkdir -p $(E)/views
-	for corner in slow fast typ; do \
-	  $(ENV_che_top_eco) FLOW_MACRO_LIBS_TYP=$(B)/views/che_branch_typ.lib FLOW_VIEW_CORNER=$$corner FLOW_VIEW_STAGE=final \
-	  $(call layout,flow/views.tcl,$(E)/logs/views_$$corner.log) || { tail -20 $(E)/logs/views_$$corner.log; exit 1; }; \
-	done
-
 strip-top: $(T)/place.odb
 	$(ENV_che_top) $(call layout,scripts/strip_quarters.tcl,$(T)/logs/strip_quarters.log) || \
 	  { tail -20 $(T)/logs/strip_quarters.log; exit 1; }
@@ -331,19 +226,6 @@ doc/images/%_placed.png:
 LEFS_che_branch = $(SRAM_LEF)
 LEFS_che_top = $(B)/views/che_branch.lef
 
-# Release 1.3's top from its GDS, with the spares that the ECO used in yellow and the unused ones
-# in magenta.
-IMAGES += doc/images/che_top_eco_routed.png
-doc/images/che_top_eco_routed.png: $(BUILD)/che_top_eco/final.gds $(BUILD)/che_top_eco/final.def scripts/layout_picture.py \
-  eco/spares_used.tsv
-	@mkdir -p $(@D) $(BUILD)/images
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/che_top_eco/final.gds che_top \
-	  $(BUILD)/images/che_top_eco_routed.png $(IMAGE_WIDTH) --layers $(LAYER_PROPERTIES) \
-	  --spares $(BUILD)/che_top_eco/final.def --used eco/spares_used.tsv --lef $(CELL_LEF) > $(BUILD)/images/che_top_eco_routed.log 2>&1 || \
-	  { tail -20 $(BUILD)/images/che_top_eco_routed.log; exit 1; }
-	@tail -3 $(BUILD)/images/che_top_eco_routed.log
-	convert $(BUILD)/images/che_top_eco_routed.png -strip -colors 32 PNG8:$@
-
 # The routed levels from their GDS, the top with the partitions merged, each placed cell drawn as
 # its outline so that SRAMs, logic and filler cells can be told apart at this size, and the
 # level's own spare cells in magenta.
@@ -389,13 +271,6 @@ $(T)/views/che_top_%.sdc: $(T)/final.odb constraints/che_top.%.sdc constraints/c
 	  $(call layout,flow/write_constraints.tcl,$(T)/logs/constraints_$*.log) || { tail -20 $(T)/logs/constraints_$*.log; exit 1; }
 
 
-$(BUILD)/che_top_eco/views/che_top_%.sdc: $(BUILD)/che_top_eco/final.odb constraints/che_top.%.sdc constraints/che_top.ports.sdc \
-  flow/write_constraints.tcl
-	@mkdir -p $(@D)
-	$(ENV_che_top_eco) FLOW_SDC='constraints/che_top.$*.sdc constraints/che_top.ports.sdc' FLOW_SDC_MODE=$* \
-	  $(call layout,flow/write_constraints.tcl,$(E)/logs/constraints_$*.log) || { tail -20 $(E)/logs/constraints_$*.log; exit 1; }
-
-
 # TOP VIEWS
 # The routed top as one hard block, written as the partition's are.
 TOP_VIEWS = $(T)/views/che_top.lef $(T)/views/che_top_slow.lib $(T)/views/che_top_fast.lib $(T)/views/che_top_typ.lib
@@ -414,7 +289,7 @@ $(TOP_VIEWS) &: $(T)/final.odb flow/views.tcl
 # the partition's port budgets with their derivation, the long buses of the routed top, and flat
 # timing of both levels on the flow's extracted parasitics, in both modes.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_TOP_VIEWS = $(if $(filter 1.2,$(RELEASE)),$(TOP_VIEWS),$(ECO_VIEWS))
+HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
 handoff: $(HT)/final.gds $(HANDOFF_TOP_VIEWS) $(BRANCH_VIEWS) $(SDC_VIEWS) bus-layers
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints $(HANDOFF)/timing
 	echo "release $(RELEASE)" > $(HANDOFF)/release
@@ -482,110 +357,64 @@ early-top: $(T)/synth.v
 	signoff run signoff/che_top.toml --early $(T)/synth.v
 
 # SIGN-OFF
-# Every level from a clean build to GDS: the partition and its routed views first, release 1.2's
-# top, and the release 1.3 ECO on that top. Then a whole sign-off run of each, one at a time, the
-# equivalence proof of the routed partition beside the top's run, the project's own checks on
-# both routed tops, each once its sign-off has written the parasitics that they read, beside the
-# next run, the tightened antenna deck on both tops' GDS beside the first runs, and the ECO's
-# targets, mask list and bad inputs. Every step after the build runs, even after a failure. The sign-off
-# configurations read build/, so this target keeps BUILD at its default.
+# Both levels from a clean build to GDS, the partition and its routed views first. Then a whole
+# sign-off run of each, one at a time, the equivalence proof of the routed partition beside the
+# top's run, the tightened antenna deck on the top's GDS beside the first run, and the project's
+# own checks on the routed top once its sign-off has written the parasitics that they read.
+# Every step after the build runs, even after a failure. The sign-off configurations read build/,
+# so this target keeps BUILD at its default.
 OWN_CHECKS ?= checks
 OWN_CHECK_ARGS ?= CHECK_BRANCH_STAGE=final CHECK_TOP_STAGE=final CHECK_POWER_FROM=signoff
-ECO_CHECK_ARGS = CHECK_TOP=che_top_eco CHECK_SOURCES=$(ECO_SRC) SPARES_USED=$(SPARES_USED_LIST) CHECK_FLOORPLAN_TOP=che_top \
-  CHECK_DIR=$(BUILD)/checks/che_top_eco
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS = che_branch che_top che_top_eco
-SIGNOFF_STEPS = 10
+SIGNOFF_LEVELS = che_branch che_top
+SIGNOFF_STEPS = 5
 signoff:
 	test "$(BUILD)" = build
-	rm -rf $(B) $(T) $(E) $(BUILD)/checks
+	rm -rf $(B) $(T) $(BUILD)/checks
 	$(MAKE) gds-branch views-branch
 	$(MAKE) gds-top views-top
-	$(MAKE) gds-eco views-eco synth-eco
-	@mkdir -p $(BUILD)/checks/che_top_eco; failed=0; \
+	@mkdir -p $(BUILD)/checks; failed=0; \
 	{ $(MAKE) --no-print-directory check-antenna-strict > $(BUILD)/checks/antenna_che_top.out 2>&1; \
-	  echo $$? > $(BUILD)/checks/antenna_che_top.status; \
-	  $(MAKE) --no-print-directory check-antenna-strict ANTENNA_GDS=$(E)/final.gds ANTENNA_NAME=che_top_eco ANTENNA_TOP=che_top \
-	    > $(BUILD)/checks/antenna_che_top_eco.out 2>&1; echo $$? > $(BUILD)/checks/antenna_che_top_eco.status; } & \
+	  echo $$? > $(BUILD)/checks/antenna_che_top.status; } & \
 	for level in $(SIGNOFF_LEVELS); do \
 	  if [ $$level = che_top ]; then \
 	    { $(MAKE) --no-print-directory prove-branch PROOF_STAGE=final > $(BUILD)/checks/proof.out 2>&1; \
 	      echo $$? > $(BUILD)/checks/proof.status; } & \
 	  fi; \
-	  if [ $$level = che_top_eco ]; then \
-	    { $(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) > $(BUILD)/checks/che_top.out 2>&1; \
-	      echo $$? > $(BUILD)/checks/che_top.status; } & \
-	  fi; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || \
 	    { failed=$$((failed + 1)); echo "signoff: $$level failed"; }; \
 	done; \
-	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) $(ECO_CHECK_ARGS) > $(BUILD)/checks/che_top_eco.out 2>&1; \
-	echo $$? > $(BUILD)/checks/che_top_eco.status; \
-	$(MAKE) --no-print-directory check-eco-targets > $(BUILD)/checks/eco_targets.out 2>&1; \
-	echo $$? > $(BUILD)/checks/eco_targets.status; \
-	$(MAKE) --no-print-directory check-release-start mask-list check-masks-bad check-eco-unclocked-bad check-eco-tie-bad \
-	  > $(BUILD)/checks/masks.out 2>&1; \
-	echo $$? > $(BUILD)/checks/masks.status; \
+	$(MAKE) --no-print-directory $(OWN_CHECKS) $(OWN_CHECK_ARGS) > $(BUILD)/checks/che_top.out 2>&1; \
+	echo $$? > $(BUILD)/checks/che_top.status; \
 	wait; \
-	for step in proof che_top che_top_eco eco_targets masks antenna_che_top antenna_che_top_eco; do \
+	for step in proof che_top antenna_che_top; do \
 	  cat $(BUILD)/checks/$$step.out; \
 	  test "$$(cat $(BUILD)/checks/$$step.status 2>/dev/null)" = 0 || { failed=$$((failed + 1)); echo "signoff: $$step failed"; }; \
 	done; \
 	echo "signoff: $$failed of $(SIGNOFF_STEPS) steps failed"; \
 	test $$failed = 0
 
-# USED SPARE UNCLOCKED
-# The ECO's constraint check lets the unused spares' flip-flops go without a clock, but not a used
-# one: a copy of the ECO top with one count register's clock pin open must fail it.
-.PHONY: check-eco-unclocked-bad
-check-eco-unclocked-bad:
-	@$(call need,$(E)/final.odb)
-	@$(ENV_che_top_eco) $(call layout,tests/cases/used_spare_unclocked.tcl,$(E)/logs/unclocked_bad.log); status=$$?; \
-	  if [ $$status != 0 ] && grep -q 'FLOW FAIL: check_setup is not clean' $(E)/logs/unclocked_bad.log && \
-	    grep -q '^ *spare_[0-9]*_sdfrbp_[01]/CLK$$' $(E)/logs/unclocked_bad.log; then \
-	    echo "eco-unclocked-bad: the used spare's open clock pin fails the constraint check PASS"; \
-	  else echo "eco-unclocked-bad: exit $$status, the open clock pin of a used spare passed FAIL"; exit 1; fi
-
-# RESET FROM A TIE NET
-# The ECO takes the count registers' reset from the SYMBOL phase register's reset tree and refuses
-# a tie net there. A copy of the start whose phase register is reset from a tie-high net must stop
-# the ECO session.
-.PHONY: check-eco-tie-bad
-ECO_TIE_BAD = $(BUILD)/checks/eco_tie_bad
-check-eco-tie-bad:
-	@$(call need,$(E)/start/final.odb $(E)/decode.tcl)
-	@rm -rf $(ECO_TIE_BAD) && mkdir -p $(ECO_TIE_BAD)/start/reports
-	@cp $(E)/decode.tcl $(ECO_TIE_BAD)/ && cp $(E)/start/reports/scan_chains.rpt $(ECO_TIE_BAD)/start/reports/
-	@$(ENV_che_top_eco) FLOW_BUILD=$(ECO_TIE_BAD) FLOW_START=$(E)/start/final.odb FLOW_BAD_START=$(ECO_TIE_BAD)/start/final.odb \
-	  $(call layout,tests/cases/eco_tie_reset.tcl,$(ECO_TIE_BAD)/make.log) || { tail -5 $(ECO_TIE_BAD)/make.log; \
-	  echo "eco-tie-bad: the bad start was not made FAIL"; exit 1; }
-	@$(ENV_che_top_eco) FLOW_BUILD=$(ECO_TIE_BAD) FLOW_START=$(ECO_TIE_BAD)/start/final.odb FLOW_START_BUILD=$(ECO_TIE_BAD)/start \
-	  FLOW_ECO_NETLIST=$(E)/synth.v $(call layout,flow/che_top_eco/eco.tcl,$(ECO_TIE_BAD)/eco.log); status=$$?; \
-	  if [ $$status != 0 ] && grep -q 'FLOW FAIL: the RESET_B net of the SYMBOL phase register is a tie net' $(ECO_TIE_BAD)/eco.log; then \
-	    echo "eco-tie-bad: the ECO refuses a reset from a tie net PASS"; \
-	  else echo "eco-tie-bad: exit $$status, the tie net was not refused FAIL"; exit 1; fi
-
 # COUNT MUTANTS
 # Sign-off's draw of mutants holds none in the count logic, so five hand-made breaks of it
-# (tests/cases/count_*.patch) each run on a copy of the patched sources: the registers run, which
-# ends with the count sequence, must fail on each, and pass on the patched RTL itself.
+# (tests/cases/count_*.patch) each run on a copy of the sources: the registers run, which ends
+# with the count sequence, must fail on each, and pass on the RTL itself.
 COUNT_MUTANTS = $(patsubst tests/cases/count_%.patch,%,$(wildcard tests/cases/count_*.patch))
 COUNT_MUTANT_DIR = $(BUILD)/checks/count_mutants
 .PHONY: check-count-mutants count-mutant-run
-check-count-mutants: eco-source
+check-count-mutants:
 	@rm -rf $(COUNT_MUTANT_DIR) && mkdir -p $(COUNT_MUTANT_DIR)
 	@failed=0; \
 	for mutant in none $(COUNT_MUTANTS); do \
 	  copy=$(COUNT_MUTANT_DIR)/$$mutant; log=$(COUNT_MUTANT_DIR)/$$mutant.log; mkdir -p $$copy; \
-	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $$copy/ && \
+	  cp -r rtl model tb $$copy/ && \
 	  { [ $$mutant = none ] || patch -s -p1 -d $$copy < tests/cases/count_$$mutant.patch; } || \
 	    { echo "count-mutants: $$mutant does not apply FAIL"; failed=$$((failed + 1)); continue; }; \
 	  $(MAKE) --no-print-directory count-mutant-run COUNT_COPY=$$copy COUNT_LOG=$$log; status=$$?; \
 	  result=$$(tail -1 $$log); \
 	  case "$$mutant:$$status:$$result" in \
-	    "none:0:BENCH PASS") echo "count-mutants: the patched RTL passes";; \
-	    none:*) echo "count-mutants: the patched RTL fails (exit $$status, '$$result') FAIL"; failed=$$((failed + 1));; \
+	    "none:0:BENCH PASS") echo "count-mutants: the RTL passes";; \
+	    none:*) echo "count-mutants: the RTL fails (exit $$status, '$$result') FAIL"; failed=$$((failed + 1));; \
 	    *:0:"BENCH PASS") echo "count-mutants: $$mutant survives FAIL"; failed=$$((failed + 1));; \
 	    *) echo "count-mutants: $$mutant caught, $$(grep -m1 -i mismatch $$log | cut -c1-100)";; \
 	  esac; \
@@ -596,16 +425,6 @@ count-mutant-run: CHECK_SOURCES = $(COUNT_COPY)
 count-mutant-run:
 	@$(call simulate_rtl,$(COUNT_COPY)/model/che_model_pkg.sv $(COUNT_COPY)/tb/models/sg13g2_slgcp_1.v \
 	  $(COUNT_COPY)/tb/che_tb.sv,che_tb,$(COUNT_LOG),+test=registers +seed=9)
-
-# ECO TARGETS
-# The frozen figures of the ECO's sign-off against the used-spare list, and the partition's files
-# against those that release 1.2's runs read.
-.PHONY: check-eco-targets
-check-eco-targets:
-	@$(call need,$(BUILD)/signoff/che_top_eco/report.json $(BUILD)/signoff/che_branch/report.json $(BUILD)/signoff/che_top/report.json)
-	$(PYTHON_EXE) checks/eco_targets.py $(BUILD)/signoff/che_top_eco/report.json $(BUILD)/signoff/che_branch/report.json \
-	  $(BUILD)/signoff/che_top/report.json --spares-used $(SPARES_USED_LIST) --start-def $(E)/start/final.def \
-	  --final-def $(E)/final.def
 
 # UNCLOCKED REGISTERS
 # The flow's constraint check lets only the spares' tied clock pins go without a clock. A

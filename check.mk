@@ -1,12 +1,12 @@
 # CHECKS OF EVERY LANDING
-# Bench, coverage and mutants at both levels, the partition through global placement with its
-# spares and equivalence proof, the bench of the release 1.3 ECO's patched copy with the count mutants, the
-# bad inputs of the constraint check and the used-spare list, and the early constraint checks
-# of both levels. Every step runs, even after a failure.
-CHECK_STEPS = function-che_top function-che_branch function-che_top_eco count-mutants ci-flow unclocked-bad spares-used-stitched \
+# Bench, coverage and mutants at both levels, the count mutants, the partition through global
+# placement with its spares and equivalence proof, the bad inputs of the constraint check and the
+# used-spare list, and the early constraint checks of both levels. Every step runs, even after a
+# failure.
+CHECK_STEPS = function-che_top function-che_branch count-mutants ci-flow unclocked-bad spares-used-stitched \
   early-branch early-top
 
-.PHONY: check check-function-che_top check-function-che_top_eco check-spares-used-stitched \
+.PHONY: check check-function-che_top check-spares-used-stitched \
   check-function-che_branch check-ci-flow check-early-branch check-early-top
 check:
 	@passed=0; failed=0; \
@@ -19,12 +19,6 @@ check:
 
 check-function-che_top check-function-che_branch: check-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/check-$* -j $(THREADS)
-
-# The release 1.3 ECO's configuration judges the patched copy, so the patch must apply and its
-# bench pass on every landing. Its coverage and mutants run in make signoff, which keeps CI near
-# 20 minutes.
-check-function-che_top_eco: eco-source
-	signoff run signoff/che_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/check-che_top_eco -j $(THREADS)
 
 # The used-spare list's bad inputs that need only the stitched partition
 check-spares-used-stitched: $(B)/scan_stitch.odb

@@ -404,6 +404,7 @@ package che_model_pkg;
     logic [3:0] branch_enable;
     logic [2:0] symbol_reg;
     logic [2:0] symbol_next;
+    logic [1:0] symbol_count;
     bit symbol_update;
 
     // branch enable sampled at the last symbol start, and by input cycle
@@ -460,6 +461,7 @@ package che_model_pkg;
       branch_enable = BRANCH_ENABLE_RESET;
       symbol_enable = BRANCH_ENABLE_RESET;
       symbol_reg = 0;
+      symbol_count = 0;
       symbol_update = 0;
       status_value = 0;
       for (int i = 0; i < RING; i++) begin
@@ -505,7 +507,7 @@ package che_model_pkg;
         ADDR_PILOT_PHASE: rdata = {14'd0, phase_reg};
         ADDR_COMMAND: rdata = {14'd0, command};
         ADDR_STATUS: rdata = {7'd0, status_value};
-        ADDR_SYMBOL: rdata = {13'd0, symbol_reg};
+        ADDR_SYMBOL: rdata = {11'd0, symbol_count, symbol_reg};
         ADDR_BRANCH_ENABLE: rdata = {12'd0, branch_enable};
         default: rdata = 0;
       endcase
@@ -559,6 +561,7 @@ package che_model_pkg;
       // the previous symbol start updates SYMBOL and takes the pending commands
       if (symbol_update) begin
         symbol_reg = symbol_next;
+        symbol_count = symbol_count + 2'd1;
         command = command & ~command_taken;
         command_taken = 0;
         symbol_update = 0;

@@ -83,6 +83,7 @@ module che_register_port (
   logic [8:0] status;          // disagree 8, early end 7:4, outside 3:0
   logic [1:0] symbol_phase;
   logic       symbol_mode;
+  logic [1:0] symbol_count;    // symbol starts since reset, modulo 4
 
   logic       config_write;
   logic       phase_write;
@@ -143,6 +144,14 @@ module che_register_port (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_count <= '0;
+    end else if (symbol_start) begin
+      symbol_count <= symbol_count + 2'd1;
+    end
+  end
+
   // SYMBOL SETTINGS
   // The partitions take these only with a symbol start, so only the restart needs it here.
   assign load_phase = pending[1];
@@ -163,7 +172,7 @@ module che_register_port (
       ADDRESS_PILOT_PHASE: read_value = {14'd0, pilot_phase};
       ADDRESS_COMMAND:     read_value = {14'd0, pending};
       ADDRESS_STATUS:      read_value = {7'd0, status};
-      ADDRESS_SYMBOL:      read_value = {13'd0, symbol_mode, symbol_phase};
+      ADDRESS_SYMBOL:      read_value = {11'd0, symbol_count, symbol_mode, symbol_phase};
       ADDRESS_BRANCH_ENABLE: read_value = {12'd0, branch_enable};
       default:             read_value = '0;
     endcase

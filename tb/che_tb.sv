@@ -91,6 +91,10 @@ module che_tb;
   int      last_valid_edge;
   int      saturated;                  // combined carriers at the denominator limit
 
+  // read data of the previous compared cycle
+  logic        ack_before;
+  logic [15:0] rdata_before;
+
   // CLOCK AND WATCHDOG
   function automatic real clock_period();
     real value;
@@ -217,6 +221,10 @@ module che_tb;
       mismatch("reg_ack", $sformatf("expected %b got %b", expected.reg_ack, reg_ack));
     if (reg_rdata !== expected.reg_rdata)
       mismatch("reg_rdata", $sformatf("expected %h got %h", expected.reg_rdata, reg_rdata));
+    if (reg_ack === 1'b1 && ack_before === 1'b1 && reg_rdata !== rdata_before)
+      mismatch("reg_rdata", $sformatf("changed from %h to %h while reg_ack was high", rdata_before, reg_rdata));
+    ack_before = reg_ack;
+    rdata_before = reg_rdata;
 
     if (expected.cmb_valid && expected.cmb_data[19:6] == 14'h3FFF) saturated++;
 
@@ -242,6 +250,8 @@ module che_tb;
   int      processor_state;            // 0 idle, 1 request, 2 hold, 3 wait for reg_ack low
   int      hold_left;
   bit      write_acked [int];          // edges at which reg_ack rose for a write
+  logic [15:0] read_acked [int];       // reg_rdata at the edges at which reg_ack rose for a read
+  int      last_read_edge;
 
   function automatic void bus_junk();
     if (!junk) return;
@@ -260,7 +270,12 @@ module che_tb;
     case (processor_state)
       1: begin
         if (reg_ack === 1'b1) begin
-          if (current.write) write_acked[edge_count] = 1'b1;
+          if (current.write) begin
+            write_acked[edge_count] = 1'b1;
+          end else begin
+            read_acked[edge_count] = reg_rdata;
+            last_read_edge = edge_count;
+          end
           if (current.hold == 0) begin
             drop_request();
           end else begin
@@ -954,7 +969,7 @@ module che_tb;
 
   function automatic void expect_write_edge(int planned);
     if (!write_acked.exists(planned))
-      mismatch("enable_edge", $sformatf("no write acknowledged at edge %0d", planned));
+      mismatch("write_edge", $sformatf("no write acknowledged at edge %0d", planned));
   endfunction
 
   function automatic void expect_disagree(string stage, bit value);
@@ -1089,6 +1104,157 @@ module che_tb;
     read_register(ADDR_BRANCH_ENABLE);
   endtask
 
+  // COUNT RUN
+  function automatic void expect_count(int ack_edge, int value, string stage);
+    logic [1:0] planned = 2'(value);
+    if (!read_acked.exists(ack_edge))
+      mismatch("count", $sformatf("%s: no read acknowledged at edge %0d", stage, ack_edge));
+    else if (read_acked[ack_edge][4:3] !== planned)
+      mismatch("count", $sformatf("%s: COUNT read as %0d at edge %0d, %0d planned", stage, read_acked[ack_edge][4:3],
+               ack_edge, planned));
+  endfunction
+
+  task automatic read_count(int value, string stage);
+    read_register(ADDR_SYMBOL);
+    wait_registers();
+    expect_count(last_read_edge, value, stage);
+  endtask
+
+  task automatic run_count();
+    int start_edge;
+    int release_edge;
+    int starts = 0;                    // symbol starts taken since the last reset
+    set_channel(0, 6.0, 30.0, 90.0, 200.0);
+    junk = 1'b1;
+
+    // reset value, write ignored
+    read_count(starts, "reset value");
+    write_register(ADDR_SYMBOL, 16'hFFFF);
+    read_count(starts, "write to SYMBOL");
+
+    // early end
+    cut(0, 40, 60);
+    starts++;
+    read_count(starts, "early end");
+
+    // restart pending long before the symbol start
+    write_register(ADDR_COMMAND, 16'h0001);
+    read_register(ADDR_COMMAND);
+    wait_registers();
+    cut(0, 80, 80);
+    starts++;
+    read_count(starts, "restart");
+
+    // pilot-phase load acknowledged at the edge that samples the symbol start
+    write_register(ADDR_PILOT_PHASE, 16'h0002);
+    wait_registers();
+    start_edge = edge_count + 20;
+    write_register(ADDR_COMMAND, 16'h0002, 0, start_edge - 1);
+    idle_until(start_edge);
+    cut(0, 80, 90);
+    expect_write_edge(start_edge);
+    starts++;
+    read_count(starts, "pilot-phase load");
+
+    // 8K with branches 1 and 3 disabled and silent, then their valids outside a burst
+    write_register(ADDR_BRANCH_ENABLE, 16'h0005);
+    wait_registers();
+    symbol(1, 30, lanes(0), '{30, 0, 30, 0});
+    starts++;
+    carriers(30, 10, 4'b1010);
+    read_count(starts, "two branches silent");
+
+    // no valid at the symbol start
+    write_register(ADDR_CONFIG, 16'h0015);
+    wait_registers();
+    symbol(0, 20, lanes(0), lanes(0));
+    starts++;
+    read_count(starts, "no burst");
+
+    // every branch disabled, four burst lengths
+    write_register(ADDR_BRANCH_ENABLE, 16'h0000);
+    wait_registers();
+    symbol(1, 100, lanes(0), '{100, 70, 40, 10});
+    starts++;
+    read_count(starts, "four burst lengths");
+
+    // symbol starts at two edges in a row, read between the two steps
+    write_register(ADDR_BRANCH_ENABLE, 16'h000F);
+    wait_registers();
+    start_edge = edge_count + 20;
+    read_register(ADDR_SYMBOL, 0, start_edge + 1);
+    idle_until(start_edge);
+    cut(0, 1, 1);
+    cut(1, 25, 40);
+    expect_count(start_edge + 2, starts + 1, "between two steps");
+    starts += 2;
+    read_count(starts, "two symbol starts in a row");
+
+    // reads acknowledged at the step edge and one edge later
+    for (int offset = 0; offset <= 1; offset++) begin
+      start_edge = edge_count + 20;
+      read_register(ADDR_SYMBOL, 0, start_edge + offset);
+      idle_until(start_edge);
+      cut(1'(offset), 50, 60);
+      expect_count(start_edge + 1 + offset, starts + offset, $sformatf("read at the step edge + %0d", offset));
+      starts++;
+    end
+    read_count(starts, "after the step edge");
+
+    // Two steps while a read of SYMBOL is held. The bus pins stay as they are, so the address stays 0x05
+    // and a count term that bypasses the read data register shows.
+    junk = 1'b0;
+    start_edge = edge_count + 20;
+    read_register(ADDR_SYMBOL, 12, start_edge - 1);
+    idle_until(start_edge + 1);
+    cut(0, 1, 1);
+    cut(0, 30, 30);
+    wait_registers();
+    expect_count(start_edge, starts, "held read");
+    junk = 1'b1;
+    starts += 2;
+    read_count(starts, "after the held read");
+
+    // Reset in mid-burst with a read in flight, which the processor raises again during reset. Symbol
+    // starts come at both ignored edges and at the first edge taken, where the read is taken too.
+    read_register(ADDR_SYMBOL, 0, edge_count + 300);
+    symbol(0, 300, lanes(0), lanes(CARRIERS_2K));
+    starts++;
+    reset_block(2);
+    release_edge = edge_count;
+    for (int k = 0; k < 3; k++) begin
+      quiet_stream();
+      drive.symbol_start = 1'b1;
+      drive.mode = 1'b0;
+      drive.valid = 4'b1111;
+      for (int b = 0; b < 4; b++) drive.data[b] = carrier(b, 0, 0);
+      cycle();
+    end
+    carriers(1, 100, 4'b1111);
+    wait_registers();
+    expect_count(release_edge + 4, 0, "read taken at the first edge after reset");
+    starts = 1;
+    read_count(starts, "after reset");
+
+    // enable change, an 8K one-carrier burst, then events without a symbol start
+    write_register(ADDR_BRANCH_ENABLE, 16'h000A);
+    wait_registers();
+    symbol(0, 200, lanes(0), '{200, 150, 200, 60});
+    starts++;
+    read_count(starts, "enable 0xA");
+    symbol(1, 1, lanes(0), '{1, 0, 0, 0});
+    starts++;
+    carriers(1, 20, 4'b1111);
+    write_register(ADDR_STATUS, 16'h01FF);
+    write_register(ADDR_COMMAND, 16'h0000);
+    read_count(starts, "one-carrier burst");
+    idle(40);
+    read_count(starts, "no symbol start");
+    cut(0, 60, 60);
+    starts++;
+    read_count(starts, "last wrap");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -1103,6 +1269,9 @@ module che_tb;
     junk = 1'b0;
     pattern = 1'b0;
     saturated = 0;
+    ack_before = 1'b0;
+    rdata_before = '0;
+    last_read_edge = -1;
     first_valid_edge = -1;
     last_valid_edge = -1;
     $display("test %s seed %0d period %0.3f ns", test, seed, clock_period());
@@ -1118,10 +1287,17 @@ module che_tb;
       "early": run_early();
       "late": run_branch_late();
       "outside": run_outside();
-      "registers": run_registers();
+      // Sign-off takes at most twelve runs, so the count run follows the registers run after a reset.
+      "registers": begin
+        run_registers();
+        wait_registers();
+        reset_block(2);
+        run_count();
+      end
       "reset": run_reset();
       "noise": run_noise();
       "enable": run_enable();
+      "count": run_count();
       default: mismatch("test", $sformatf("unknown test %s", test));
     endcase
     wait_registers();
