@@ -4,7 +4,7 @@
 # used-spare list, and the early constraint checks of both levels. Every step runs, even after a
 # failure.
 CHECK_STEPS = function-che_top function-che_branch count-mutants ci-flow unclocked-bad spares-used-stitched \
-  early-branch early-top
+  early-branch early-top masks-tools
 
 .PHONY: check check-function-che_top check-spares-used-stitched \
   check-function-che_branch check-ci-flow check-early-branch check-early-top
