@@ -42,3 +42,9 @@ ASSERTION_FAILED = \[ProcAssertFail\]
 # The start of every line that reports a failed assertion or an $error. The simulator also exits
 # with 1 then, but the bench may still end with its own PASS line.
 SIMULATOR_ERROR = ^ERROR:
+
+# LOCKSTEP (checks/lockstep.mk)
+# $(call simulate_rtl_folders,FILES,TOP,LOG,PLUSARGS,FOLDERS): as simulate_rtl, with the RTL found
+# by module name in each of FOLDERS (the baseline's and the current RTL's renamed copies)
+simulate_rtl_folders = $(POPPY) sim --timescale 1ns/10ps +define+FUNCTIONAL $(addprefix -y ,$(5)) +libext+.sv $(CELL_MODELS) \
+  $(SRAM_MODELS) $(1) --top $(strip $(2)) --threads $(CHECK_THREADS) $(4) > $(3) 2>&1
