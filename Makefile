@@ -474,3 +474,4 @@ clean-top:
 include check.mk
 -include checks/checks.mk
 -include checks/masks.mk
+-include checks/lockstep.mk

@@ -1,9 +1,9 @@
 # CHECKS OF EVERY LANDING
-# Bench, coverage and mutants at both levels, the count mutants, the partition through global
-# placement with its spares and equivalence proof, the bad inputs of the constraint check and the
-# used-spare list, and the early constraint checks of both levels. Every step runs, even after a
-# failure.
-CHECK_STEPS = function-che_top function-che_branch count-mutants ci-flow unclocked-bad spares-used-stitched \
+# Bench, coverage and mutants at both levels, the count mutants, the lockstep of the baseline and
+# the current RTL with its planted change, the partition through global placement with its spares
+# and equivalence proof, the bad inputs of the constraint check, the used-spare list and the mask
+# tools, and the early constraint checks of both levels. Every step runs, even after a failure.
+CHECK_STEPS = function-che_top function-che_branch count-mutants lockstep lockstep-bad ci-flow unclocked-bad spares-used-stitched \
   early-branch early-top masks-tools
 
 .PHONY: check check-function-che_top check-spares-used-stitched \
