@@ -9,6 +9,7 @@
     "rtl/che_freq_interp.sv",
     "rtl/che_noise_tracker.sv",
     "rtl/che_weight.sv",
+    "rtl/che_clock_gate.sv",
     "rtl/che_data_delay.sv",
     "rtl/che_branch.sv"
   ],
@@ -29,7 +30,6 @@
     "top": "che_tb",
     "files": [
       "rtl/che_reset_sync.sv",
-      "rtl/che_clock_gate.sv",
       "rtl/che_input_port.sv",
       "rtl/che_wake.sv",
       "rtl/che_pilot_sign.sv",

@@ -139,6 +139,7 @@ module che_branch #(
   che_pilot_buffer u_pilot_buffer (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .read_enable          (read_enable),
     .read_bank            (read_bank),
     .read_address         (read_address),
@@ -246,6 +247,7 @@ module che_branch #(
   che_data_delay u_data_delay (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .stage1_valid  (stage1_valid),
     .stage1_data   (stage1_data),
     .stage15_valid (stage15_valid),

@@ -2,6 +2,7 @@
 module che_pilot_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // read of the carrier in cycle 0
   input  logic        read_enable,
@@ -30,16 +31,38 @@ module che_pilot_buffer (
 );
 
   // READ DATA REGISTERS, placed next to each bank
+  // A bank's read data register loads only in the cycle after the bank
+  // took a read, because a bank is read at most once in nine cycles.
   logic [63:0] bank_data [3];
   logic [63:0] read_data [3];
+  logic        port_enable [3];
+  logic        port_write [3];
+  logic [2:0]  read_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int bank = 0; bank < 3; bank++) begin
-        read_data[bank] <= 64'd0;
-      end
+      read_taken <= 3'd0;
     end else begin
       for (int bank = 0; bank < 3; bank++) begin
+        read_taken[bank] <= port_enable[bank] & ~port_write[bank];
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 3; bank++) begin : g_read
+    logic read_clk;
+
+    che_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (read_taken[bank] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_data[bank] <= 64'd0;
+      end else begin
         read_data[bank] <= bank_data[bank];
       end
     end
@@ -84,8 +107,6 @@ module che_pilot_buffer (
   end
 
   // BANKS
-  logic        port_enable [3];
-  logic        port_write [3];
   logic [9:0]  port_address [3];
   logic [63:0] port_write_data [3];
   logic [63:0] port_write_mask [3];
@@ -93,6 +114,7 @@ module che_pilot_buffer (
   che_write_queue u_queue0 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .read_request    (read_enable && read_bank == 2'd0),
     .read_address    (read_address),
     .history_request (stage3_pilot && stage3_bank == 2'd0),
@@ -111,6 +133,7 @@ module che_pilot_buffer (
   che_write_queue u_queue1 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .read_request    (read_enable && read_bank == 2'd1),
     .read_address    (read_address),
     .history_request (stage3_pilot && stage3_bank == 2'd1),
@@ -129,6 +152,7 @@ module che_pilot_buffer (
   che_write_queue u_queue2 (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .read_request    (read_enable && read_bank == 2'd2),
     .read_address    (read_address),
     .history_request (stage3_pilot && stage3_bank == 2'd2),

@@ -2,6 +2,7 @@
 module che_write_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // requests for the next cycle
   input  logic        read_request,
@@ -96,13 +97,30 @@ module che_write_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_count <= 2'd0;
+    end else begin
+      entry_count <= next_count[1:0];
+    end
+  end
+
+  // Entries are read only below entry_count, so their gate opens only
+  // when a write is left waiting.
+  logic entry_clk;
+
+  che_clock_gate u_gate_entry (
+    .clk       (clk),
+    .enable    ((next_count != 3'd0) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int index = 0; index < 2; index++) begin
         entry_noise[index] <= 1'b0;
         entry_address[index] <= 10'd0;
         entry_data[index] <= 54'd0;
       end
     end else begin
-      entry_count <= next_count[1:0];
       for (int index = 0; index < 2; index++) begin
         entry_noise[index] <= read_request ? list_noise[index] : list_noise[index + 1];
         entry_address[index] <= read_request ? list_address[index] : list_address[index + 1];
