@@ -2,7 +2,7 @@ source flow/common.tcl
 load_stage scan_stitch
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven {*}$place_options -density $place_density
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, which later repairs keep. A region is closed

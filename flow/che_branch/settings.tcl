@@ -17,7 +17,7 @@ set macro_halo 10.0
 # routed clean.
 set channel_height 120.0
 set min_strip_width 100.0
-set corner_keepout 20.0
+set corner_keepout 40.0                ;# 20 and 30 um left the east corners of banks A and B short of tracks in release 1.4
 
 # PINS
 set pin_layer Metal4
@@ -46,6 +46,9 @@ set scan_chains 2
 
 # PLACEMENT
 set place_density 0.55
+# Routability-driven as well, since the gated registers of release 1.4 left the global route three
+# tracks short at the banks' east corners.
+set place_options -routability_driven
 set max_wire_length 0                 ;# no limit
 set scan_exclude {}
 set scan_first_port 0

@@ -25,6 +25,7 @@ set scan_exclude {*u_reset_sync*}
 
 # PLACEMENT
 set place_density 0.65
+set place_options {}
 # No length limit. At 200 um, set once for the reset's fan-out, it added 5,300 repeaters by the
 # global route, most on the buses between stations, where timing needs none. The reset meets
 # recovery without it, since its port and synchronizer outputs are buffered.
