@@ -405,13 +405,17 @@ FLAT_ENV_signoff = CHECK_CORNERS='slow fast' CHECK_CLOCK_TREE=1 \
   CHECK_BRANCH_SPEF_FAST=$(SIGNOFF_OUT)/che_branch/parasitics/fast_1p32V_m40C.spef
 FLAT_ENV_views = CHECK_CORNERS='slow fast' CHECK_CLOCK_TREE=1 $(SPREAD_ENV)
 FLAT_ENV = $(FLAT_ENV_$(FLAT_PARASITICS))
+# setup floor of each mode; func keeps 0.5 ns for a later speed grade
+FLAT_FLOOR_func ?= 0.5
+FLAT_FLOOR_shift ?= 0.0
 
 check-flat-timing:
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  log=$(CHECK_DIR)/flat_timing_$$mode.log; \
-	  $(FLAT_ENV) CHECK_MODE=$$mode CHECK_SDC="constraints/che_top.$$mode.sdc constraints/che_top.ports.sdc" \
+	  floor=$(FLAT_FLOOR_func); [ $$mode = func ] || floor=$(FLAT_FLOOR_shift); \
+	  $(FLAT_ENV) CHECK_MODE=$$mode CHECK_SETUP_FLOOR=$$floor CHECK_SDC="constraints/che_top.$$mode.sdc constraints/che_top.ports.sdc" \
 	    $(call layout,checks/flat_timing.tcl,$$log); \
 	  line=$$(grep -h -E '^(FLAT|FAIL) ' $$log | tail -1); \
 	  echo "flat-timing $$mode: $${line:-no result in $$log FAIL}"; \

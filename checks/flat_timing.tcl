@@ -33,6 +33,11 @@ report_checks -path_delay max -corner slow -group_path_count 3 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 report_check_types -violators
 
-set ok [expr {$setup >= 0.0 && $hold_fast >= 0.0 && $hold_slow >= 0.0 && [llength $missing] == 0}]
-puts [format "FLAT %s setup %.3f ns (TNS %.3f), hold fast %.3f ns, hold slow %.3f ns, %d drivers without parasitics %s" \
-  $mode $setup $tns $hold_fast $hold_slow [llength $missing] [expr {$ok ? "PASS" : "FAIL"}]]
+# Setup in mode func keeps a floor for a later speed grade.
+set floor 0.0
+if {[info exists ::env(CHECK_SETUP_FLOOR)]} {
+  set floor $::env(CHECK_SETUP_FLOOR)
+}
+set ok [expr {$setup >= $floor && $hold_fast >= 0.0 && $hold_slow >= 0.0 && [llength $missing] == 0}]
+puts [format "FLAT %s setup %.3f ns (floor %.3f, TNS %.3f), hold fast %.3f ns, hold slow %.3f ns, %d drivers without parasitics %s" \
+  $mode $setup $floor $tns $hold_fast $hold_slow [llength $missing] [expr {$ok ? "PASS" : "FAIL"}]]

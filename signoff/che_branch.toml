@@ -63,3 +63,9 @@ reason = "scan flip-flops and the two chains are added by the layout flow after 
 # density rule on the merged GDS, the partitions' fill included.
 [decks]
 density = false
+
+# Release 1.4 keeps this much setup slack for a later speed grade. The flat design reads the
+# partition's worst path about 0.07 ns tighter, so the partition stops above the top's floor.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.6
