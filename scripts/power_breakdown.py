@@ -64,9 +64,18 @@ def read_level(spec):
     return {"name": name, "folder": folder, "figures": figures, "rows": rows, "added": added}
 
 
-def resolve_added(levels):
+def resolve_added(levels, add_blocks=False):
     """Take each hardened block's own-run power from its level where that is given, since the note keeps four digits."""
     for level in levels.values():
+        if add_blocks and not level["added"]:
+            # A run of the power check alone counts each block at its timing view's power, which is none.
+            for cell in levels:
+                count = sum(1 for row in level["rows"] if row[1] == cell)
+                if cell != level["name"] and count:
+                    level["added"][cell] = levels[cell]["figures"]["power_mw"]
+                    level["figures"]["power_mw"] += count * levels[cell]["figures"]["power_mw"]
+                    print(f"``{level['name']}`` counts its {count} instances of ``{cell}`` with the "
+                          f"{levels[cell]['figures']['power_mw']:.3f} mW of ``{cell}``'s run, added here.\n")
         for cell, noted in level["added"].items():
             if cell in levels:
                 exact = levels[cell]["figures"]["power_mw"]
@@ -169,6 +178,8 @@ def main():
     parser.add_argument("--depth", type=int, default=1, help="hierarchy levels that make a unit")
     parser.add_argument("--before", action="append", default=[], metavar="LEVEL=DIR")
     parser.add_argument("--after", action="append", default=[], metavar="LEVEL=DIR")
+    parser.add_argument("--add-blocks", action="store_true",
+                        help="count the blocks of a run of the power check alone with their own levels' power")
     args = parser.parse_args()
     if bool(args.levels) == bool(args.before or args.after) or [spec.split("=")[0] for spec in args.before] != [spec.split("=")[0] for spec in args.after]:
         fail("give either LEVEL=DIR folders, or --before and --after folders for the same levels in the same order")
@@ -193,7 +204,7 @@ def main():
         return
 
     levels = {level["name"]: level for level in map(read_level, args.levels)}
-    resolve_added(levels)
+    resolve_added(levels, args.add_blocks)
 
     # FIGURES OF EACH LEVEL
     heading("Power by level and unit", "=")
