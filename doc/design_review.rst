@@ -362,3 +362,87 @@ Rows MO-6 to MO-9 are faults that the layout of the change showed, each with the
      - low
      - The chain is cut after its last flip-flop, ahead of the repair buffers that carry it to the port.
      - the scan shift check on the ECO top; the mask list
+
+Release 1.4 review
+------------------
+
+The plan of the power recovery respin (section Power recovery of the design plan) was reviewed once, with the
+requirements, the whole plan, the released design and sign-off's own notes, across the power changes against the
+locked bench, sign-off's function checks, reset and scan, the power measurement and the budgets. The review did not
+estimate the saving of each change, nor the area and placement of the new gates. The power breakdown and the runs of
+each change decide those.
+
+The ECO checks named in the release 1.1 and 1.3 tables ran in those releases. Each left the head with its ECO stage at
+the next respin's merge, release 1.3's at commit ``894bad9`` (finding PR-7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - The top met its mutant bar in release 1.2 with 26 of 30 caught, one to spare. A changed unit is drawn anew, and
+       a mutant that holds a new enable on changes no output. If sign-off's proof of that is still open after about a
+       minute, the mutant survives, the top reads 25 of 30 and ``mutants`` fails. The locked bench can gain no test.
+     - high
+     - Every enable is written so that holding it on changes no output on any cycle. Each change runs
+       ``signoff run --only mutants`` at both levels before it lands, and lands only with both bars met (26 of 30, and
+       14 of 20 in control logic). A survivor in power logic gets a check of its own that kills it (a toggle count of
+       the gated registers on the workload run). A change that would break a bar is reworked or left out, and the draw
+       is never moved.
+     - ``signoff run --only mutants`` at both levels for each change (run 018). The gate on the write queue's write
+       data and mask left the top at 25 of 30 and was left out. Sign-off ``mutants`` at both levels in ``make check``
+       and in run 018
+   * - PR-2
+     - A gate-level run from a random start holds the synchronized reset low with no clock edge, so the asynchronous
+       reset acts only at an edge. The noise tracker's ``dither`` (15 bits, reset 0x7FFF) behind an inferred gate whose
+       enable is low during reset keeps its random value. At 0 its sequence locks, the smoothed noise is one LSB off,
+       a weight shift changes and ``cmb_data`` mismatches from some start states only. RTL runs and the proofs start
+       from matching states and pass.
+     - high
+     - Every new gate is a ``che_clock_gate`` instance in the RTL, with the reset ORed into its enable and ``scan_en``
+       as its test enable, as the idle gates have it. Synthesis infers no gate.
+     - sign-off ``gatesim`` from random start states; the four-state reset check (``make check-reset-x``)
+   * - PR-3
+     - ``from_ns = "idle_start_ns"`` in ``[power]``, or a ``macro_mw`` figure for ``che_branch`` at the top, puts
+       ``power_mw`` under the release's target with no change to the design.
+     - medium
+     - Both levels' ``[power]`` tables stay as in release 1.2. ``workload_ns``, which must equal release 1.2's, and
+       ``workload_energy_nj`` are reported beside ``power_mw``.
+     - both ``[power]`` tables unchanged since release 1.2; ``workload_ns`` and ``workload_energy_nj`` in run 018
+   * - PR-4
+     - The partition's worst path (bank 0's read data into its register) reads +1.343 ns in the partition's own
+       sign-off and +1.277 ns in flat timing. Recovered down to +0.5 ns in the partition, it would read about +0.43 ns
+       flat.
+     - medium
+     - Power recovery stops at a setup slack of +0.6 ns in the partition, and at +0.5 ns at the top and in flat timing.
+     - sign-off goals on ``setup_slack_ns`` (0.6 ns in the partition, 0.5 ns at the top); ``make check-flat-timing``
+       with a 0.5 ns floor in mode ``func``
+   * - PR-5
+     - The equivalence checker compares each netlist with the new RTL, not the old, and the locked bench drives only its
+       own cases. An RTL change that alters ``cmb_data`` on an invalid cycle, or a port only on a sequence that the
+       bench never drives, passes both. In mode ``shift`` the chains are stitched anew, so ``scan_out`` differs anyway.
+     - medium
+     - In mode ``func`` no power change may alter any port of either level on any cycle, valid or not. A lockstep
+       simulation runs the merged baseline RTL and the current RTL side by side and compares every output of the top
+       and every port of the four partitions, under the bench's runs and random traffic with invalid cycles, early ends,
+       mode changes, restarts, register accesses and resets.
+     - ``make check-lockstep``; ``make check-lockstep-bad`` (a partition's ``out_data`` changed on invalid cycles)
+   * - PR-6
+     - The plan gave ``FREQ_TAPS`` as 4, while the RTL, the first synthesis and the locked model use 5. A respin built
+       with 4 taps would move every size estimate and fail the locked bench.
+     - low
+     - ``FREQ_TAPS`` stays 5, and no function is cut for power.
+     - the locked bench
+   * - PR-7
+     - The release-start check compares the head's final DEFs with release 1.2's checksums, and the mask list reads the
+       ECO's GDS, which no longer builds, so both would fail every build of release 1.4 in ``make signoff``.
+     - low
+     - The ECO stage and those steps left ``make signoff`` at the merge commit, and it signs off ``che_branch`` and
+       ``che_top`` alone. The release-start check and the mask list stay as tools, and their eleven bad inputs run on a
+       small two-level design drawn at run time. Release 1.4's checksums are written from the release run's build.
+     - ``make signoff``; ``make check`` (``check-masks-tools`` and ``check-spares-used-bad``)

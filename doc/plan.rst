@@ -8,13 +8,10 @@ four branches carrier by carrier and hands the result to the demapper. The block
 SG13G2. Each branch is one instance of the hardened partition ``che_branch``, and the top level ``che_top`` holds the
 shared pilot-sign generator, the combiner, the register port and the long buses between them.
 
-The RTL is frozen at commit ``0bc2f16``. From then on an RTL change needs a reason from a report, a review or a failing
-test. The only change since is two assertions in ``che_write_queue`` (commit ``54f5d99``, finding DR-15), with which
-the synthesized partition netlist is the same byte for byte.
-
-Release 1.1 adds the ``BRANCH_ENABLE`` register as an ECO on release 1.0's routed top (section Release 1.1). Its RTL,
-model and bench change is the patch ``eco/branch_enable.patch``, which make applies to a copy, so the frozen RTL and
-release 1.0's database stay as they are.
+The RTL was frozen at commit ``0bc2f16``. From then on an RTL change needs a reason from a report, a review or a
+failing test. The branch enable (release 1.1) and the symbol count (release 1.3) were made as ECOs on the routed top and
+merged into the RTL at the next respin, releases 1.2 and 1.4. Release 1.4 also changes the partition's RTL to lower its
+power under load, with every port unchanged (section Power recovery).
 
 What is seen at the ports and registers, and the outcome wherever requests meet, is in the interface specification
 (``doc/interface.rst``). This document gives the function, the arithmetic, the latency and the physical plan. The
@@ -274,7 +271,7 @@ Frequency interpolation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The estimate of carrier ``k = 3q + p`` is a polyphase FIR over ``F`` neighbouring positions, ``F = FREQ_TAPS`` (3 to 5,
-planned 4). The window always ends at position ``q + 2``, so the estimate waits for the same carrier whatever the tap
+set to 5 after the first synthesis). The window always ends at position ``q + 2``, so the estimate waits for the same carrier whatever the tap
 count::
 
     H = sat10(floor((sum over t = 0 .. F-1 of f(e, p, t) * T_j(t) + 32) / 64))
@@ -502,8 +499,9 @@ Clocking, wake and reset
 
 The clock pin is in the middle of the north edge. Five clock gates sit next to the root: one for each partition and one
 for the top's stations, product stages, sum and east port. The west port registers, the wake logic, the register port and
-the reset synchronizer stay ungated. Every clock gate passes the clock while
-``scan_en`` is high.
+the reset synchronizer stay ungated. From release 1.4 the partition also has gates of its own below its idle gate, for
+register groups that load only when their value is used (section Power recovery). Every clock gate passes the clock
+while ``scan_en`` is high.
 
 The wake enable is high in each cycle in which a west port register holds a valid or a symbol start, in the 32 cycles
 after the last such cycle, and while the synchronized reset is asserted, so that every register behind a gate also sees
@@ -590,7 +588,9 @@ flip-flop as its scan twin, adds the 830 hold cells of the bank inputs (two dela
 three banks, finding DR-7), divides by the target utilization of 52% and adds the banks with their halos. With five
 interpolator taps that gives 291,830 um2 of cells and 13,554 um2 of hold cells over 587,276 um2 of free area, 51.9%,
 and a die of 977.28 by 1,466.64 um at a height-to-width ratio of 1.50. The east strip is then 175 um wide. The channel
-between B and C is 120 um tall, because at 70 um the global route overflowed into the banks' pin rows.
+between B and C is 120 um tall, because at 70 um the global route overflowed into the banks' pin rows. The wires from
+the east end of each bank's pin row turn into the strip at the bank's east corners, so rows within 40 um of each east
+corner, outside the halo, are kept free of cells (20 um before release 1.4).
 
 Top
 ~~~
@@ -623,7 +623,8 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 The clock pin is in the middle of the north edge, and the five clock gates sit next to it, so that the idle target costs
-one gate delay at the root and not a gate at every register group. The partitions' trees are built inside the
+one gate delay at the root and not a gate at every register group. The partition's own gates of release 1.4 sit in
+its tree below the partition's gate and add a gate delay only to the registers that they hold. The partitions' trees are built inside the
 partitions. The top's tree balances the partitions' clock pins against its own registers with the latency that the
 partitions' timing views give, because every path between a partition and the strip has a gate at both ends.
 
@@ -799,18 +800,19 @@ since the gates close 32 cycles after the last input (finding SP-5).
 Symbol count
 ------------
 
-Release 1.3 adds ``COUNT`` to ``SYMBOL`` (bits 4:3, the symbol starts taken since reset, modulo 4; the rules are in
-the interface specification). It is a metal-only ECO on release 1.2's routed and filled top, made from the top's
-spare cells, and the first use of the procedure above. The RTL, model and bench change is ``eco/symbol_count.patch``,
-which make applies to a copy of the sources in ``build/che_top_eco/src``, so that the sources of 1.2 stay as they are
-and make still rebuilds 1.2. ``che_branch`` is 1.2's.
+Release 1.3 added ``COUNT`` to ``SYMBOL`` (bits 4:3, the symbol starts taken since reset, modulo 4). The rules are
+in the interface specification. It was a metal-only ECO on release 1.2's routed and filled top, made from the top's
+spare cells, and the first use of the procedure above. Its RTL, model and bench change was a patch that make applied
+to a copy of the sources, so that make still rebuilt 1.2, and ``che_branch`` was 1.2's. From release 1.4 the count is
+part of the RTL, the model and the bench (commit ``894bad9``), and the ECO stage, its sign-off configuration and its
+checks have left the head. The rest of this section records how the ECO was made.
 
 Logic
 ~~~~~
 
 In the RTL the count is a two-bit register of ``u_register_port`` that steps with the symbol start strobe of the west
-port, the strobe that also loads the phase and mode, and ``rst_n`` clears it. In metal it is built from 13 spare cells
-of clusters 3 and 4, the two nearest the register port:
+port, the strobe that also loads the phase and mode, and ``rst_n`` clears it. In release 1.3 it was built in metal from
+13 spare cells of clusters 3 and 4, the two nearest the register port:
 
 - bit 0 toggles through the XOR on the strobe;
 - bit 1 toggles on the strobe and bit 0, through a NAND, an inverter and the mux, which selects between the
@@ -820,7 +822,7 @@ of clusters 3 and 4, the two nearest the register port:
   the ``SYMBOL`` address select, both taken from the register port's decode, so that it is present only in the cycle in
   which a read loads the register. An address select alone would OR a later count into a value held while
   ``reg_ack`` is high (finding MO-1). The two nets are found in 1.2's netlist by their function of the port registers
-  (``flow/che_top_eco/decode_nets.py``), and an inverter and a NOR combine them;
+  (by a script of the ECO stage), and an inverter and a NOR combine them;
 - the cluster's ``buf_4`` is the flip-flops' own leaf of the ungated clock, fed from the net above the nearest
   ungated leaf buffer. Reset and scan enable come from the trees of the ``SYMBOL`` phase register's own nets, and the
   stage refuses a tie net there (finding MO-4). The flip-flops join chain 8 after its last flip-flop, ahead of the
@@ -834,8 +836,8 @@ Start and layers
 
 The base layers of a metal-only change must be those of the released 1.2, not of a rebuild that happens to differ, so
 the release's checksums are committed in ``eco/release_1.2.checksums``: both levels' final DEFs, and each layer of the
-merged GDS as a digest of its shapes. The ECO copies 1.2's final top into ``build/che_top_eco/start`` only once both
-DEFs match, and the mask list compares the GDS only after the old one matches too (finding MO-2).
+merged GDS as a digest of its shapes. The ECO copied 1.2's final top as its start only once both DEFs matched, and the
+mask list compares the GDS only after the old one matches too (finding MO-2).
 
 The change may draw on Metal1 to Metal4 and Via1 to Via3. Via4 and above, filler cells and every placement are
 1.2's. Detailed routing with its top layer lowered to Metal4 on the whole database would route anew every net with
@@ -857,8 +859,104 @@ wire cannot reach Metal5 through a frozen Via4 (finding MO-5).
 Checks
 ~~~~~~
 
-``signoff/che_top_eco.toml`` includes the top's locked limits, takes ``files.synth`` from synthesis of the patched
-copy, and holds ``[frozen]`` with the start's DEF, ``keep = ["ports", "base_layers", "pins", "pin_order", "outline"]``
-and Metal5 and above in ``layers``. ``make check-eco-targets`` holds the frozen figures (nothing moved or resized,
-added or removed) and the partition files against those that 1.2's runs read, and ``make mask-list`` names every
-layer that changed. Every own check of 1.2 runs on the ECO top with the used-spare list.
+The ECO's sign-off configuration included the top's locked limits, took ``files.synth`` from synthesis of the patched
+copy, and held ``[frozen]`` with the start's DEF, ``keep = ["ports", "base_layers", "pins", "pin_order", "outline"]``
+and Metal5 and above in ``layers``. A check of its own held the frozen figures (nothing moved or resized, added or
+removed) and the partition files against those that 1.2's runs read, and ``make mask-list`` named every layer that
+changed. Every own check of 1.2 ran on the ECO top with the used-spare list. The release-start check and the mask list
+stay in the project as tools for a later metal-only change, with their bad inputs in ``make check``.
+
+Power recovery
+--------------
+
+Release 1.4 is a respin of both levels from the RTL, with the symbol count merged, that lowers the power under
+sustained load. That power sets the tuner module's thermal budget, and release 1.2 drew 101.21 mW in sign-off's
+workload run (run 016). Clock, modes, ports, port budgets, latency, outlines, floorplan, bus stations and the clock
+structure of the idle target stay as they are, and so does the function. The testbench and the reference model are
+locked for the release, so that they cannot move with the logic, and sign-off's lock check holds them unchanged.
+
+Baseline
+~~~~~~~~
+
+The symbol count is merged into the RTL, the model and the bench first, in a commit of its own (``894bad9``, the merged
+baseline), and the ECO stage of release 1.3 leaves the head with it. The merged bench and model equal the locked ones,
+and the merged register port equals the patched copy that release 1.3 signed off. The merged baseline alone is laid
+out at both levels. Sign-off's power of that layout, summed by unit from its per-instance power, is the baseline
+against which every change below is judged.
+
+Changes for power
+~~~~~~~~~~~~~~~~~
+
+All three changes are in ``che_branch``. Each one gates a group of registers whose value nothing uses in most cycles.
+
+- Data delay. The received carrier waits 14 cycles, from stage 1 to stage 15, for its estimate. The 14-stage shift
+  register moved 25 bits a stage every carrier. The 24 data bits are now an addressed buffer of 13 words and an output
+  register. A slot counter (0 to 12) picks the word that is written at each edge, and at the same edge the old contents
+  of that word, written 13 edges before, go into the output register. The delay stays exactly 14 cycles, and only one
+  word is clocked a cycle. The valid bit keeps its 14-stage line, because it masks the output register, and with the
+  valid in the buffer sign-off's proof that a missing reset of the time filter's coefficient changes no output did not
+  finish in its time.
+- Write queue. The two queue entries (130 flip-flops a bank) are read only below the entry count, so their gate opens
+  only when a write is left waiting (``next_count != 0``). The port registers stay on the partition clock. A gate on the
+  port's write data and mask (128 flip-flops a bank), open only for the write that goes out next, saved about 1.5 mW a
+  partition more but was left out. Sign-off's draw at the top then held a mutant that inverts the clock at that gate's
+  clock pin. It moves the registers' load to the falling edge, which a bench without delays cannot see, and it left the
+  top one mutant short of its bar (run 018).
+- Read data registers. A bank is read at most once in nine cycles, so each bank's read data register (64 flip-flops)
+  loads only in the cycle after that bank took a read. The flag ``read_taken`` is a register of
+  ``port_enable & ~port_write``, and it opens the register's own gate.
+
+The new gates follow these rules:
+
+- Every gate is a ``che_clock_gate`` instance in the RTL (kit cell ``sg13g2_slgcp_1``). Synthesis infers none.
+- The reset is ORed into the enable, as for the idle gates. A gate-level run from a random start can hold the reset
+  low with no clock edge, and a gate shut during reset would leave its registers at random values (finding PR-2).
+- ``scan_en`` is the test enable, so the gated registers shift in mode ``shift``.
+- Each gate holds at least 8 flip-flops (the smallest group is a data-delay word of 24) and sits below the partition's
+  idle gate. The clock spread across both levels stays within 0.30 ns.
+- An enable held on gives back the baseline's behaviour, in which the registers load every cycle. A mutant that holds
+  an enable on therefore changes no output (finding PR-1).
+
+Placement
+~~~~~~~~~
+
+With the gated registers placed, the global route of the partition was two or three tracks short at the east
+corners of banks A and B.
+The partition's placement is now routability-driven as well as timing-driven, and the keep-outs at the banks' east
+corners grew from 20 to 40 um (section Floorplan, Partition). The top's placement is unchanged.
+
+Function
+~~~~~~~~
+
+In mode ``func`` (``scan_en`` and ``test_mode`` at 0) no change alters any port of either level on any cycle, valid or
+not. The locked bench drives only its own cases, and the equivalence checker compares each netlist with the new RTL,
+so neither can show this alone (finding PR-5). A lockstep simulation (``make check-lockstep``) runs the merged
+baseline's RTL and the current RTL side by side under one ``che_top`` and compares, in four states from time 0,
+every output of the top and every port of ``u_branch0`` to ``u_branch3`` one nanosecond after each clock edge. It runs
+the locked bench's twelve runs unchanged and eight random runs of 200,000 cycles each, with traffic, early ends,
+one-carrier bursts, 2K and 8K changes, restarts, branch enables, register accesses and resets in mid-traffic. In mode
+``shift`` the chains are stitched anew, so ``scan_out`` differs, and only the scan checks judge it.
+
+Each change is run with ``signoff run --only mutants`` at both levels before it lands, and lands only with both of
+sign-off's mutant bars met at both levels (at least 26 of the 30 drawn mutants caught, and 14 of 20 in control
+logic). A survivor in power logic
+is listed with a check of its own that kills it, and the draw is never moved (finding PR-1).
+
+Targets
+~~~~~~~
+
+- Sign-off's ``power_mw`` of ``che_top`` (all levels, typical corner, the workload run and period of release 1.2) is at
+  most 91.0 mW, 10% below release 1.2, with each level's share reported.
+- Both levels' ``[power]`` tables stay as in release 1.2. ``workload_ns``, equal to release 1.2's, and
+  ``workload_energy_nj`` are reported beside ``power_mw`` (finding PR-3).
+- Setup slack at the slow corner stays at least +0.6 ns in the partition and +0.5 ns at the top and in flat timing,
+  and power recovery by sizing, where it is used, stops there. The partition's floor is higher because its worst path
+  reads about 0.07 ns less in flat timing than in its own sign-off (finding PR-4).
+- ``FREQ_TAPS`` stays 5, as the locked model has it, and no function is cut for power (finding PR-6).
+- Everything else holds as in release 1.2: SIGNOFF PASS at both levels in every mode, hold at both corners, a latency
+  of 25 cycles on every branch, 6,817 cycles for an 8K symbol, the outlines, channels and spare clusters, 12 scan
+  chains, static IR drop, the strict antenna deck and the idle ratio.
+
+``make signoff`` builds and signs off ``che_branch`` and ``che_top`` alone. The release run writes release 1.4's
+checksums (``make release-checksums RELEASE_CHECKSUMS=eco/release_1.4.checksums``), which the release-start check and
+the mask list read by default, so that a later metal-only change starts from them (finding PR-7).
