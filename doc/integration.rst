@@ -5,10 +5,9 @@ Yankton-CHE is handed to chip integration as one hard block, ``che_top``, with t
 merged into its GDS. This note lists what is handed over and what the chip must provide. The function and the port
 behaviour are in the design plan and the interface specification.
 
-The hand-off is of release 1.3, release 1.2 with the ``COUNT`` field in ``SYMBOL``, made as a metal-only ECO on 1.2's
-routed top from its spare cells. Only Metal1 to Metal4 and Via1 to Via3 of the top differ from 1.2, and ``che_branch``
-is 1.2's. ``make handoff RELEASE=1.2`` gives release 1.2's views. The file ``release`` in the hand-off names the release
-that it holds, and the README says how releases 1.0 to 1.2 are rebuilt from their commits.
+The hand-off is of release 1.4, a respin of both levels with release 1.3's symbol count in the RTL and clock gates of
+the partition's own on three register groups. The file ``release`` in the hand-off names the release that it holds,
+and the README says how releases 1.0 to 1.3 are rebuilt from their commits.
 
 Hand-off views
 --------------
@@ -55,31 +54,32 @@ Beside the views, the hand-off holds three reports:
 The SPEF files come from the flow's own extraction with the kit's nominal rules, scaled by 1.12 (slow) and 0.88 (fast)
 in capacitance. Sign-off extracts its own, and the flat timing check of ``make signoff`` uses those.
 
-Flat timing of release 1.3 (``make handoff`` on the build of run 017), on the flow's parasitics, is the same as
-release 1.2's to the picosecond, since the change's paths have ample slack and the worst paths lie elsewhere:
+Flat timing of release 1.4 on sign-off's parasitics (``make signoff``, run 018). The hand-off's own run on the
+flow's parasitics was not repeated for release 1.4:
 
 .. code-block:: text
 
-   FLAT func setup 1.274 ns (TNS 0.000), hold fast 0.055 ns, hold slow 0.258 ns, 0 drivers without parasitics PASS
-   FLAT shift setup 8.149 ns (TNS 0.000), hold fast 0.055 ns, hold slow 0.258 ns, 0 drivers without parasitics PASS
+   FLAT func setup 0.893 ns (floor 0.500, TNS 0.000), hold fast 0.057 ns, hold slow 0.246 ns, 0 drivers without parasitics PASS
+   FLAT shift setup 7.583 ns (floor 0.000, TNS 0.000), hold fast 0.057 ns, hold slow 0.246 ns, 0 drivers without parasitics PASS
 
-Flat timing of release 1.2 (``make handoff`` on the build of run 016, commit ``8ce00ee``), on the flow's parasitics:
+The worst setup path is now the synchronized reset into a partition's registers. The reset reaches every new gate's
+enable inside the partition, near its clock root, so the partition's ``rst_n`` needs about 3.9 ns of setup to ``clk``
+in its slow timing view, and the top's own worst path (0.905 ns in sign-off) is that reset into ``u_branch0``. Release
+1.2's worst path, a partition's bank 0 read data into its read register, gave 1.277 ns of setup and 0.052 ns of hold
+on sign-off's parasitics (run 016).
 
-.. code-block:: text
+Power and clock gates
+---------------------
 
-   FLAT func setup 1.274 ns (TNS 0.000), hold fast 0.055 ns, hold slow 0.258 ns, 0 drivers without parasitics PASS
-   FLAT shift setup 8.149 ns (TNS 0.000), hold fast 0.055 ns, hold slow 0.258 ns, 0 drivers without parasitics PASS
+In sign-off's workload run at the typical corner (run 018) the block draws 84.9 mW under sustained load:
+15.8 mW in each partition and 21.7 mW in the top's own cells, against 101.2 mW in release 1.2. Between bursts the five root gates close and the block draws 0.84 (1.1% of the 76.7 mW that the standard cells draw under load) mW in standard cells.
 
-   Startpoint: u_output_port.cmb_data[6]$_DFF_PP0_
-   Endpoint: cmb_data[6] (output port clocked by clk)
-   Corner: fast
-               0.055   slack (MET)
-
-The worst setup path is a partition's bank 0 read data into its read register (1.274 ns in ``u_branch0`` and
-``u_branch1``), the path that the plan expects to bind. The worst hold path is an east port register into
-``cmb_data`` at its minimum output delay of 0 ns. On sign-off's
-parasitics the same check gives 1.277 ns of setup and 0.052 ns of hold (``runs/016-release-1.2.rst``; release 1.1:
-0.775 and 0.049 ns, where the worst setup path was the end of scan chain 11 that the ECO had added).
+Each partition holds 19 clock gates of its own below its root gate, every one a ``che_clock_gate`` (kit cell
+``sg13g2_slgcp_1``): 13 for the data delay's words, 3 for the write queues' entries and 3 for the banks' read data
+registers. Each passes the clock while ``scan_en`` is high and while the reset is asserted. The partition's Liberty
+views carry them in the timing of ``scan_en``, whose setup to ``clk`` is about 2.8 ns at the slow corner, since the
+gates sit near the partition's clock root. In mode ``func`` the chip holds ``scan_en`` at 0, and in scan shift the
+clock is 25 MHz, so the chip's own scan-enable tree needs no more than the 4.0 ns budget that it has.
 
 What the chip provides
 ----------------------
@@ -204,10 +204,10 @@ in place.
      - (the cluster's ties, 8 inputs each at most)
 
 Outputs are open, and no spare is on a clock tree or a scan chain, so the spares' flip-flops read 0 and draw no clock
-power. The centres below are those of run 016, in the level's own coordinates. The partition's apply to each of its
+power. The centres below are those of run 018, in the level's own coordinates. The partition's apply to each of its
 four instances.
 
-``che_branch``, 20 clusters, every site within 244.8 um:
+``che_branch``, 20 clusters, every site within 226.8 um:
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ four instances.
    * - 5 to 9
      - (491.04, 1358.91), (497.76, 417.69), (649.92, 1188.81), (720.00, 1358.91), (725.76, 372.33)
    * - 10 to 14
-     - (833.28, 621.81), (833.28, 893.97), (873.12, 20.79), (950.88, 107.73), (950.88, 315.63)
+     - (833.28, 100.17), (833.28, 621.81), (833.28, 916.65), (950.88, 107.73), (950.88, 315.63)
    * - 15 to 19
      - (950.88, 523.53), (950.88, 731.43), (950.88, 943.11), (950.88, 1151.01), (950.88, 1358.91)
 
@@ -237,8 +237,9 @@ four instances.
    * - 12 to 16
      - (2956.32, 1540.35), (3214.56, 1540.35), (3367.68, 1540.35), (3705.12, 1540.35), (3826.08, 1540.35)
 
-Release 1.3 used 13 spares of clusters 3 and 4 for the symbol count (``eco/spares_used.tsv``). The two flip-flops
-were renamed to the count register's names, so that sign-off's comparison with the RTL pairs them.
+Release 1.4 uses no spare. Release 1.3 had used 13 spares of clusters 3 and 4 of its top for the symbol count
+(``eco/spares_used.tsv``), which release 1.4 has in its RTL. The two flip-flops were renamed to the count register's
+names, so that sign-off's comparison with the RTL paired them.
 
 .. list-table::
    :header-rows: 1
@@ -258,10 +259,8 @@ were renamed to the count register's names, so that sign-off's comparison with t
    * - ``spare_4_a21oi``, ``spare_3_inv_1``; ``spare_3_a21oi``, ``spare_3_inv_0``
      - count bits into ``reg_rdata`` bits 3 and 4
 
-The other 15 clusters of the top are whole, and cluster 4 keeps one NAND, one NOR, the OAI and its ties, cluster 3
-all but three cells. Every site of the strip is within 305.5 um of one of the 32 unused spare flip-flops (the farthest
-beside the register port, at x = 1,004 um, whose two nearest flip-flops are used). The partition's clusters are all
-unused.
+In release 1.3 the other 15 clusters of its top stayed whole, and every site of the strip was within 305.5 um of one
+of the 32 unused spare flip-flops. In release 1.4 every cluster of both levels is whole again.
 
 A fix in metal alone that needs a flip-flop takes a spare one and cuts its tie connections. Its clock comes from the
 tree of the logic that it joins: a gated leaf of that logic, or the ungated tree for the register port, the wake logic

@@ -504,3 +504,87 @@ area over the rows. From run 014 the area is sign-off's cell area.
      - 0
      - 300,579
      - 20,035
+   * - 018
+     - 2026-12-24
+     - ``894bad9``
+     - ``che_branch``, merged baseline
+     - route, power check alone: 19.820 mW
+     - 1.285 ext.
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 330,651
+     - 17,799
+   * - 018
+     - 2026-12-24
+     - ``894bad9``
+     - ``che_top``, merged baseline
+     - route, power check alone: 21.774 mW (chip 101.053 mW)
+     - 1.287 ext.
+     - 0
+     - 0.076
+     - 0
+     - 0
+     - 302,598
+     - 20,228
+   * - 018
+     - 2026-12-24
+     - working tree
+     - ``che_branch``, all gates with the write-data gate
+     - global route, overflow over the limit
+     - 
+     - 
+     - 
+     - 3
+     - 
+     - 
+     - 
+   * - 018
+     - 2026-12-24
+     - working tree
+     - ``che_branch``, routability-driven, 30 um corners
+     - route, power check alone: 13.956 mW; mutants 25 of 30 at both levels
+     - 1.596 ext.
+     - 0
+     - 0.131
+     - 0
+     - 0
+     - 
+     - 
+   * - 018
+     - 2026-12-24
+     - working tree
+     - ``che_branch``, valid on its own line, 30 um corners
+     - global route, overflow over the limit
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - 
+     - 
+   * - 018
+     - 2026-12-24
+     - ``5eb7964``
+     - ``che_branch``, release 1.4
+     - release 1.4, SIGNOFF PASS
+     - 1.667 sign-off
+     - 0
+     - 0.136 sign-off
+     - 0
+     - 0
+     - 337,384
+     - 18,406
+   * - 018
+     - 2026-12-24
+     - ``5eb7964``
+     - ``che_top``, release 1.4
+     - release 1.4, SIGNOFF PASS; clock spread 0.338 ns missed
+     - 0.905 sign-off
+     - 0
+     - 0.078 sign-off
+     - 0
+     - 0
+     - 300,913
+     - 20,213

@@ -5,9 +5,10 @@ SG13G2 at 100 MHz. Each antenna branch is one instance of the hardened partition
 each), which extracts the scattered pilots, filters them in time and frequency, tracks the noise and attaches an
 estimate and a weight to every carrier. The top level `che_top` holds the pilot-sign generator, the register port, the
 combiner and the long buses in a strip along its north edge. Both levels carry clusters of spare cells for fixes in
-metal alone, and release 1.3 used 13 of the top's spares for the symbol count in `SYMBOL`.
+metal alone. Release 1.4 puts three register groups of each partition behind clock gates of their own, which cuts the
+power under load by 16%, from 101.2 to 84.9 mW in sign-off's workload run.
 
-![che_top of release 1.3 routed, with the four partitions merged: SRAMs in green, partition cells in blue, the strip's cells in orange, the unused spare cells in magenta, and the 13 spares that release 1.3 used in yellow](doc/images/che_top_eco_routed.png)
+![che_top of release 1.4 routed, with the four partitions merged: SRAMs in green, partition cells in blue, the strip's cells in orange and the spare cells in magenta](doc/images/che_top_routed.png)
 
 ## Releases
 
@@ -17,41 +18,46 @@ metal alone, and release 1.3 used 13 of the top's spares for the symbol count in
 | 1.1 | `b7ce9a4` | 1.0 with the `BRANCH_ENABLE` register (0x06), made as an ECO on 1.0's routed top | `runs/014-release-1.1.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top_eco` |
 | 1.2 | `8ce00ee` | a respin of both levels from the RTL with 1.1's function merged, and spare-cell clusters in both floorplans | `runs/016-release-1.2.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top` |
 | 1.3 | `2ee0170` | 1.2 with `COUNT` in `SYMBOL` bits 4:3, made in Metal1 to Metal4 alone on 1.2's routed top from its spare cells | `runs/017-release-1.3.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top_eco` |
+| 1.4 | `5eb7964` | a respin of both levels from the RTL with 1.3's function merged, and clock gates on three register groups of the partition for power | `runs/018-release-1.4.rst`: SIGNOFF PASS at both levels in `make signoff`, and in the release run of `che_branch`; not yet signed off (below) |
 
-The head of this repository builds release 1.2 and, on its routed top, the release 1.3 ECO, and `make signoff` signs
-off all three levels. An earlier release is rebuilt from its commit in a work tree of its own, for example `git
-worktree add ../yankton-1.1 b7ce9a4` and then `make signoff` there. The work tree must sit beside the project's other
-checkouts, where sign-off finds the locked limits.
+The head builds release 1.4. An earlier release is rebuilt from its commit in a work tree away from the project's
+checkouts, for example `git worktree add /var/cache/yankton-1.2 8ce00ee` and then `make signoff` there. Sign-off finds
+no locked files to compare in such a place and reads the limits that the release committed, which are the same since
+1.0. A work tree beside the checkouts would be compared with release 1.4's locked testbench and fail. Releases 1.1 and
+1.3 build their ECO top in the same `make signoff`.
 
-All four releases are signed off. From a clean checkout at commit `6a24527`, `make signoff` gave SIGNOFF PASS at
-`che_branch`, `che_top` and `che_top_eco`, and every target of the project's own checks was met on both tops. One bad
-input of the ECO (a reset from a tie net) did not run, because the test left out an input of the ECO session; with
-that fixed (`2ee0170`) it passed on the same build, and the release runs of `che_branch` and `che_top_eco` passed (`runs/017-release-1.3.rst`).
+Release 1.4 is not signed off yet. From a clean checkout at commit `5eb7964`, `make signoff` gave SIGNOFF PASS at
+`che_branch` and `che_top`, with the top at 84.9 mW against the target of 91.0 mW, and the release run of `che_branch`
+passed. Two of its five steps failed. The clock spread across both levels' flip-flops is 0.338 ns at the slow corner
+against the 0.30 ns that the port budgets assume, and the equivalence proof of the routed partition ended without an
+answer, since the prover paired the registers behind the new gates by neither name nor behaviour. Both stand in
+`tb/pending` with their figures (`runs/018-release-1.4.rst`).
 
 ## Targets and results
 
-Figures of 1.2 are from run 016 at commit `8ce00ee`. Figures of 1.3 are from run 017 at commit `6a24527`, a whole
-`make signoff` from a clean checkout, where `che_branch` is 1.2's.
+Figures of 1.2 are from run 016 at commit `8ce00ee`. Figures of 1.4 are from run 018, a whole `make signoff` from a
+clean checkout at commit `5eb7964`.
 
-| target | limit | 1.2 | 1.3 | measured by |
+| target | limit | 1.2 | 1.4 | measured by |
 |---|---|---|---|---|
-| clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns, every mode and corner | setup +1.343 ns (`che_branch`), +1.530 ns (top); hold +0.134 and +0.080 ns at the fast corner | the same: top setup +1.530 ns, hold +0.080 ns | sign-off |
-| flat timing across both levels, extracted | no negative slack | `func` setup +1.277 ns, `shift` +8.241 ns; hold +0.052 ns fast, +0.257 ns slow | the same: `func` setup +1.277 ns, `shift` +8.241 ns; hold +0.052 ns fast | `make check-flat-timing` |
-| clock spread over both levels' flip-flops | 0.30 ns, as the port budgets assume | 0.165 ns slow, 0.116 ns fast; 0.066 and 0.062 ns in the partition | 0.165 ns slow, 0.116 ns fast, the new leaf included | `make check-targets` |
+| power in the workload run, all levels | 91.0 mW, 10% under 1.2 | 101.2 mW (19.8 mW a partition) | 84.9 mW (15.8 mW a partition, 21.7 mW in the top's cells); 30,755 nJ over the same 362,310 ns | sign-off |
+| clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns, every mode and corner; setup at least +0.6 ns in the partition and +0.5 ns at the top | setup +1.343 ns (`che_branch`), +1.530 ns (top); hold +0.134 and +0.080 ns at the fast corner | setup +1.667 ns (`che_branch`), +0.905 ns (top); hold +0.136 and +0.078 ns at the fast corner | sign-off |
+| flat timing across both levels, extracted | setup at least +0.5 ns in `func`, no negative slack | `func` setup +1.277 ns, `shift` +8.241 ns; hold +0.052 ns fast | `func` setup +0.893 ns, `shift` +7.583 ns; hold +0.057 ns fast | `make check-flat-timing` |
+| clock spread over both levels' flip-flops | 0.30 ns, as the port budgets assume | 0.165 ns slow, 0.116 ns fast | **0.338 ns slow (missed)**, 0.162 ns fast; 0.115 and 0.100 ns in the partition | `make check-targets` |
 | throughput, one 8K symbol | 6,900 cycles | 6,817 cycles, every carrier checked against the model | 6,817 cycles | bench `workload`, RTL and netlists |
-| latency, west port to east port | 27 cycles, equal for every branch | 25 cycles on every branch, RTL, both netlists and the flat routed netlist | 25 cycles on every branch, RTL and the flat routed netlist | bench `latency`, `make check-gate-latency` |
-| partition size | about 16,000 cells (ceiling 32,000) | 13,459 synthesized, 17,799 placed (340 spares) | 1.2's partition | sign-off |
-| top size | about 19,000 cells (ceiling 38,000) | 15,500 synthesized, 20,035 placed (289 spares) | 15,562 synthesized; the same 20,035 placed cells, 13 spares in use | sign-off |
-| partition and top outlines | 1,433,400 and 6,388,800 um2; 52% and 56% at start | 977.28 x 1,466.64 um and 3,976.80 x 1,606.50 um; 52.2% and 56.2% | the same | sign-off goals, floorplan report |
-| spare cells | 16 clusters a level at least, every site within 250 um | 20 clusters in the partition (farthest site 244.8 um), 17 in the top (227.3 um) | 13 spares of top clusters 3 and 4 used, 15 clusters whole; every site within 305.5 um of an unused spare flip-flop | `make check-spares` |
-| metal-only change | base layers, Via4 and above as 1.2's | none | no cell moved or resized; 2 renamed; 45 nets rerouted; only Metal1 to Metal4 and Via1 to Via3 changed | sign-off `frozen`, `make mask-list` |
+| latency, west port to east port | 27 cycles, equal for every branch | 25 cycles on every branch | 25 cycles on every branch, RTL and the flat routed netlist | bench `latency`, `make check-gate-latency` |
+| partition size | about 16,000 cells (ceiling 32,000) | 13,459 synthesized, 17,799 placed (340 spares) | 13,739 synthesized, 18,406 placed (340 spares) | sign-off |
+| top size | about 19,000 cells (ceiling 38,000) | 15,500 synthesized, 20,035 placed (289 spares) | 15,536 synthesized, 20,213 placed (289 spares) | sign-off |
+| partition and top outlines | 1,433,400 and 6,388,800 um2; 52% and 56% at start | 977.28 x 1,466.64 um and 3,976.80 x 1,606.50 um; 52.2% and 56.2% | the same outlines and start | sign-off goals, floorplan report |
+| spare cells | 16 clusters a level at least, every site within 250 um | 20 clusters in the partition (farthest site 244.8 um), 17 in the top (227.3 um) | 20 clusters in the partition (farthest site 230.3 um), 17 in the top (227.3 um), all whole | `make check-spares` |
 | channels between partitions | 30 um at most | 20 um | 20 um | `make check-targets` |
-| static IR drop | 3% over both levels | 0.080% in the partition, 0.96% in the top | 0.96% in the top | sign-off |
-| power in the workload run | no limit | 19.8 mW a partition, 101.2 mW in all | 101.2 mW in all | sign-off |
-| idle power over sustained-load power | 15% | 1.0% (0.906 mW idle over 88.106 mW under load), routed flat netlist with sign-off's parasitics | 1.0% (0.917 over 88.120 mW) | `make check-idle-power` |
-| DRC and LVS | clean | clean at both levels; density on the merged top; the top without the kit's extra rules | clean | sign-off |
+| static IR drop | 3% over both levels | 0.080% in the partition, 0.96% in the top | 0.108% in the partition, 0.93% in the top | sign-off |
+| idle power over sustained-load power | 15% | 1.0% (0.906 mW idle over 88.106 mW under load) | 1.1% (0.838 mW idle over 76.714 mW under load) | `make check-idle-power` |
+| DRC and LVS | clean | clean at both levels; density on the merged top; the top without the kit's extra rules | clean at both levels, as in 1.2 | sign-off |
 | antennas behind the partitions' abstracts | limit of the kit's deck, tightened | 0 markers on the merged top | 0 markers | `make check-antenna-strict` |
-| scan chains | every chain shifts | 12 of 12; top chains of 518 and 519 | 12 of 12; chain 8 of 520 with the two count registers | `make check-scan-shift` |
+| scan chains | every chain shifts | 12 of 12; top chains of 518 and 519 | 12 of 12; partition chains of 1,477 and 1,478, top chains of 519 | `make check-scan-shift` |
+| function in mode `func` | every port of both levels as the merged baseline's, every cycle | | 20 of 20 runs equal, bench and random | `make check-lockstep` |
+| mutants | 26 of 30 caught, 14 of 20 in control logic, at each level | 27 and 26 of 30 | 26 of 30 and 19 of 20 (`che_branch`), 26 of 30 and 18 of 20 (top) | sign-off |
 
 ## Checks
 
@@ -59,24 +65,23 @@ The test command is
 
     make check
 
-It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, and the lock, design and bench
-checks of the release 1.3 patched copy with five hand-made breaks of its count logic (`make check-count-mutants`),
-then the partition through global placement with its floorplan, scan and spare-cell checks and an equivalence proof
-of that netlist, the bad inputs of the flow's constraint check and of the used-spare list, and sign-off's early
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, five hand-made breaks of the count
+logic (`make check-count-mutants`), the lockstep of the merged baseline's RTL against the current RTL with its planted
+change (`make check-lockstep check-lockstep-bad`), the partition through global placement with its floorplan, scan and
+spare-cell checks and an equivalence proof of that netlist, the bad inputs of the flow's constraint check, of the
+used-spare list and of the release-start check and mask list (`make check-masks-tools`), and sign-off's early
 constraint checks of both levels. CI (`.ci/run`) runs it on every landing in a clean clone with an empty home folder.
 
-`make signoff` rebuilds `che_branch` and release 1.2's `che_top` from a clean build to filled GDS, then the release
-1.3 ECO on a checked copy of that top, and runs a whole sign-off of `che_branch`, `che_top` and `che_top_eco` in turn.
-It proves the routed partition netlist equal to the RTL and runs the project's own checks (`checks/README.rst`) on
-both tops: scan shift through every chain, a four-state reset simulation, the idle-power ratio, the floorplan and
+`make signoff` rebuilds `che_branch` and `che_top` from a clean build to filled GDS and runs a whole sign-off of each in
+turn. It proves the routed partition netlist equal to the RTL and runs the project's own checks (`checks/README.rst`)
+on the top: scan shift through every chain, a four-state reset simulation, the idle-power ratio, the floorplan and
 clock spread targets, flat timing across both levels, the bench's latency, workload and gaps runs on the flat routed
-netlist, the spare-cell check, and a tightened antenna deck on the merged GDS. For the ECO it adds its targets
-(`make check-eco-targets`), the start against the release's checksums and the mask list (`make check-release-start
-mask-list`), and their bad inputs. `make handoff` collects the hand-off views of release 1.3 (`RELEASE=1.2` for 1.2's)
-with the port budgets, the long-bus table and flat timing (`doc/integration.rst`). Each stage saves its database and
-rebuilds only when the content of its inputs changes; `flow/repair.tcl` repairs the last violations on the routed
-database, and `flow/che_top_eco/` holds the ECO's stages. `make spare-trial-signoff` repeats the trial that chose how
-the spares are put in (`runs/015-spare-trial.rst`).
+netlist, the spare-cell check, and a tightened antenna deck on the merged GDS. `make handoff` collects the hand-off
+views with the port budgets, the long-bus table and flat timing (`doc/integration.rst`). Each stage saves its
+database and rebuilds only when the content of its inputs changes, and `flow/repair.tcl` repairs the last violations
+on the routed database. `make release-checksums RELEASE_CHECKSUMS=eco/release_1.4.checksums` writes a release's
+checksums for a later metal-only change, which `make check-release-start` and `make mask-list` read.
+`scripts/power_breakdown.py` sums sign-off's per-instance power of each level by unit and register group.
 
 ## What is needed
 
@@ -84,51 +89,51 @@ the spares are put in (`runs/015-spare-trial.rst`).
 - The synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with their
   versions and which one runs each step. Everything that names them is in `tools/`.
 - Verilator, OpenROAD and KLayout, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+- git history back to commit `894bad9`, the merged baseline that the lockstep compares with.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `model/`, `tb/` | the reference model and the self-checking testbench (`tb/README.rst`) |
+| `model/`, `tb/` | the reference model and the self-checking testbench (`tb/README.rst`), locked for release 1.4, and the list of open items (`tb/pending`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | one Tcl script per layout stage, with each level's settings, the spare-cell stage and its trial, and the release 1.3 ECO (`flow/che_top_eco/`) |
-| `eco/` | the release 1.3 patch of RTL, model and bench, the used-spare list, and release 1.2's checksums |
+| `flow/` | one Tcl script per layout stage, with each level's settings, the spare-cell stage and its trial |
+| `eco/` | the used-spare list of release 1.3 and the release checksums of 1.2 and 1.4 |
 | `tools/` | synthesis script and tool command lines |
 | `signoff/` | sign-off configuration and the locked limits |
 | `designs/` | design descriptions of both levels |
 | `doc/` | the plan (`plan.rst`), the interface specification, the integration notes, the review table |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | floorplan checks, strip, bus and scan-path reports, fill, pictures, coefficient generator |
+| `scripts/` | floorplan checks, strip, bus and scan-path reports, fill, pictures, power breakdown, coefficient generator |
 | `checks/` | the project's own checks |
-| `tests/cases/` | test inputs that the project writes (bad inputs of the checks, the write-queue sweep) |
+| `tests/cases/` | test inputs that the project writes (bad inputs of the checks, the write-queue sweep, the lockstep's planted change) |
 
 ## Open
 
-Nothing is listed as open in `signoff/pending`. What releases 1.2 and 1.3 leave unchecked or untested:
+`tb/pending` lists release 1.4's two misses: the clock spread of 0.338 ns at the top's slow corner (limit 0.30 ns),
+and the routed partition's equivalence proof, which ends without an answer. Sign-off's own equivalence and RTL checks
+passed at both levels.
 
-- Sign-off's draw of mutants (sign-off 1.6d, run 016, the same draw as run 014) keeps survivors that meet its bar but
-  have no better test:
-  - at the top, four in the write queues' second entry and history-write paths, which no tested input reaches
-    (`tb/README.rst`);
-  - at the top, `u_product3.numerator_i` without its reset, which the register still clears under reset while the
-    clock gates are open, so that no port shows it after the shortest reset that the interface allows (reasoned, not
-    proved);
-  - at the top, `scan_en` stuck at 1 on a partition's clock gate, which holds the gate open and changes only the
-    power. A count of the partition clock pins' edges in the bench killed it in a trial, but sign-off refuses a bench
-    that reaches inside the design, so it was taken back (`runs/014-release-1.1.rst`);
-  - at `che_branch`, four in pilot extraction and the pilot buffer's read side. By reasoning and by runs of mutated
-    copies, none reaches a port within the interface (`runs/014-release-1.1.rst`, `tb/README.rst`, not proved).
-- A mutated copy whose write-queue assertion fired thousands of times still ended with `BENCH PASS`. Sign-off's bench
-  check and the project's own RTL runs fail such a run on the failed assertion (`make check-assertion-bad`), but
-  sign-off's mutant runs read the RTL without assertions. The survivor "bank 2 read on every read" therefore stands
-  because no port shows it (`runs/014-release-1.1.rst`, `tb/README.rst`).
+What releases 1.2 to 1.4 leave unchecked or untested:
+
+- Sign-off's draw of mutants keeps survivors that meet its bars but have no better test, and the locked bench of
+  release 1.4 can gain none (`runs/018-release-1.4.rst`):
+  - at the top, three in the write queues' history and entry paths and `u_product3.numerator_i` without its reset,
+    and in control logic two more in the queues, which no tested input reaches (`tb/README.rst`);
+  - at `che_branch`, three in pilot extraction and the pilot buffer's read side that release 1.2 also kept, and
+    `u_pilot_extract.stage3_pilot` without its reset, which release 1.2's draw had proved equivalent and whose proof no
+    longer finishes in sign-off's time. By reasoning, none reaches a port within the interface (not proved).
+- The gate on the write queues' write data and mask, worth about 1.8 mW a partition, was left out, because its clock
+  pin drew a mutant that only a bench with delays could see and the top then missed its bar by one.
+- The proofs behind sign-off's mutant verdicts have a time limit, so a loaded machine can turn a slow proof into a
+  survivor. Both levels meet their bars with no mutant to spare.
 - Density is checked on the merged top only, since the partition draws no TopMetal2. The kit's extra DRC rules ran on
   the partition in `make signoff`, and are left out at the top and in every release run.
-- The gate-level runs are without cell delays, so timing rests on static timing alone.
-- Sign-off's draw of mutants holds none in release 1.3's count logic. Five hand-made breaks of it stand in, each
-  caught by the count sequence of the registers run (`make check-count-mutants`).
-- Release 1.2's checksums come from a rebuild at the head, since run 016's own build was not kept; run 016's
-  confirmation run had shown that a clean rebuild repeats its final DEFs, but no hash of its files was kept to compare.
-- After release 1.3 the farthest site of the top's strip lies 305.5 um from an unused spare flip-flop (beside the
-  register port, whose nearest two are used); this is reported by `make check-spares`, not held to a limit.
+- The gate-level runs are without cell delays, so timing rests on static timing alone, and glitch power is in no
+  power figure.
+- Release 1.2's checksums come from a rebuild at the head; run 016's own build was not kept to compare.
+- Release 1.3's ECO database was read from a DEF that holds no core, so the floorplan check's macro, row and pin items
+  printed FAIL on it; sign-off's outline passed there, and the ECO is no longer built at the head.
+- After release 1.3 the farthest site of its top lay 305.5 um from an unused spare flip-flop; release 1.4's respin uses
+  no spare.
