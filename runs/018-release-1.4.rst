@@ -11,8 +11,8 @@ of registers behind a clock gate of its own that opens only when the group's new
 the same build, each with its own output folder. Sign-off gave SIGNOFF PASS at both levels, with ``power_mw`` at 84.89 mW against the target of 91.0 mW, and the
 release run of ``che_branch`` passed. Three of the five steps of ``make signoff`` passed. The project's own checks on the
 top passed 12 of 13: the clock spread across both levels' flip-flops is 0.338 ns at the slow corner against 0.30 ns.
-The equivalence proof of the routed partition ended without an answer. Release 1.4 is therefore not signed off, and
-both misses stand in ``tb/pending``.
+The equivalence proof of the routed partition ended without an answer, and proved equivalent once its job named the
+reset (below). Release 1.4 is therefore not signed off, and the clock spread stands in ``tb/pending``.
 
 Merge and baseline
 ------------------
@@ -351,7 +351,19 @@ the stitched and the routed stage:
 The netlist flattens each gated array (the banks' read data, the data delay's words) into one vector, while the
 reference keeps one register a bank or word with its own gated clock, and the prover pairs bits of one bank with the
 clock of another. Sign-off's own equivalence (``equiv``, 6 of 6) and RTL checks (``rtl``, 7 of 7) passed at both
-levels on the same netlists.
+levels on the same netlists. Renaming each gated group as a register of its own generate block did not help (a trial
+at the stitched stage, the same verdict). The prover's own hint was to name the reset, and with the reset held for two
+edges (``reset`` and ``reset_cycles`` in the job, commit ``ffaa6f6``) the stitched partition proved equivalent, and so
+did run 018's routed partition, with the same job on the same files:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+     (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 2 ticks of
+     clk: rst_n=0; ...
+
+The proof now claims equivalence from a reset of the minimum length that the interface allows, not from any power-up
+state, which is the state from which the block is specified.
 
 1.2, the merged baseline and 1.4
 --------------------------------
@@ -437,8 +449,9 @@ What failed or went unchecked
 
 - The clock spread across both levels' flip-flops, 0.338 ns at the slow corner against 0.30 ns (above). It stands in
   ``tb/pending``.
-- The equivalence proof of the partition netlist ends without an answer at the stitched and the routed stage
-  (above). It stands in ``tb/pending``, and ``make check``'s proof of the stitched partition fails with it.
+- The equivalence proof of the partition netlist ended without an answer in ``make signoff``. With the reset named in
+  the job it proved equivalent on the same routed netlist, outside ``make signoff``, so that step was not run again
+  as a whole.
 - The release run of ``che_top`` and release 1.4's checksums wait for the release, so they are not in this record.
 - The per-register shares of unused loads in the baseline are counted from the RTL, not measured.
 - Glitch power is in no figure, since the workload's activity comes from a run without delays.

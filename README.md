@@ -29,9 +29,10 @@ no locked files to compare in such a place and reads the limits that the release
 Release 1.4 is not signed off yet. From a clean checkout at commit `5eb7964`, `make signoff` gave SIGNOFF PASS at
 `che_branch` and `che_top`, with the top at 84.9 mW against the target of 91.0 mW, and the release run of `che_branch`
 passed. Two of its five steps failed. The clock spread across both levels' flip-flops is 0.338 ns at the slow corner
-against the 0.30 ns that the port budgets assume, and the equivalence proof of the routed partition ended without an
-answer, since the prover paired the registers behind the new gates by neither name nor behaviour. Both stand in
-`tb/pending` with their figures (`runs/018-release-1.4.rst`).
+against the 0.30 ns that the port budgets assume, and stands in `tb/pending`. The equivalence proof of the routed
+partition ended without an answer, because with clock gates inside the partition the prover found no relation
+between its registers from an arbitrary start. The proofs now start from a reset of two edges (commit `ffaa6f6`),
+and the same routed netlist of run 018 then proved EQUIVALENT (`runs/018-release-1.4.rst`).
 
 ## Targets and results
 
@@ -111,9 +112,8 @@ checksums for a later metal-only change, which `make check-release-start` and `m
 
 ## Open
 
-`tb/pending` lists release 1.4's two misses: the clock spread of 0.338 ns at the top's slow corner (limit 0.30 ns),
-and the routed partition's equivalence proof, which ends without an answer. Sign-off's own equivalence and RTL checks
-passed at both levels.
+`tb/pending` lists release 1.4's one miss, the clock spread of 0.338 ns at the top's slow corner (limit 0.30 ns).
+The release run of `che_top` and release 1.4's checksums wait for the release.
 
 What releases 1.2 to 1.4 leave unchecked or untested:
 
