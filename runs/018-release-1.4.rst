@@ -8,8 +8,8 @@ of registers behind a clock gate of its own that opens only when the group's new
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=6`` ran in a clean clone at commit ``5eb7964``, from
 2026-12-24 23:43 to 2026-12-25 01:58 UTC, and then ``signoff run signoff/<level>.toml --release`` for ``che_branch`` and ``che_top`` on
-the same build, each with its own output folder. Sign-off gave SIGNOFF PASS at both levels, with ``power_mw`` at 84.89 mW against the target of 91.0 mW, and the
-release run of ``che_branch`` passed. Three of the five steps of ``make signoff`` passed. The project's own checks on the
+the same build, each with its own output folder. Sign-off gave SIGNOFF PASS at both levels, with ``power_mw`` at 84.89 mW against the target of 91.0 mW, and both
+release runs passed. Three of the five steps of ``make signoff`` passed. The project's own checks on the
 top passed 12 of 13: the clock spread across both levels' flip-flops is 0.338 ns at the slow corner against 0.30 ns.
 The equivalence proof of the routed partition ended without an answer, and proved equivalent once its job named the
 reset (below). Release 1.4 is therefore not signed off, and the clock spread stands in ``tb/pending``.
@@ -289,8 +289,13 @@ Both levels went from RTL to filled GDS and views in 11 minutes. Sign-off of ``c
    antenna-strict che_top: 0 markers in build/che_top/final.gds, 1326 s PASS
    signoff: 2 of 5 steps failed
 
-The release run of ``che_branch`` on the same build (``signoff run signoff/che_branch.toml --release``) gave SIGNOFF
-PASS, 30 passed, with the record of ``runs/signoff.csv`` written by this run.
+The release runs on the same build, each with its own output folder, both passed, against the record of
+``runs/signoff.csv`` that this run wrote:
+
+.. code-block:: text
+
+   SIGNOFF PASS che_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS che_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Own checks
 ----------
@@ -452,7 +457,9 @@ What failed or went unchecked
 - The equivalence proof of the partition netlist ended without an answer in ``make signoff``. With the reset named in
   the job it proved equivalent on the same routed netlist, outside ``make signoff``, so that step was not run again
   as a whole.
-- The release run of ``che_top`` and release 1.4's checksums wait for the release, so they are not in this record.
+- Release 1.4's checksums wait for a build that meets every target, so they are not written.
+- ``.ci/run`` in a clean clone with an empty home folder at ``e578dc5`` passed 11 of 11 steps in 26.7 minutes, above
+  the aim of 20, since the lockstep and the proof that starts from a reset were added.
 - The per-register shares of unused loads in the baseline are counted from the RTL, not measured.
 - Glitch power is in no figure, since the workload's activity comes from a run without delays.
 - Power recovery by sizing after routing, and the time filter's, noise tracker's and pilot extraction's enables, were

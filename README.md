@@ -18,7 +18,7 @@ power under load by 16%, from 101.2 to 84.9 mW in sign-off's workload run.
 | 1.1 | `b7ce9a4` | 1.0 with the `BRANCH_ENABLE` register (0x06), made as an ECO on 1.0's routed top | `runs/014-release-1.1.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top_eco` |
 | 1.2 | `8ce00ee` | a respin of both levels from the RTL with 1.1's function merged, and spare-cell clusters in both floorplans | `runs/016-release-1.2.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top` |
 | 1.3 | `2ee0170` | 1.2 with `COUNT` in `SYMBOL` bits 4:3, made in Metal1 to Metal4 alone on 1.2's routed top from its spare cells | `runs/017-release-1.3.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top_eco` |
-| 1.4 | `5eb7964` | a respin of both levels from the RTL with 1.3's function merged, and clock gates on three register groups of the partition for power | `runs/018-release-1.4.rst`: SIGNOFF PASS at both levels in `make signoff`, and in the release run of `che_branch`; not yet signed off (below) |
+| 1.4 | `5eb7964` | a respin of both levels from the RTL with 1.3's function merged, and clock gates on three register groups of the partition for power | `runs/018-release-1.4.rst`: SIGNOFF PASS at both levels in `make signoff` and in both release runs; not yet signed off (below) |
 
 The head builds release 1.4. An earlier release is rebuilt from its commit in a work tree away from the project's
 checkouts, for example `git worktree add /var/cache/yankton-1.2 8ce00ee` and then `make signoff` there. Sign-off finds
@@ -27,8 +27,8 @@ no locked files to compare in such a place and reads the limits that the release
 1.3 build their ECO top in the same `make signoff`.
 
 Release 1.4 is not signed off yet. From a clean checkout at commit `5eb7964`, `make signoff` gave SIGNOFF PASS at
-`che_branch` and `che_top`, with the top at 84.9 mW against the target of 91.0 mW, and the release run of `che_branch`
-passed. Two of its five steps failed. The clock spread across both levels' flip-flops is 0.338 ns at the slow corner
+`che_branch` and `che_top`, with the top at 84.9 mW against the target of 91.0 mW, and the release runs of both levels on
+the same build passed. Two of its five steps failed. The clock spread across both levels' flip-flops is 0.338 ns at the slow corner
 against the 0.30 ns that the port budgets assume, and stands in `tb/pending`. The equivalence proof of the routed
 partition ended without an answer, because with clock gates inside the partition the prover found no relation
 between its registers from an arbitrary start. The proofs now start from a reset of two edges (commit `ffaa6f6`),
@@ -113,7 +113,7 @@ checksums for a later metal-only change, which `make check-release-start` and `m
 ## Open
 
 `tb/pending` lists release 1.4's one miss, the clock spread of 0.338 ns at the top's slow corner (limit 0.30 ns).
-The release run of `che_top` and release 1.4's checksums wait for the release.
+Release 1.4's checksums wait for a build that meets it.
 
 What releases 1.2 to 1.4 leave unchecked or untested:
 
