@@ -4,6 +4,12 @@ proc build_clock_tree {max_skew cluster_size} {
   clock_tree_synthesis -max_skew $max_skew -sink_clustering_size $cluster_size
 }
 
+# CLOCK TREE ON GLOBAL ROUTES
+# Rounds judged by skew alone, each kept only where the skew falls.
+proc even_clock_tree {max_skew rounds} {
+  repair_clock_tree -max_skew $max_skew -no_timing -rounds $rounds -more_rounds
+}
+
 # REPAIR ON EXTRACTED WIRES
 # Each round repairs, routes and extracts anew, and a round that loses is taken back.
 proc repair_routed {setup_margin hold_margin slew_margin cap_margin bottom_layer top_layer} {
