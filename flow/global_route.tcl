@@ -7,6 +7,15 @@ load_stage $::env(FLOW_PREVIOUS)
 set_routing
 global_route -verbose
 
+# CLOCK TREE ON GLOBAL ROUTES
+# The tree is balanced on placement estimates. The top's long clock wires in the strip came out up
+# to 0.2 ns later on global routes, unevenly, so its tree is evened out again on these wires before
+# timing repair.
+if {$clock_balance_skew ne ""} {
+  estimate_parasitics -global_routing
+  even_clock_tree $clock_balance_skew $clock_balance_rounds
+}
+
 # REPAIR
 # Repairs on global routes change few nets, whose routes are updated at the end of the session.
 # The router's last table of congestion in this log decides whether detailed routing may start.

@@ -58,6 +58,9 @@ set scan_column_width 40.0
 set cts_max_skew 0.15
 set cts_cluster_size 8                ;# the kit's fanout limit
 set clock_buffer sg13g2_buf_8
+# no second balance on global routes, since the partition's spread stays near 0.12 ns
+set clock_balance_skew {}
+set clock_balance_rounds 0
 
 # REPAIR
 set setup_margin 0.0

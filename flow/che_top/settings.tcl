@@ -42,6 +42,11 @@ set gate_pitch 9.6
 set cts_max_skew 0.15
 set cts_cluster_size 8                ;# the kit's fanout limit
 set clock_buffer sg13g2_buf_8
+# Second balance on global routes. Its skew counts OCV and the partitions' own trees, so the bound
+# is never reached, and the balance stops at the first round that changes nothing (the third in
+# release 1.4).
+set clock_balance_skew 0.08
+set clock_balance_rounds 6
 
 # REPAIR
 set setup_margin 0.0
