@@ -23,19 +23,19 @@ che_top,bench_latency_cycles,25
 che_top,bench_load_end_ns,340905
 che_top,bench_load_start_ns,204815
 che_top,bench_symbol_cycles,6817
-che_top,cell_area_um2,300913
+che_top,cell_area_um2,299788
 che_top,core_area_um2,480105
 che_top,die_area_um2,6.38873e+06
 che_top,excepted_endpoints,4190
 che_top,exceptions,7
-che_top,hold_slack_ns,0.077517
+che_top,hold_slack_ns,0.077237
 che_top,max_delays_ns,24
 che_top,period_ns,10
-che_top,power_mw,84.8855
-che_top,setup_slack_ns,0.905195
+che_top,power_mw,84.5934
+che_top,setup_slack_ns,0.991828
 che_top,synth_cells,16721
 che_top,timed_endpoints,12954
-che_top,wire_length_um,1.44396e+06
+che_top,wire_length_um,1.44188e+06
 che_top_eco,bench_idle_end_ns,361905
 che_top_eco,bench_idle_start_ns,341905
 che_top_eco,bench_latency_cycles,25
