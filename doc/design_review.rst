@@ -396,7 +396,7 @@ the next respin's merge, release 1.3's at commit ``894bad9`` (finding PR-7).
        is never moved.
      - ``signoff run --only mutants`` at both levels for each change (run 018). The gate on the write queue's write
        data and mask left the top at 25 of 30 and was left out. Sign-off ``mutants`` at both levels in ``make check``
-       and in run 018
+       and in runs 018 and 019
    * - PR-2
      - A gate-level run from a random start holds the synchronized reset low with no clock edge, so the asynchronous
        reset acts only at an edge. The noise tracker's ``dither`` (15 bits, reset 0x7FFF) behind an inferred gate whose
@@ -413,7 +413,7 @@ the next respin's merge, release 1.3's at commit ``894bad9`` (finding PR-7).
      - medium
      - Both levels' ``[power]`` tables stay as in release 1.2. ``workload_ns``, which must equal release 1.2's, and
        ``workload_energy_nj`` are reported beside ``power_mw``.
-     - both ``[power]`` tables unchanged since release 1.2; ``workload_ns`` and ``workload_energy_nj`` in run 018
+     - both ``[power]`` tables unchanged since release 1.2; ``workload_ns`` and ``workload_energy_nj`` in runs 018 and 019
    * - PR-4
      - The partition's worst path (bank 0's read data into its register) reads +1.343 ns in the partition's own
        sign-off and +1.277 ns in flat timing. Recovered down to +0.5 ns in the partition, it would read about +0.43 ns

@@ -54,25 +54,28 @@ Beside the views, the hand-off holds three reports:
 The SPEF files come from the flow's own extraction with the kit's nominal rules, scaled by 1.12 (slow) and 0.88 (fast)
 in capacitance. Sign-off extracts its own, and the flat timing check of ``make signoff`` uses those.
 
-Flat timing of release 1.4 on sign-off's parasitics (``make signoff``, run 018). The hand-off's own run on the
-flow's parasitics was not repeated for release 1.4:
+Flat timing of release 1.4 on sign-off's parasitics (``make signoff``, run 019):
 
 .. code-block:: text
 
-   FLAT func setup 0.893 ns (floor 0.500, TNS 0.000), hold fast 0.057 ns, hold slow 0.246 ns, 0 drivers without parasitics PASS
-   FLAT shift setup 7.583 ns (floor 0.000, TNS 0.000), hold fast 0.057 ns, hold slow 0.246 ns, 0 drivers without parasitics PASS
+   FLAT func setup 0.979 ns (floor 0.500, TNS 0.000), hold fast 0.046 ns, hold slow 0.242 ns, 0 drivers without parasitics PASS
+   FLAT shift setup 7.555 ns (floor 0.000, TNS 0.000), hold fast 0.046 ns, hold slow 0.242 ns, 0 drivers without parasitics PASS
+
+The hand-off's own run on the flow's parasitics (``make handoff`` at commit ``03851e4``, the same layout) gave 0.858 ns
+of setup in ``func`` and 7.464 ns in ``shift``, with 0.053 ns of hold at the fast corner.
 
 The worst setup path is now the synchronized reset into a partition's registers. The reset reaches every new gate's
 enable inside the partition, near its clock root, so the partition's ``rst_n`` needs about 3.9 ns of setup to ``clk``
-in its slow timing view, and the top's own worst path (0.905 ns in sign-off) is that reset into ``u_branch0``. Release
+in its slow timing view, and the top's own worst path (0.992 ns in sign-off) is that reset into a partition. Release
 1.2's worst path, a partition's bank 0 read data into its read register, gave 1.277 ns of setup and 0.052 ns of hold
 on sign-off's parasitics (run 016).
 
 Power and clock gates
 ---------------------
 
-In sign-off's workload run at the typical corner (run 018) the block draws 84.9 mW under sustained load:
-15.8 mW in each partition and 21.7 mW in the top's own cells, against 101.2 mW in release 1.2. Between bursts the five root gates close and the block draws 0.84 (1.1% of the 76.7 mW that the standard cells draw under load) mW in standard cells.
+In sign-off's workload run at the typical corner (run 019) the block draws 84.6 mW under sustained load:
+15.8 mW in each partition and 21.4 mW in the top's own cells, against 101.2 mW in release 1.2. Between bursts the five
+root gates close, and the standard cells draw 0.82 mW, 1.1% of the 76.4 mW that they draw under load.
 
 Each partition holds 19 clock gates of its own below its root gate, every one a ``che_clock_gate`` (kit cell
 ``sg13g2_slgcp_1``): 13 for the data delay's words, 3 for the write queues' entries and 3 for the banks' read data
@@ -204,7 +207,7 @@ in place.
      - (the cluster's ties, 8 inputs each at most)
 
 Outputs are open, and no spare is on a clock tree or a scan chain, so the spares' flip-flops read 0 and draw no clock
-power. The centres below are those of run 018, in the level's own coordinates. The partition's apply to each of its
+power. The centres below are those of runs 018 and 019, in the level's own coordinates. The partition's apply to each of its
 four instances.
 
 ``che_branch``, 20 clusters, every site within 226.8 um:

@@ -626,7 +626,9 @@ The clock pin is in the middle of the north edge, and the five clock gates sit n
 one gate delay at the root and not a gate at every register group. The partition's own gates of release 1.4 sit in
 its tree below the partition's gate and add a gate delay only to the registers that they hold. The partitions' trees are built inside the
 partitions. The top's tree balances the partitions' clock pins against its own registers with the latency that the
-partitions' timing views give, because every path between a partition and the strip has a gate at both ends.
+partitions' timing views give, because every path between a partition and the strip has a gate at both ends. The tree
+is built on placement estimates and balanced a second time on the top's global routes, because the strip's long clock
+nets come out later, and unevenly, once they are routed.
 
 The port budgets below allow 0.30 ns of clock spread between the registers at the two ends of a crossing. We hold every
 flip-flop of both levels to it, at the slow and at the fast corner, on the flat routed design with extracted

@@ -584,7 +584,31 @@ area over the rows. From run 014 the area is sign-off's cell area.
      - 0.905 sign-off
      - 0
      - 0.078 sign-off
-     - 0
+     - 5
      - 0
      - 300,913
      - 20,213
+   * - 019
+     - 2026-12-25
+     - ``03851e4``
+     - ``che_branch``, release 1.4
+     - release 1.4, SIGNOFF PASS, layout equal to run 018's
+     - 1.667 sign-off
+     - 0
+     - 0.136 sign-off
+     - 0
+     - 0
+     - 337,384
+     - 18,406
+   * - 019
+     - 2026-12-25
+     - ``03851e4``
+     - ``che_top``, release 1.4
+     - release 1.4, SIGNOFF PASS, every own check passed; tree balanced again on global routes
+     - 0.992 sign-off
+     - 0
+     - 0.077 sign-off
+     - 4
+     - 0
+     - 299,788
+     - 20,155

@@ -6,7 +6,7 @@ each), which extracts the scattered pilots, filters them in time and frequency, 
 estimate and a weight to every carrier. The top level `che_top` holds the pilot-sign generator, the register port, the
 combiner and the long buses in a strip along its north edge. Both levels carry clusters of spare cells for fixes in
 metal alone. Release 1.4 puts three register groups of each partition behind clock gates of their own, which cuts the
-power under load by 16%, from 101.2 to 84.9 mW in sign-off's workload run.
+power under load by 16%, from 101.2 to 84.6 mW in sign-off's workload run.
 
 ![che_top of release 1.4 routed, with the four partitions merged: SRAMs in green, partition cells in blue, the strip's cells in orange and the spare cells in magenta](doc/images/che_top_routed.png)
 
@@ -18,7 +18,7 @@ power under load by 16%, from 101.2 to 84.9 mW in sign-off's workload run.
 | 1.1 | `b7ce9a4` | 1.0 with the `BRANCH_ENABLE` register (0x06), made as an ECO on 1.0's routed top | `runs/014-release-1.1.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top_eco` |
 | 1.2 | `8ce00ee` | a respin of both levels from the RTL with 1.1's function merged, and spare-cell clusters in both floorplans | `runs/016-release-1.2.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top` |
 | 1.3 | `2ee0170` | 1.2 with `COUNT` in `SYMBOL` bits 4:3, made in Metal1 to Metal4 alone on 1.2's routed top from its spare cells | `runs/017-release-1.3.rst`: SIGNOFF PASS in the release runs of `che_branch` and `che_top_eco` |
-| 1.4 | `5eb7964` | a respin of both levels from the RTL with 1.3's function merged, and clock gates on three register groups of the partition for power | `runs/018-release-1.4.rst`: SIGNOFF PASS at both levels in `make signoff` and in both release runs; not yet signed off (below) |
+| 1.4 | `03851e4` | a respin of both levels from the RTL with 1.3's function merged, and clock gates on three register groups of the partition for power | `runs/018-release-1.4.rst` (the respin) and `runs/019-release-1.4-clock-spread.rst`: SIGNOFF PASS in `make signoff` and in the release runs of `che_branch` and `che_top` |
 
 The head builds release 1.4. An earlier release is rebuilt from its commit in a work tree away from the project's
 checkouts, for example `git worktree add /var/cache/yankton-1.2 8ce00ee` and then `make signoff` there. Sign-off finds
@@ -26,39 +26,37 @@ no locked files to compare in such a place and reads the limits that the release
 1.0. A work tree beside the checkouts would be compared with release 1.4's locked testbench and fail. Releases 1.1 and
 1.3 build their ECO top in the same `make signoff`.
 
-Release 1.4 is not signed off yet. From a clean checkout at commit `5eb7964`, `make signoff` gave SIGNOFF PASS at
-`che_branch` and `che_top`, with the top at 84.9 mW against the target of 91.0 mW, and the release runs of both levels on
-the same build passed. Two of its five steps failed. The clock spread across both levels' flip-flops is 0.338 ns at the slow corner
-against the 0.30 ns that the port budgets assume, and stands in `tb/pending`. The equivalence proof of the routed
-partition ended without an answer, because with clock gates inside the partition the prover found no relation
-between its registers from an arbitrary start. The proofs now start from a reset of two edges (commit `ffaa6f6`),
-and the same routed netlist of run 018 then proved EQUIVALENT (`runs/018-release-1.4.rst`).
+Release 1.4 is signed off at commit `03851e4` (run 019). From a clean checkout, `make signoff` gave SIGNOFF PASS at
+`che_branch` and `che_top`, every own check passed, and the routed partition proved equivalent to the RTL. The release
+runs of both levels passed on the same build, and its checksums are in `eco/release_1.4.checksums`. Run 018, the first
+sign-off of the respin, had missed the clock spread across both levels (0.338 ns against 0.30 ns). The top's clock
+tree is now balanced a second time on its global routes, which gives 0.260 ns.
 
 ## Targets and results
 
-Figures of 1.2 are from run 016 at commit `8ce00ee`. Figures of 1.4 are from run 018, a whole `make signoff` from a
-clean checkout at commit `5eb7964`.
+Figures of 1.2 are from run 016 at commit `8ce00ee`. Figures of 1.4 are from run 019, a whole `make signoff` from a
+clean checkout at commit `03851e4`.
 
 | target | limit | 1.2 | 1.4 | measured by |
 |---|---|---|---|---|
-| power in the workload run, all levels | 91.0 mW, 10% under 1.2 | 101.2 mW (19.8 mW a partition) | 84.9 mW (15.8 mW a partition, 21.7 mW in the top's cells); 30,755 nJ over the same 362,310 ns | sign-off |
-| clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns, every mode and corner; setup at least +0.6 ns in the partition and +0.5 ns at the top | setup +1.343 ns (`che_branch`), +1.530 ns (top); hold +0.134 and +0.080 ns at the fast corner | setup +1.667 ns (`che_branch`), +0.905 ns (top); hold +0.136 and +0.078 ns at the fast corner | sign-off |
-| flat timing across both levels, extracted | setup at least +0.5 ns in `func`, no negative slack | `func` setup +1.277 ns, `shift` +8.241 ns; hold +0.052 ns fast | `func` setup +0.893 ns, `shift` +7.583 ns; hold +0.057 ns fast | `make check-flat-timing` |
-| clock spread over both levels' flip-flops | 0.30 ns, as the port budgets assume | 0.165 ns slow, 0.116 ns fast | **0.338 ns slow (missed)**, 0.162 ns fast; 0.115 and 0.100 ns in the partition | `make check-targets` |
+| power in the workload run, all levels | 91.0 mW, 10% under 1.2 | 101.2 mW (19.8 mW a partition) | 84.6 mW (15.8 mW a partition, 21.4 mW in the top's cells); 30,649 nJ over the same 362,310 ns | sign-off |
+| clock, slow corner with 5% OCV and 0.3 ns uncertainty | 10 ns, every mode and corner; setup at least +0.6 ns in the partition and +0.5 ns at the top | setup +1.343 ns (`che_branch`), +1.530 ns (top); hold +0.134 and +0.080 ns at the fast corner | setup +1.667 ns (`che_branch`), +0.992 ns (top); hold +0.136 and +0.077 ns at the fast corner | sign-off |
+| flat timing across both levels, extracted | setup at least +0.5 ns in `func`, no negative slack | `func` setup +1.277 ns, `shift` +8.241 ns; hold +0.052 ns fast | `func` setup +0.979 ns, `shift` +7.555 ns; hold +0.046 ns fast | `make check-flat-timing` |
+| clock spread over both levels' flip-flops | 0.30 ns, as the port budgets assume | 0.165 ns slow, 0.116 ns fast | 0.260 ns slow, 0.151 ns fast; 0.115 and 0.100 ns in the partition | `make check-targets` |
 | throughput, one 8K symbol | 6,900 cycles | 6,817 cycles, every carrier checked against the model | 6,817 cycles | bench `workload`, RTL and netlists |
 | latency, west port to east port | 27 cycles, equal for every branch | 25 cycles on every branch | 25 cycles on every branch, RTL and the flat routed netlist | bench `latency`, `make check-gate-latency` |
 | partition size | about 16,000 cells (ceiling 32,000) | 13,459 synthesized, 17,799 placed (340 spares) | 13,739 synthesized, 18,406 placed (340 spares) | sign-off |
-| top size | about 19,000 cells (ceiling 38,000) | 15,500 synthesized, 20,035 placed (289 spares) | 15,536 synthesized, 20,213 placed (289 spares) | sign-off |
+| top size | about 19,000 cells (ceiling 38,000) | 15,500 synthesized, 20,035 placed (289 spares) | 15,536 synthesized, 20,155 placed (289 spares) | sign-off |
 | partition and top outlines | 1,433,400 and 6,388,800 um2; 52% and 56% at start | 977.28 x 1,466.64 um and 3,976.80 x 1,606.50 um; 52.2% and 56.2% | the same outlines and start | sign-off goals, floorplan report |
 | spare cells | 16 clusters a level at least, every site within 250 um | 20 clusters in the partition (farthest site 244.8 um), 17 in the top (227.3 um) | 20 clusters in the partition (farthest site 230.3 um), 17 in the top (227.3 um), all whole | `make check-spares` |
 | channels between partitions | 30 um at most | 20 um | 20 um | `make check-targets` |
-| static IR drop | 3% over both levels | 0.080% in the partition, 0.96% in the top | 0.108% in the partition, 0.93% in the top | sign-off |
-| idle power over sustained-load power | 15% | 1.0% (0.906 mW idle over 88.106 mW under load) | 1.1% (0.838 mW idle over 76.714 mW under load) | `make check-idle-power` |
+| static IR drop | 3% over both levels | 0.080% in the partition, 0.96% in the top | 0.108% in the partition, 0.92% in the top | sign-off |
+| idle power over sustained-load power | 15% | 1.0% (0.906 mW idle over 88.106 mW under load) | 1.1% (0.823 mW idle over 76.406 mW under load) | `make check-idle-power` |
 | DRC and LVS | clean | clean at both levels; density on the merged top; the top without the kit's extra rules | clean at both levels, as in 1.2 | sign-off |
 | antennas behind the partitions' abstracts | limit of the kit's deck, tightened | 0 markers on the merged top | 0 markers | `make check-antenna-strict` |
 | scan chains | every chain shifts | 12 of 12; top chains of 518 and 519 | 12 of 12; partition chains of 1,477 and 1,478, top chains of 519 | `make check-scan-shift` |
 | function in mode `func` | every port of both levels as the merged baseline's, every cycle | | 20 of 20 runs equal, bench and random | `make check-lockstep` |
-| mutants | 26 of 30 caught, 14 of 20 in control logic, at each level | 27 and 26 of 30 | 26 of 30 and 19 of 20 (`che_branch`), 26 of 30 and 18 of 20 (top) | sign-off |
+| mutants | 26 of 30 caught, 14 of 20 in control logic, at each level | 27 and 26 of 30 | 26 of 30 and 20 of 20 (`che_branch`), 26 of 30 and 18 of 20 (top) | sign-off |
 
 ## Checks
 
@@ -112,8 +110,7 @@ checksums for a later metal-only change, which `make check-release-start` and `m
 
 ## Open
 
-`tb/pending` lists release 1.4's one miss, the clock spread of 0.338 ns at the top's slow corner (limit 0.30 ns).
-Release 1.4's checksums wait for a build that meets it.
+`tb/pending` lists no open item of the project.
 
 What releases 1.2 to 1.4 leave unchecked or untested:
 
