@@ -67,11 +67,7 @@ the entry, on the stitched partition:
 
 The 58 points are sums and products of the interpolator and the time filter that sign-off's engine leaves undecided.
 The equivalence proof of the routed partition netlist (``make prove-branch PROOF_STAGE=final``) settles them, in
-1.5 minutes:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+1.5 minutes: the netlist is equivalent to the RTL (exit 0, quoted in ``tools/log_excerpts.rst``).
 
 That proof is now a step of ``make signoff``.
 

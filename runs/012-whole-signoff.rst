@@ -11,7 +11,9 @@ minutes, the top's about 40, most of it ``drc`` with the density rules (1,171 s)
    SIGNOFF PASS che_top: 30 passed; not applicable: frozen, rebuilt, faults, record
    PASS  drc          3 of 3 items passed, 1171 s
            note: black boxes, not checked inside: che_branch (passed in build/signoff/che_branch/report.json)
-   Verdict: EQUIVALENT (exit 0): ... (routed partition netlist against the RTL)
+
+The proof of the routed partition netlist against the RTL (``make prove-branch``) passed (exit 0, quoted in
+``tools/log_excerpts.rst``).
 
 .. list-table::
    :header-rows: 1

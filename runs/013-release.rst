@@ -19,7 +19,6 @@ proof and the project's own checks took another 19 minutes.
    SIGNOFF PASS che_branch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    PASS  drc          3 of 3 items passed, 1322 s
    SIGNOFF PASS che_top: 30 passed; not applicable: frozen, rebuilt, faults, record
-   Verdict: EQUIVALENT (exit 0): ... (routed partition netlist against the RTL)
    scan-shift che_branch: SCAN 2 of 2 chains intact, lengths 1474 1474 PASS
    scan-shift che_top: SCAN 12 of 12 chains intact, lengths 1474 (x8) 495 496 495 496 PASS
    reset-x che_branch final.v: RESET 202 cycles of out_valid checked, 0 unknown (data unknown in 0) PASS
@@ -39,6 +38,9 @@ proof and the project's own checks took another 19 minutes.
    gate-latency workload: GATE 36230 edges checked against the model ... PASS
    gate-latency gaps: GATE 17235 edges checked against the model ... a noise write waited in 8 bank cycles PASS
    signoff: 0 of 4 steps failed
+
+The proof of the routed partition netlist against the RTL (``make prove-branch``) passed (exit 0, quoted in
+``tools/log_excerpts.rst``).
 
 The figures equal those of run 012 to the last digit, and ``runs/signoff.csv`` was written unchanged, because the
 flow repeats exactly at a fixed thread count and the design did not change.

@@ -31,11 +31,13 @@ running beside them.
    SIGNOFF PASS che_top_eco: 31 passed; not applicable: rebuilt, faults, record
    PASS  frozen       4 of 4 items passed, 280 s
    PASS  drc          3 of 3 items passed, 2442 s
-   Verdict: EQUIVALENT (exit 0) (routed partition netlist against the RTL)
    antenna-strict che_top: 0 markers in build/che_top/final.gds, 1023 s PASS
    antenna-strict che_top_eco: 0 markers in build/che_top_eco/final.gds, 1120 s PASS
    eco-targets: 0 missed PASS
    signoff: 0 of 9 steps failed
+
+The proof of the routed partition netlist against the RTL (``make prove-branch``) passed (exit 0, quoted in
+``tools/log_excerpts.rst``).
 
 Release 1.0's own checks gave the figures of run 013 to the last digit, and sign-off's figures of ``che_branch`` and
 ``che_top`` equal run 013's. One recorded figure moved: ``che_top`` now counts 7 timing exceptions where run 013 counted

@@ -53,7 +53,6 @@ sign-off, and the strict antenna deck beside both.
 
    SIGNOFF PASS che_branch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS che_top: 30 passed; not applicable: frozen, rebuilt, faults, record
-   Verdict: EQUIVALENT (exit 0) (routed partition netlist against the RTL)
    antenna-strict che_top: 0 markers in build/che_top/final.gds, 1149 s PASS
    idle-power: standard cells 0.906 mW idle over 88.106 mW under load, 1.0% (routed, extracted), limit 15% PASS
    targets: every target met PASS
@@ -63,6 +62,9 @@ sign-off, and the strict antenna deck beside both.
    floorplan-bad: the bad database was not made FAIL
    checks: 9 passed, 1 failed
    signoff: 1 of 5 steps failed
+
+The proof of the routed partition netlist against the RTL (``make prove-branch``) passed (exit 0, quoted in
+``tools/log_excerpts.rst``).
 
 The bad input of the floorplan check (``tests/cases/scan_flop_off_chain.tcl``) was written before the flow placed
 spares, and it adds a tied spare flip-flop to a copy of the stitched partition. The flow's partition now holds

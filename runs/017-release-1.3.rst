@@ -86,9 +86,8 @@ Trials
 
 Each trial ran on a working build of 1.2 and was judged at the route or by ``signoff run --only``.
 
-- Detailed routing of the whole top with its top layer at Metal4 routed anew every net with wire above it:
-  ``[WARNING DRT-9675] 2088 nets have wire above the top routing layer and are routed anew``, 61,981 violations
-  after the first pass. Stopped (finding MO-6).
+- Detailed routing of the whole top with its top layer at Metal4 routed anew every net with wire above it, 2,088
+  nets (``tools/log_excerpts.rst``), with 61,981 violations after the first pass. Stopped (finding MO-6).
 - With the global route on Metal2 to Metal4 and detailed routing on the level's layers, the route closed with 0
   violations and 33 nets changed, but new nets took Metal5, and joining the chain at its output buffer took the Metal5
   of the long wire to ``scan_out[8]`` off (MO-9). The held-wire scratch session followed.

@@ -261,11 +261,8 @@ Placement
 
 The gated registers moved the partition's placement enough that the global route was two or three tracks short at
 the east corners of banks A and B, where the pin rows' wires turn into the strip, against the flow's limit of none.
-
-.. code-block:: text
-
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-   violation type: Vertical congestion   bbox = (792.0, 1152.0) - (799.2, 1159.2)   capacity:19 usage:20
+The global router counted 3 edges over their capacity by 3 tracks, vertical, at (792.0, 1152.0), one of
+those corners (``tools/log_excerpts.rst``).
 
 Corner keep-outs of 30 um alone left three tracks. Routability-driven placement with 30 um routed clean, but the
 version with the valid on its own line was two tracks short again at both corners. Three trials in parallel from that
@@ -286,9 +283,11 @@ Both levels went from RTL to filled GDS and views in 11 minutes. Sign-off of ``c
    SIGNOFF PASS che_top: 30 passed; not applicable: frozen, rebuilt, faults, record
    PASS  goals        5 of 5 items passed          (che_top: power_mw 84.885 at most 91.0, setup_slack_ns 0.905 at least 0.5)
    PASS  mutants      2 of 2 items passed          (che_branch 26 of 30 and 19 of 20, che_top 26 of 30 and 18 of 20)
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found   (routed partition proof)
    antenna-strict che_top: 0 markers in build/che_top/final.gds, 1326 s PASS
    signoff: 2 of 5 steps failed
+
+The proof of the routed partition netlist against the RTL (``make prove-branch``) ended without an answer (exit 2,
+quoted in ``tools/log_excerpts.rst``).
 
 The release runs on the same build, each with its own output folder, both passed, against the record of
 ``runs/signoff.csv`` that this run wrote:
@@ -345,14 +344,9 @@ Equivalence of the routed partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The proof of the partition netlist against the RTL, which ran clean for release 1.2, ended without an answer at both
-the stitched and the routed stage:
-
-.. code-block:: text
-
-   diagnosis: suspect: u_pilot_buffer.read_data[1]$_DFF_PN0_ (sg13g2_sdfrbpq_1) net at its clock, may have to be the
-     complement of the golden's u_pilot_buffer.g_read[2].read_clk
-   diagnosis: registers without partner (none found): golden _1207_[1], golden _1207_[2], golden _1213_[1], ... and 252 more
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+the stitched and the routed stage (exit 2). The prover found no relation between the registers, suspected that a
+read data register had to be paired with the complement of another bank's gated clock, and left 255 reference
+registers without a partner (``tools/log_excerpts.rst``).
 
 The netlist flattens each gated array (the banks' read data, the data delay's words) into one vector, while the
 reference keeps one register a bank or word with its own gated clock, and the prover pairs bits of one bank with the
@@ -360,13 +354,8 @@ clock of another. Sign-off's own equivalence (``equiv``, 6 of 6) and RTL checks 
 levels on the same netlists. Renaming each gated group as a register of its own generate block did not help (a trial
 at the stitched stage, the same verdict). The prover's own hint was to name the reset, and with the reset held for two
 edges (``reset`` and ``reset_cycles`` in the job, commit ``ffaa6f6``) the stitched partition proved equivalent, and so
-did run 018's routed partition, with the same job on the same files:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-     (not paired one to one), assuming inputs held at constants: scan_en=0; the run starts from a reset, 2 ticks of
-     clk: rst_n=0; ...
+did run 018's routed partition, with the same job on the same files (exit 0). The proof holds with the registers
+free rather than paired one to one, with ``scan_en`` at 0, from a reset of two edges (``tools/log_excerpts.rst``).
 
 The proof now claims equivalence from a reset of the minimum length that the interface allows, not from any power-up
 state, which is the state from which the block is specified.

@@ -73,13 +73,9 @@ Two attempts on run 018's databases, each timed the same way:
 The second is now a step of ``flow/global_route.tcl`` at the top, before the timing repair on global routes, with its
 bound in ``flow/che_top/settings.tcl``. The partition keeps its tree, since its own spread is 0.115 ns. The tree
 builder's skew counts OCV and the partitions' own trees, so its bound of 0.08 ns is never reached, and the balance ends
-at the first round that changes nothing:
-
-.. code-block:: text
-
-   [INFO CTS-0903] Estimated: skew 418.6 ps, slew 142.6 ps, setup slack 404.7 ps, hold slack 19.7 ps, 0 pins over a limit.
-   [INFO CTS-0904] Round 1 kept: skew 378.7 ps, slew 154.4 ps, setup slack 374.8 ps, hold slack 46.3 ps, 0 pins over a limit.
-   [INFO CTS-0904] Round 2 kept: skew 348.4 ps, slew 142.6 ps, setup slack 330.3 ps, hold slack 37.2 ps, 0 pins over a limit.
+at the first round that changes nothing. In this run its skew fell from 418.6 to 378.7 and 348.4 ps in two rounds,
+with hold on the global routes at 19.7, 46.3 and 37.2 ps before the hold repair that follows
+(``tools/log_excerpts.rst``).
 
 The routed top then gave, at both corners:
 
@@ -108,10 +104,12 @@ checks on the top then took 48 minutes, the gate-level runs and the strict anten
 
    SIGNOFF PASS che_branch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS che_top: 30 passed; not applicable: frozen, rebuilt, faults, record
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...   (routed partition)
    checks: 13 passed, 0 failed
    antenna-strict che_top: 0 markers in build/che_top/final.gds, 1096 s PASS
    signoff: 0 of 5 steps failed
+
+The proof of the routed partition netlist against the RTL (``make prove-branch``) passed (exit 0, quoted in
+``tools/log_excerpts.rst``).
 
 Sign-off's goals at the top: ``power_mw`` 84.593 (at most 91), ``setup_slack_ns`` 0.99183 (at least 0.5), 6,817
 cycles a symbol and 25 cycles of latency. The mutant bars: ``che_branch`` 26 of 30 and 20 of 20 in control logic,
