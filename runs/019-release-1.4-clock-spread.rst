@@ -8,11 +8,11 @@ tree a second time on its global routes (commit ``c2c7140``), and the spread is 
 not change, since its final DEF is run 018's byte for byte.
 
 ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=6`` ran in a clean clone at commit ``03851e4``, from
-2026-12-25 03:50 to 06:05 UTC (2 h 14 min), and then ``signoff run signoff/<level>.toml --release`` for ``che_branch`` and
-``che_top`` on the same build, each with its own output folder. Sign-off gave SIGNOFF PASS at both levels,
-every own check passed, the routed partition proved equivalent, and all five steps of ``make signoff`` passed.
-Both release runs passed on the same build, and release 1.4's
-checksums were written from it. Release 1.4 is signed off.
+2026-12-25 03:50 to 06:05 UTC (2 h 14 min), and then ``signoff run signoff/<level>.toml --release`` for
+``che_branch`` and ``che_top`` on the same build, each with its own output folder. Sign-off gave SIGNOFF PASS at both
+levels, every own check passed, the routed partition proved equivalent, and all five steps of ``make signoff``
+passed. Both release runs passed on the same build, and release 1.4's checksums were written from it. Release 1.4 is
+signed off.
 
 Cause
 -----
@@ -65,8 +65,8 @@ Two attempts on run 018's databases, each timed the same way:
 
 - The tree builder's own repair on the routed and extracted top (``flow/repair.tcl``'s database) changed 10 clock
   cells in one round and took the round back, since the skew did not fall. The spread stayed at 0.338 ns.
-- The same repair on the top's global routes, judged by skew alone, kept two rounds (39 and 17 clock cells), and its
-  third round changed nothing. The estimate fell to 0.242 ns, with the pins at 0.707 to 0.810 ns and the top's
+- The same repair on the top's global routes, judged by skew alone and with the slow corner loaded, kept three
+  rounds (40, 13 and 3 clock cells), and its fourth round changed nothing. The estimate fell to 0.242 ns, with the pins at 0.707 to 0.810 ns and the top's
   registers at 2.057 to 2.165 ns. Judged by worst slack, as the repair does by default, it took back its second
   round and ended at 0.26 ns (estimate).
 
