@@ -146,6 +146,27 @@ and ``make check-release-start`` read them back:
    CHECKSUMS eco/release_1.4.checksums: 2 DEFs and 50 GDS entries written in 14 s PASS
    release-start: CHECKSUMS eco/release_1.4.checksums: 52 of 52 entries same (DEFs and GDS), 13 s PASS
 
+Repeat at the record's commit
+-----------------------------
+
+We ran the same ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=6`` again in a new clean clone at commit
+``4e1c703``, on 2026-12-25 from 08:28 to 09:20 UTC (52 min, against run 019's 2 h 14 min), and then both release runs on
+its build. The record step rewrote ``runs/signoff.csv`` with no change, so every sign-off figure above is the same.
+
+.. code-block:: text
+
+   SIGNOFF PASS che_branch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS che_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   checks: 13 passed, 0 failed
+   signoff: 0 of 5 steps failed
+   SIGNOFF PASS che_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults      (573 s)
+   SIGNOFF PASS che_top: 31 passed; not applicable: frozen, rebuilt, faults                 (1,418 s)
+   release-start: CHECKSUMS eco/release_1.4.checksums: 52 of 52 entries same (DEFs and GDS), 6 s PASS
+
+The mutant bars came out as in run 019 in all four runs (``che_branch`` 26 of 30 and 20 of 20, ``che_top`` 26 of 30
+and 18 of 20), as did the clock spread (0.260 and 0.151 ns), flat timing (+0.979 ns, hold +0.046 ns), the idle ratio
+(1.1%) and the routed partition proof (equivalent).
+
 Hand-off views
 --------------
 
