@@ -199,8 +199,8 @@ Bits not listed read as 0 and ignore writes. An address not listed reads as 0, i
 any other.
 
 Writing 1 to a ``COMMAND`` bit makes it pending, and it reads as 1 until the next symbol start takes it. A pending bit
-clears at the edge after the one that samples ``fft_symbol_start``, the same edge at which ``SYMBOL`` changes. A pending
-restart restarts every branch at that symbol start. A pending load gives that symbol start the phase in
+clears at the edge after the one that samples ``fft_symbol_start``, the same edge at which ``SYMBOL`` changes. Only that
+symbol start takes a pending bit, and a symbol start sampled at the next edge finds it taken. A pending restart restarts every branch at that symbol start. A pending load gives that symbol start the phase in
 ``PILOT_PHASE`` (read at that symbol start) and also restarts every branch. Writing 0 to a pending bit leaves it
 pending.
 

@@ -520,6 +520,11 @@ configuration register values in every cycle and ``in_restart`` only with a symb
 only in the cycle of ``in_symbol_start``. The bus stations delay them with the carrier, so every partition switches
 settings on the same carrier.
 
+``che_branch`` is specified only for the inputs that ``che_top`` drives. Nothing arrives at the first rising edge after
+its ``rst_n`` rises, ``in_restart`` comes only with ``in_symbol_start``, and each ``in_symbol_start`` carries an
+``in_pilot_phase`` one more, modulo 4, than the one before, except the first after reset and one with ``in_restart``.
+Other input sequences are not allowed.
+
 Size
 ----
 
