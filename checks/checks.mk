@@ -1,13 +1,14 @@
 # PROJECT'S OWN CHECKS
-# Scan shift, reset from unknown state, idle power, floorplan and clock targets, flat timing,
-# latency on the flat routed netlist, and the spare cells, with bad inputs for the last three.
+# Scan shift, reset from unknown state, idle power, floorplan and clock targets, flat timing, the
+# partition's port budgets at the routed top, latency on the flat routed netlist, and the spare
+# cells, with bad inputs for the last four.
 # Each reads what the flow has already built and ends with one line that ends in PASS or FAIL.
 include tools/simulate.mk
 include checks/gate_latency.mk
 include checks/antenna.mk
 
-CHECKS = check-scan-shift check-reset-x check-idle-power check-targets check-flat-timing check-gate-latency \
-  check-spares check-spares-bad check-clock-spread-bad check-floorplan-bad \
+CHECKS = check-scan-shift check-reset-x check-idle-power check-targets check-flat-timing check-port-budgets \
+  check-port-budgets-bad check-gate-latency check-spares check-spares-bad check-clock-spread-bad check-floorplan-bad \
   check-spares-used-bad check-clock-spread-used-bad check-floorplan-used-bad
 CHECK_DIR = $(BUILD)/checks
 # the stage of each level whose netlist the checks read
@@ -422,6 +423,59 @@ check-flat-timing:
 	  case "$$line" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
 	done; \
 	test $$failed = 0
+
+# PORT BUDGETS OF THE PARTITION
+# What the routed top delivers at each partition pin, read flat like the flat timing: the arrival
+# at every input and the required time at every output, from the mean clock arrival at that
+# instance's flip-flops, against the budgets that the partition is closed to in its sign-off
+# configuration. The functional ports are judged in func and the scan ports in shift, at both
+# corners. The bad input is a budget list tighter than the design, which must fail.
+BUDGET_RUNS = func:slow func:fast shift:slow shift:fast
+BUDGET_PORTS_func = in_* out_* rst_n
+BUDGET_PORTS_shift = scan_*
+# scan_en is held by case analysis in both modes
+BUDGET_CONSTANT = scan_en
+BUDGET_LIST = $(CHECK_DIR)/port_budgets.txt
+# $(call budget_env,MODE,CORNER,LIST): the flat design of one corner and the partition's own
+# clock uncertainty in that mode, hold then setup
+budget_env = $(FLAT_ENV) CHECK_CORNERS=$(2) CHECK_MODE=$(1) CHECK_BUDGETS=$(3) CHECK_BUDGET_CONSTANT='$(BUDGET_CONSTANT)' CHECK_BUDGET_PORTS="$$(case $(1) in func) echo '$(BUDGET_PORTS_func)';; shift) echo '$(BUDGET_PORTS_shift)';; esac)" \
+  CHECK_SDC="constraints/che_top.$(1).sdc constraints/che_top.ports.sdc" \
+  CHECK_UNCERTAINTY="$$(awk '$$1 == "set_clock_uncertainty" && $$2 == "-hold" {h = $$3} \
+    $$1 == "set_clock_uncertainty" && $$2 == "-setup" {s = $$3} END {if (h != "" && s != "") print h, s}' \
+    constraints/che_branch.$(1).sdc)"
+
+.PHONY: check-port-budgets check-port-budgets-bad
+check-port-budgets:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON_EXE) scripts/port_budgets.py signoff/che_branch.toml --entries > $(BUDGET_LIST) || \
+	  { echo "port-budgets: no budget list from signoff/che_branch.toml FAIL"; exit 1; }
+	@failed=0; \
+	for run in $(BUDGET_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(CHECK_DIR)/port_budgets_$${mode}_$$corner.log; \
+	  $(call budget_env,$$mode,$$corner,$(BUDGET_LIST)) $(call layout,checks/port_budgets.tcl,$$log); status=$$?; \
+	  grep -h -E '^(BUDGET|FAIL) ' $$log; grep -h '^OVER ' $$log | head -8; \
+	  line=$$(grep -h -E '^(PORT BUDGETS|FAIL) ' $$log | tail -1); \
+	  test $$status = 0 || case "$$line" in *PASS) line="$${line%PASS}FAIL (exit $$status)";; esac; \
+	  echo "port-budgets $$mode $$corner: $${line:-no result in $$log FAIL}"; \
+	  case "$$line" in *PASS) ;; *) failed=$$((failed + 1));; esac; \
+	done; \
+	test $$failed = 0
+
+check-port-budgets-bad:
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for bad in tight unparsed; do \
+	  log=$(CHECK_DIR)/port_budgets_$$bad.log; \
+	  $(call budget_env,func,slow,tests/cases/port_budgets_$$bad.txt) $(call layout,checks/port_budgets.tcl,$$log); status=$$?; \
+	  line=$$(grep -h -E '^(PORT BUDGETS|FAIL) ' $$log | tail -1); echo "$${line:-no result in $$log}"; \
+	  case "$$bad:$$status:$$line" in \
+	    "tight:1:PORT BUDGETS func slow: "[1-9]*" pins over their budget FAIL") ;; \
+	    "unparsed:1:FAIL port budgets: unparsed budget line "*) ;; \
+	    *) echo "port-budgets-bad: $$bad list gave exit $$status FAIL"; failed=1;; \
+	  esac; \
+	done; \
+	test $$failed = 0 || exit 1; \
+	echo "port-budgets-bad: a budget tighter than the top fails, and so does an unparsed list PASS"
 
 # WRITE-QUEUE SWEEP
 # The bench with a monitor on all twelve write queues, made by a patch, drives symbol boundaries

@@ -32,10 +32,28 @@ def plan_rows(path, heading):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("config", help="the partition's sign-off configuration")
-    parser.add_argument("plan", help="the plan, whose section on port budgets gives the derivations")
+    parser.add_argument("plan", nargs="?", help="the plan, whose section on port budgets gives the derivations")
+    parser.add_argument("--entries", action="store_true",
+                        help="list the budgets alone, a line each: name, input or output, least and most delay")
     args = parser.parse_args()
     with open(args.config, "rb") as handle:
         ports = tomllib.load(handle).get("timing", {}).get("port", [])
+
+    # Budget list for the check of the routed top, in the configuration's order, since the first
+    # entry that matches a port binds.
+    if args.entries:
+        count = 0
+        for entry in ports:
+            for key, direction in (("input_ns", "input"), ("output_ns", "output")):
+                if key in entry:
+                    low, high = entry[key]
+                    print(f"{entry['name']} {direction} {float(low)} {float(high)}")
+                    count += 1
+        if not count:
+            sys.exit(f"port_budgets: no input_ns or output_ns entry in {args.config}")
+        return
+    if args.plan is None:
+        parser.error("the plan is needed unless --entries is given")
 
     # Each budget of the plan must be the one that sign-off holds the partition to.
     print("Port budgets of che_branch")
