@@ -162,13 +162,13 @@ dict for {key rows} $worst {
   set timed_rows [lmap row $rows {if {[lindex $row 0] eq "timed"} {set row} else continue}]
   set constant [expr {[llength $rows] - [llength $timed_rows]}]
   if {![llength $timed_rows]} {
-    puts [format "BUDGET %-6s %-6s %s %s: %d pins held constant by case analysis, not judged" \
+    puts [format "BUDGET %-15s %-6s %s %s: %d pins held constant by case analysis, not judged" \
       $name $direction $mode $corner $constant]
     continue
   }
   set latest [lindex [lsort -real -decreasing -index 1 $timed_rows] 0]
   set earliest [lindex [lsort -real -index 2 $timed_rows] 0]
-  puts [format "BUDGET %-6s %-6s %s %s: %d pins, most %.3f ns (%s) against %.1f, least %.3f ns (%s) against %.1f%s" \
+  puts [format "BUDGET %-15s %-6s %s %s: %d pins, most %.3f ns (%s) against %.1f, least %.3f ns (%s) against %.1f%s" \
     $name $direction $mode $corner [llength $timed_rows] [lindex $latest 1] [lindex $latest 3] $most \
     [lindex $earliest 2] [lindex $earliest 3] $least [expr {$constant ? ", $constant held constant" : ""}]]
 }

@@ -641,12 +641,23 @@ parasitics, where a partition's register sees the top's arrival at the partition
 tree. The figure leaves out OCV, since every budget already counts 5% derate on its cells. The SRAMs' clock pins are
 not held to it, because no port path of either level ends at an SRAM.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronized reset, after the test-mode multiplexer, drives two buffers beside the synchronizer and nothing else.
+One drives the four partitions' ``rst_n`` pins along the strip, and the top's own reset tree (about 2,080 flip-flops)
+is built below the other. The partitions' reset therefore never waits for the strip's tree, and its budget below counts
+only the synchronizer, the multiplexer and the route along the strip. The layout places both buffers at the
+multiplexer before the timing-driven placement and keeps them from repair.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every partition port is registered at its pin, and every strip register that talks to a partition sits in the strip
-right above it. The budgets count from the mean clock arrival at the partition's registers, at the slow corner with 5%
-derate.
+Every partition port is registered at its pin. The budgets count from the mean clock arrival at the partition's
+registers, at the slow corner with 5% derate. Where the strip's registers sit right above the partition, the budget is
+derived from the segment. Where the routed top takes longer, the budget is the routed top's figure with margin, and
+the partition is closed to it. ``make check-port-budgets`` holds every pin of the four routed instances to these
+budgets at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -654,21 +665,29 @@ derate.
    * - ports
      - budget (ns)
      - derivation
-   * - ``in_*``
+   * - ``in_mode``, ``in_restart``, ``in_pilot_sign``, ``in_pilot_phase``, ``in_time_filter``, ``in_echo_delay``,
+       ``in_noise_shift``
+     - 0.0 to 5.5
+     - ``u_branch0`` has no station, so it takes these fields straight from the logic that forms them from the symbol
+       start: the symbol start goes from the west port register to the register port above ``u_branch1`` and comes back
+       as the restart and phase, 4.48 in release 1.4's routed top, rounded up
+   * - ``in_valid``, ``in_data``, ``in_symbol_start``
      - 0.0 to 1.5
      - strip register clock-to-output 0.31, one buffer and 280 um of wire 0.21, skew 0.30: 0.82, rounded up for a second
        repeater and slow slews
    * - ``out_*``
-     - 0.0 to 6.0
-     - the product stage's first register takes a half-width partial product of the bus: pin to register input 4.73 at
-       worst, setup 0.47, skew 0.30: 5.50, rounded up. The partition keeps 3.7 for its output registers at the pins
+     - 0.0 to 8.0
+     - each bit fans out across the product stage, whose first register takes a half-width partial product of the
+       bus: 7.18 with that register's setup and clock in release 1.4's routed top, rounded up. The partition keeps 1.7
+       for its output registers at the pins
    * - ``rst_n``
      - 0.0 to 2.5
-     - timed as recovery and removal: synchronizer clock-to-output 0.31, test-mode multiplexer 0.25, 2,200 um of repeated
-       Metal5 0.90, skew 0.30: 1.76, rounded up
+     - timed as recovery and removal, on a net of its own from a buffer beside the synchronizer: synchronizer
+       clock-to-output 0.31, test-mode multiplexer 0.25, 2,200 um of repeated Metal5 0.90, skew 0.30: 1.76, rounded up
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 0.0 to 4.0
-     - unregistered between the top's pins and the partition's, a tenth of the 40 ns shift period on each side
+     - 0.0 to 5.5
+     - unregistered between the top's pins and the partition's: the tester's 4.0 at the top's pins, a tenth of the
+       40 ns shift period, and the top's pin buffer and route, 0.53 at most in release 1.4, rounded up
 
 Branch enable
 -------------

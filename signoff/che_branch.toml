@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"]
 
-# Port budgets of the partition, derived from the strip's segments (doc/integration.rst)
+# Port budgets of the partition, as the plan derives them
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_4"
@@ -35,19 +35,54 @@ input_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
+name = "in_mode"
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "in_restart"
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "in_pilot_sign"
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "in_pilot_phase*"
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "in_time_filter"
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "in_echo_delay*"
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "in_noise_shift*"
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
 name = "in_*"
 input_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 8.0]
 load_ff = 20
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

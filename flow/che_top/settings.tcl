@@ -32,6 +32,7 @@ set place_options {}
 set max_wire_length 0
 set slew_margin 15
 set cap_margin 15
+set reset_split_buffer sg13g2_buf_8
 
 # CLOCK GATES
 set gate_pitch 9.6
