@@ -421,7 +421,8 @@ the next respin's merge, release 1.3's at commit ``894bad9`` (finding PR-7).
      - medium
      - Power recovery stops at a setup slack of +0.6 ns in the partition, and at +0.5 ns at the top and in flat timing.
      - sign-off goals on ``setup_slack_ns`` (0.6 ns in the partition, 0.5 ns at the top); ``make check-flat-timing``
-       with a 0.5 ns floor in mode ``func``
+       with a 0.5 ns floor in mode ``func``; ``make check-port-budgets``, which holds the routed top to the budgets
+       that the partition's sign-off assumes (run 020)
    * - PR-5
      - The equivalence checker compares each netlist with the new RTL, not the old, and the locked bench drives only its
        own cases. An RTL change that alters ``cmb_data`` on an invalid cycle, or a port only on a sequence that the

@@ -6,7 +6,8 @@ merged into its GDS. This note lists what is handed over and what the chip must 
 behaviour are in the design plan and the interface specification.
 
 The hand-off is of release 1.4, a respin of both levels with release 1.3's symbol count in the RTL and clock gates of
-the partition's own on three register groups. The file ``release`` in the hand-off names the release that it holds,
+the partition's own on three register groups, laid out again with the partition port budgets that the routed top meets
+(run 020). The file ``release`` in the hand-off names the release that it holds,
 and the README says how releases 1.0 to 1.3 are rebuilt from their commits.
 
 Hand-off views
@@ -54,35 +55,36 @@ Beside the views, the hand-off holds three reports:
 The SPEF files come from the flow's own extraction with the kit's nominal rules, scaled by 1.12 (slow) and 0.88 (fast)
 in capacitance. Sign-off extracts its own, and the flat timing check of ``make signoff`` uses those.
 
-Flat timing of release 1.4 on sign-off's parasitics (``make signoff``, run 019):
+Flat timing on sign-off's parasitics (``make signoff``, run 020):
 
 .. code-block:: text
 
-   FLAT func setup 0.979 ns (floor 0.500, TNS 0.000), hold fast 0.046 ns, hold slow 0.242 ns, 0 drivers without parasitics PASS
-   FLAT shift setup 7.555 ns (floor 0.000, TNS 0.000), hold fast 0.046 ns, hold slow 0.242 ns, 0 drivers without parasitics PASS
+   FLAT func setup 1.069 ns (floor 0.500, TNS 0.000), hold fast 0.057 ns, hold slow 0.227 ns, 0 drivers without parasitics PASS
+   FLAT shift setup 8.990 ns (floor 0.000, TNS 0.000), hold fast 0.057 ns, hold slow 0.227 ns, 0 drivers without parasitics PASS
 
-The hand-off's own run on the flow's parasitics (``make handoff`` at commit ``03851e4``, the same layout) gave 0.858 ns
-of setup in ``func`` and 7.464 ns in ``shift``, with 0.053 ns of hold at the fast corner.
+The hand-off's own run on the flow's parasitics (``make check-flat-timing FLAT_PARASITICS=views``, as ``make handoff``
+runs it, on a build whose final DEFs equal run 020's) gave 1.070 ns of setup in ``func`` and 8.911 ns in ``shift``, with
+0.057 ns of hold at the fast corner.
 
-The worst setup path is now the synchronized reset into a partition's registers. The reset reaches every new gate's
-enable inside the partition, near its clock root, so the partition's ``rst_n`` needs about 3.9 ns of setup to ``clk``
-in its slow timing view, and the top's own worst path (0.992 ns in sign-off) is that reset into a partition. Release
-1.2's worst path, a partition's bank 0 read data into its read register, gave 1.277 ns of setup and 0.052 ns of hold
-on sign-off's parasitics (run 016).
+The reset reaches every clock gate's enable inside the partition, near its clock root, so the partition's ``rst_n``
+needs about 3.9 ns of setup to ``clk`` in its slow timing view. The top drives the four ``rst_n`` pins from a buffer of
+their own beside the synchronizer, apart from its own reset tree, so the reset arrives within its 2.5 ns budget (1.76 ns
+at worst in run 020). The partition's worst setup path in its own sign-off is now ``out_valid`` against the 8.0 ns
+output budget (1.020 ns), and the top's is a register port read data output (2.135 ns).
 
 Power and clock gates
 ---------------------
 
-In sign-off's workload run at the typical corner (run 019) the block draws 84.6 mW under sustained load:
-15.8 mW in each partition and 21.4 mW in the top's own cells, against 101.2 mW in release 1.2. Between bursts the five
-root gates close, and the standard cells draw 0.82 mW, 1.1% of the 76.4 mW that they draw under load.
+In sign-off's workload run at the typical corner (run 020) the block draws 85.6 mW under sustained load:
+16.0 mW in each partition and 21.8 mW in the top's own cells, against 101.2 mW in release 1.2. Between bursts the five
+root gates close, and the standard cells draw 0.80 mW, 1.0% of the 77.8 mW that they draw under load.
 
 Each partition holds 19 clock gates of its own below its root gate, every one a ``che_clock_gate`` (kit cell
 ``sg13g2_slgcp_1``): 13 for the data delay's words, 3 for the write queues' entries and 3 for the banks' read data
 registers. Each passes the clock while ``scan_en`` is high and while the reset is asserted. The partition's Liberty
 views carry them in the timing of ``scan_en``, whose setup to ``clk`` is about 2.8 ns at the slow corner, since the
 gates sit near the partition's clock root. In mode ``func`` the chip holds ``scan_en`` at 0, and in scan shift the
-clock is 25 MHz, so the chip's own scan-enable tree needs no more than the 4.0 ns budget that it has.
+clock is 25 MHz, so the chip's own scan-enable tree needs no more than the 5.5 ns budget that it has.
 
 What the chip provides
 ----------------------
@@ -281,4 +283,37 @@ Partition port budgets
 ----------------------
 
 The budgets of ``che_branch`` are derived in the design plan (Floorplan, Partition port budgets) and stand in
-``constraints/che_branch.ports.sdc`` and ``signoff/che_branch.toml``.
+``constraints/che_branch.ports.sdc`` and ``signoff/che_branch.toml``. ``make check-port-budgets`` reads what the routed
+top delivers at every pin of the four instances, flat with both levels' parasitics, and holds it to those budgets at
+both corners. In run 020, on sign-off's parasitics, the worst pins at the slow corner were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (ns)
+     - routed top, latest (ns)
+     - routed top, earliest at the fast corner (ns)
+   * - symbol fields of ``u_branch0`` (``in_pilot_sign``)
+     - 0.0 to 5.5
+     - 3.70
+     - 0.12
+   * - other ``in_*``
+     - 0.0 to 1.5
+     - 0.83
+     - 0.11
+   * - ``out_*``
+     - 0.0 to 8.0
+     - 6.83
+     - 0.13
+   * - ``rst_n``
+     - 0.0 to 2.5
+     - 1.76
+     - 0.39
+   * - ``scan_in``, ``scan_out`` (mode ``shift``)
+     - 0.0 to 5.5
+     - 4.56
+     - 0.04
+
+A top that is laid out again must pass this check, since the partition's own sign-off holds only itself to the
+budgets.

@@ -612,3 +612,27 @@ area over the rows. From run 014 the area is sign-off's cell area.
      - 0
      - 299,788
      - 20,155
+   * - 020
+     - 2026-12-25
+     - ``9c829de``
+     - ``che_branch``, port budgets
+     - SIGNOFF PASS, closed to the budgets that the routed top meets
+     - 1.020 sign-off
+     - 0
+     - 0.137 sign-off
+     - 16
+     - 0
+     - 338,714
+     - 18,582
+   * - 020
+     - 2026-12-25
+     - ``9c829de``
+     - ``che_top``, port budgets
+     - SIGNOFF PASS, every own check passed; partitions' reset apart from the top's reset tree
+     - 2.135 sign-off
+     - 0
+     - 0.077 sign-off
+     - 0
+     - 0
+     - 302,522
+     - 20,459
